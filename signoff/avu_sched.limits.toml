@@ -1,0 +1,28 @@
+# Schongau-AVU scheduler partition: the specification's targets
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# macro power at full rate, for static IR drop
+[power]
+macro_mw.fakeram_256x128 = 4.0
+
+# clk: 1.0 GHz in functional mode, 100 MHz in scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
