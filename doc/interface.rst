@@ -1,0 +1,395 @@
+======================
+Schongau-AVU interface
+======================
+
+The unit has four valid/ready links and a through-bus on ``clk``, an APB slave on ``pclk``,
+and the reset and scan ports. Probabilities, the APB bus, the through-bus input, clocks,
+resets and scan enter at the west edge, values at the north, results leave at the south and
+the through-bus output at the east. The function and the timing budgets of the ports are given
+in the Specification, sections Function and Timing constraints.
+
+Top ports
+=========
+
+=================  ===  =====  =====  ============================================================
+Port               Dir  Width  Clock  Meaning
+=================  ===  =====  =====  ============================================================
+``clk``            in   1             1.0 GHz in ``func``, 100 MHz in ``shift``
+``rst_n``          in   1             asynchronous reset of the ``clk`` domain, active low
+``pclk``           in   1             100 MHz, asynchronous to ``clk``
+``presetn``        in   1             asynchronous reset of the ``pclk`` domain, active low
+``scan_en``        in   1             1 in ``shift``, also the test enable of the clock gates
+``scan_in``        in   24     both   chain inputs, bit 22 ``clk`` and bit 23 ``pclk`` of the top
+``scan_out``       out  24     both   chain outputs, numbered as ``scan_in``
+``prob_valid``     in   1      clk    probability beat offered
+``prob_ready``     out  1      clk    probability beat accepted
+``prob_data``      in   128    clk    16 UINT8 probabilities, key 16t+i in bits 8i+7:8i
+``prob_scale``     in   32     clk    FP32 row scale, read on the row's tile-0 beat only
+``val_valid``      in   1      clk    value row offered
+``val_ready``      out  1      clk    value row accepted
+``val_data``       in   512    clk    64 INT8 values of one key, column c in bits 8c+7:8c
+``res_valid``      out  1      clk    result beat offered
+``res_ready``      in   1      clk    result beat taken
+``res_data``       out  32     clk    BF16 column 2j in [15:0], column 2j+1 in [31:16]
+``kvf_i_data``     in   512    clk    through-bus data in
+``kvf_i_side``     in   24     clk    through-bus sideband in
+``kvf_o_data``     out  512    clk    through-bus data out
+``kvf_o_side``     out  24     clk    through-bus sideband out
+``apb_psel``       in   1      pclk   APB select
+``apb_penable``    in   1      pclk   APB enable (access phase)
+``apb_pwrite``     in   1      pclk   1 for a write
+``apb_paddr``      in   12     pclk   byte address
+``apb_pwdata``     in   32     pclk   write data
+``apb_prdata``     out  32     pclk   read data
+``apb_pready``     out  1      pclk   access completes
+``apb_pslverr``    out  1      pclk   error response, valid with ``apb_pready``
+=================  ===  =====  =====  ============================================================
+
+Links
+=====
+
+Transfer rule
+-------------
+
+A beat transfers at a rising ``clk`` edge at which valid and ready are both high. The sender
+holds valid and the data stable until the beat has transferred. ``res_valid`` obeys this rule
+and never depends on ``res_ready`` in the same cycle. The ready outputs come from flops,
+gated only by the reset, and may fall without a transfer having taken place.
+
+Probabilities
+-------------
+
+A job takes exactly (``LAST_GROUP`` + 1) x 1,024 probability beats, 1,024 per group in group
+order. Within a group, beat ``b`` belongs to row ``b / 64`` and tile ``b mod 64``, so the beats
+of a row are consecutive and the row's scale comes with its first beat. ``prob_ready`` is high
+only while a job is active, beats are still expected, and the ingress buffer has space. It is low
+before ``START``, after the job's last beat, and while the clk domain is in reset.
+
+Ingress may run up to two groups ahead of the walk. The third group's beats wait until the
+first group's last tile has been issued, and no tile is issued before all value rows are
+loaded. A sender must therefore deliver the value rows without waiting for probability beats
+to be taken.
+
+Values
+------
+
+A job takes exactly 1,024 value rows, keys 0 to 1023 in order, at up to one row per cycle.
+``val_ready`` is high while a job is active and fewer than 1,024 rows have been taken, and low
+while the clk domain is in reset.
+
+Results
+-------
+
+Each group returns 512 beats in row-major order. Beat ``32r + j`` of a group holds row ``r``,
+columns ``2j`` and ``2j+1``. A job returns (``LAST_GROUP`` + 1) x 512 beats, and its last beat
+ends the job. ``res_ready`` may be held low for any time at any beat, and no result is lost or
+reordered.
+
+Through-bus
+-----------
+
+In mode ``func``, ``kvf_o_data`` and ``kvf_o_side`` equal ``kvf_i_data`` and ``kvf_i_side``
+of exactly two ``clk`` cycles earlier. The two register stages have no reset and no enable, so
+neither reset affects them. Their output is unknown for the first two cycles after power-up.
+In ``shift`` their flops are part of the scan chains.
+
+Job sequence
+------------
+
+Software writes the configuration registers while the unit is idle and then writes 1 to
+``CTRL.START``. From then on the unit takes the value rows and the probability beats and
+returns the results. ``STATUS.BUSY`` reads 0 again once the job's last result beat has been
+taken and the status has crossed to ``pclk``.
+
+APB
+===
+
+The slave follows the AMBA APB protocol with ``PREADY`` and ``PSLVERR`` and has no ``PPROT``
+or ``PSTRB``. An access has a setup phase and one or more access cycles. It completes in the
+access cycle in which ``apb_pready`` is high, and ``apb_pslverr`` and ``apb_prdata`` are valid
+only then. The slave acts on an access only in the cycle in which it completes. Accesses
+complete in their first access cycle, with these exceptions:
+
+* A counter read (``TILES``, ``GROUPS_DONE``) holds ``apb_pready`` low until the counter has
+  come back through the handshake. With the clocks at their nominal rates this takes a few
+  wait states, never more than 8.
+* A counter read that finds the previous handshake still closing waits for it first (at most
+  3 more wait states).
+* ``apb_pready`` is low while ``pclk`` logic is in reset (see Resets).
+
+Register map
+------------
+
+The address is decoded on all 12 bits of ``apb_paddr``. A register occupies the word at its
+offset, unused bits read 0, and write data outside a field is ignored.
+
+======  ===============  ======  ==============  ==================================================
+Offset  Name             Access  Reset           Fields
+======  ===============  ======  ==============  ==================================================
+0x000   ``CTRL``         W       0x00000000      bit 0 ``START``, write 1 to start a job. Reads 0.
+0x004   ``STATUS``       R       0x00000000      bit 0 ``BUSY``, bit 1 ``CLK_RESET``
+0x008   ``THRESH``       RW      0x00000000      [7:0] probability threshold
+0x00C   ``CAUSAL``       RW      0x00000000      [0] 1 enables the causal mask
+0x010   ``QBASE``        RW      0x00000000      [11:0] query position of row 0 of group 0
+0x014   ``LAST_GROUP``   RW      0x00000000      [7:0] index of the job's last group (groups = value + 1)
+0x018   ``TILES``        R       0x00000000      [31:0] surviving pair-tiles issued since the last ``START``
+0x01C   ``GROUPS_DONE``  R       0x00000000      [15:0] groups whose walk has ended since the last ``START``
+0x020   ``ID``           R       0x41565501      [31:0] constant
+======  ===============  ======  ==============  ==================================================
+
+Offset 0x024 is kept free for the second late change and is unmapped in the base revision.
+
+``STATUS.BUSY`` is the ``pclk`` side's busy state. It is 1 while the handshake request is high,
+while the synchronized acknowledge is high, or while the synchronized ``clk`` busy is high.
+The ``clk`` busy rises when the ``clk`` side starts a job and falls when the job's last result
+beat has been taken. ``BUSY`` therefore reads 1 from the cycle after a ``START`` write
+completes. It also reads 1 while the handshake of a counter read closes, for up to three
+``pclk`` cycles after that read completes. ``STATUS.CLK_RESET`` is 1 while the ``clk`` domain
+is in reset. It follows the reset within three ``pclk`` cycles at each edge. After power-up,
+``STATUS`` reads 0 once both domains are out of reset.
+
+``TILES`` counts the operand beats leaving the distribution register, divided by 16, so at the
+end of a job it is the sum over the job's groups of the tile counts of all pairs.
+``GROUPS_DONE`` counts the group-end markers and is ``LAST_GROUP`` + 1 at the end of a job. Both
+clear when a job starts and when the clk domain is reset, and hold their value after the job.
+A read returns the counter at a ``clk`` edge between the request and the acknowledge, so a read
+during a job returns a value that lies between the counts at the start and at the end of the
+access.
+
+The configuration registers read back what was last written. Because writes are refused while
+busy, they hold the configuration of the running job, except after a ``pclk`` reset during a
+job, which returns them to their reset values while the job goes on with the captured ones.
+
+Error responses
+---------------
+
+===============================================================  ==============================================
+Access                                                           Result
+===============================================================  ==============================================
+read or write of an unmapped address                             ``PSLVERR``, read data 0, write ignored
+write of ``STATUS``, ``TILES``, ``GROUPS_DONE`` or ``ID``        ``PSLVERR``, no effect
+write of ``THRESH``, ``CAUSAL``, ``QBASE``, ``LAST_GROUP``       ``PSLVERR`` while busy, register unchanged
+write of ``CTRL`` with bit 0 = 1                                 ``PSLVERR`` while busy, no job started
+write of ``CTRL`` with bit 0 = 1 while ``CLK_RESET`` is 1        ``PSLVERR`` at once, no job started
+write of ``CTRL`` with bit 0 = 0                                 accepted, no effect, also while busy
+read of ``TILES`` or ``GROUPS_DONE`` while ``CLK_RESET`` is 1    ``PSLVERR`` at once, read data 0
+read of ``CTRL``                                                 read data 0, no error
+===============================================================  ==============================================
+
+In an error response the read data is 0. A read without error returns the register. ``STATUS``
+and the configuration registers are read at once at any time.
+
+Clock-domain crossing
+---------------------
+
+``START`` and counter reads cross to ``clk`` through one four-phase request and acknowledge
+handshake, one request at a time. The ``pclk`` side raises the request with its opcode held
+stable. On the rising edge of the synchronized request the ``clk`` side either captures the
+configuration and starts the job, or captures the selected counter into a holding register,
+and then raises the acknowledge. The ``pclk`` side drops the request when it sees the
+acknowledge, and for a read it takes the holding register into ``apb_prdata`` and completes.
+The ``clk`` side drops the acknowledge when it sees the request low. ``START`` completes on the
+bus at once, while the handshake goes on behind it.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - value write and value read in one cycle
+     - They cannot meet in the base revision, because tiles issue only after all 1,024 rows
+       are loaded and no write follows in the job. A write and a read in one cycle would target
+       different macros, and the slice asserts this.
+   * - read-modify-write and drain on the register-file read port
+     - The read-modify-write goes first. The drain read waits in the slice's queue, and reads
+       return in request order.
+   * - drain read and pending write-back of the same word
+     - They never meet, because of ``DRAIN_DELAY`` and the hold on fresh flushes. The slice
+       asserts it.
+   * - bank write by ingress and bank read by the walker
+     - They never meet, because ingress writes only a released bank.
+   * - returns of several slices in one cycle
+     - All are written to the return buffer in that cycle, in distinct slots. Their arrival
+       order is free, and the tags restore column order.
+   * - two ``START`` writes in a row
+     - The first starts the job and the second gets ``PSLVERR``, because the unit counts as
+       busy from the first on.
+   * - configuration write right after ``START``
+     - ``PSLVERR``, register unchanged (review finding DR-7).
+   * - configuration write or ``START`` within three ``pclk`` cycles after a counter read
+     - Either accepted or refused with ``PSLVERR``, which one is free. Software polls
+       ``STATUS.BUSY`` before configuring.
+   * - ``START`` or counter read within three ``pclk`` cycles after the job's last result
+     - ``START`` may still get ``PSLVERR`` until ``BUSY`` reads 0. A counter read is accepted
+       and returns the final count.
+   * - counter read and counter increment at one edge
+     - The order is free. The value lies between the counts at the start and the end of the
+       access.
+   * - counter read while the ``START`` handshake closes
+     - The read waits for the handshake and then runs its own.
+
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset. ``prob_ready`` and
+``val_ready`` fall at the instant ``rst_n`` falls, and ``apb_pready`` at the instant
+``presetn`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Port
+     - ``clk`` reset alone
+     - ``pclk`` reset alone
+     - both
+   * - probabilities, values
+     - Nothing is accepted during the reset. After it, ready stays low until the next job
+       starts.
+     - Unaffected, the running job goes on.
+     - As ``clk`` alone.
+   * - results
+     - A beat already offered can be taken at the first ``clk`` edge after ``rst_n`` falls.
+       From that edge ``res_valid`` is low until the next job has results. The rest of the
+       job is lost.
+     - Unaffected, the job finishes with its captured configuration.
+     - As ``clk`` alone.
+   * - APB
+     - Accesses go on. ``CLK_RESET`` reads 1, and ``START`` and counter reads get
+       ``PSLVERR``.
+     - No access completes. An access open when ``presetn`` falls never completes.
+       Registers return to their reset values.
+     - No access completes, then as ``clk`` alone.
+   * - through-bus
+     - Unaffected.
+     - Unaffected.
+     - Unaffected.
+
+After a reset ends:
+
+* ``clk`` reset. The ``clk`` side ignores a request that is still high from before the reset
+  until it has seen the request low, so a ``START`` cut by the reset, at any point of its
+  handshake, never starts a job and its handshake closes normally. ``CLK_RESET`` lags the
+  reset by up to three ``pclk`` cycles at each edge. In the lag after ``rst_n`` falls a
+  ``START`` may complete without error but starts no job. In the lag after ``rst_n`` rises
+  ``START`` may still get ``PSLVERR``. Once ``CLK_RESET`` reads 0, ``START`` works.
+* Counter read when the ``clk`` reset begins. It completes either with ``PSLVERR`` and read
+  data 0, or without error with the counter captured before the reset or 0. Which one depends
+  on the point of the handshake and is free.
+* ``pclk`` reset. ``apb_pready`` stays low through the fourth ``pclk`` edge after ``presetn``
+  rises, while the synchronizer and the two reset flops behind it clear. An access offered
+  earlier is held with wait states and completes at the fifth edge at the earliest, on the
+  reset register values. A job still running keeps ``BUSY`` at 1, so configuration writes and
+  ``START`` are refused until it ends.
+* ``START`` and ``pclk`` reset. A ``START`` that completed before ``presetn`` fell starts its
+  job with the complete configuration written before it. A ``START`` whose access was open when
+  ``presetn`` fell does not complete and starts nothing (review case R2-3).
+* Both. A probability beat, value row or APB access offered in the first cycle after both
+  resets end waits until the domain is out of reset and, for the links, until a job has
+  started.
+
+Partition ports
+===============
+
+Every partition input is registered at its pin inside the partition, and every output comes
+straight from a flop. The ports of each group below share a prefix: ``op_`` operand bus,
+``vw_`` value write, ``dr_`` drain read, ``dc_`` drain command, ``pi_`` probability ingress,
+``cfg_`` configuration. Each partition also has ``clk``, ``rst_n`` (synchronous, already
+synchronized by the top), ``scan_en``, ``scan_in`` and ``scan_out``.
+
+``avu_slice``
+-------------
+
+==============  ===  =====  ======================================================================
+Port            Dir  Width  Meaning
+==============  ===  =====  ======================================================================
+``scan_in``     in   4      chain inputs (``SCAN_SLICE``)
+``scan_out``    out  4      chain outputs
+``vw_valid``    in   1      write one value row
+``vw_key``      in   10     key, macro ``vw_key[9:8]``, address ``vw_key[7:0]``
+``vw_data``     in   128    16 INT8 values, column 16s+i in bits 8i+7:8i
+``op_valid``    in   1      operand beat
+``op_key``      in   10     key of the beat
+``op_prob_a``   in   8      probability of row a for the key, 0 if its segment did not survive
+``op_prob_b``   in   8      probability of row b for the key, 0 if its segment did not survive
+``op_row_a``    in   4      row a of the pair
+``op_row_b``    in   4      row b of the pair
+``op_flush``    in   1      last beat of an accumulation window
+``op_fresh``    in   1      with ``op_flush``, first window of the pair in this group, written without adding
+``dr_req``      in   1      one drain read of one word
+``dr_addr``     in   7      word 8r + j (row r, column pair j of the slice)
+``dr_tag``      in   3      return-buffer slot, echoed back
+``dr_rvalid``   out  1      read data returned
+``dr_rtag``     out  3      tag of the request
+``dr_rdata``    out  64     column 2j in [31:0], column 2j+1 in [63:32], two's complement
+==============  ===  =====  ======================================================================
+
+The top sends ``vw_`` writes with one shared key to all four slices, slice ``s`` taking
+``val_data[128s+127:128s]``. Operand beats come at most every cycle with ``MAC_ROWS`` = 2 and at
+most every second cycle with ``MAC_ROWS`` = 1. At most ``RETURN_SLOTS`` drain reads are
+outstanding towards a slice. The slice queues them in arrival order and serves one per cycle
+in which the read-modify-write engine does not need the read port. A returned word is valid for
+one cycle with ``dr_rvalid``.
+
+``avu_sched``
+-------------
+
+==================  ===  =====  ====================================================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ====================================================================
+``scan_in``         in   6      chain inputs (``SCAN_SCHED``)
+``scan_out``        out  6      chain outputs
+``cfg_start``       in   1      one-cycle pulse, a job starts
+``cfg_thresh``      in   8      ``THRESH`` of the job
+``cfg_causal``      in   1      ``CAUSAL`` of the job
+``cfg_qbase``       in   12     ``QBASE`` of the job
+``cfg_last_group``  in   8      ``LAST_GROUP`` of the job
+``pi_valid``        in   1      probability beat, sent only against credit
+``pi_data``         in   128    probabilities of the beat
+``pi_scale``        in   32     scale of the beat
+``pi_credit``       out  1      one-cycle pulse, one beat has left the input FIFO
+``vw_rows``         in   11     value rows loaded in this job, 0 to 1024
+``op_valid``        out  1      operand beat
+``op_key``          out  10     as at the slice
+``op_prob_a``       out  8      as at the slice
+``op_prob_b``       out  8      as at the slice
+``op_row_a``        out  4      as at the slice
+``op_row_b``        out  4      as at the slice
+``op_flush``        out  1      as at the slice
+``op_fresh``        out  1      as at the slice
+``op_group_end``    out  1      one pulse per group, with or after its last beat, also for a group without beats
+``dc_valid``        out  1      drain command, sent only against credit
+``dc_row``          out  4      row to drain, rows of a group in order 0 to 15
+``dc_scale``        out  32     FP32 scale of the row
+``dc_zero``         out  1      the row's pair had no surviving tile, nothing is read and acc is 0
+``dc_last``         out  1      last command of the job (row 15 of group ``LAST_GROUP``)
+``dc_credit``       in   1      one-cycle pulse, the top has freed one command slot
+``dc_done``         in   1      one-cycle pulse, every word of row ``dc_done_row`` is back
+``dc_done_row``     in   4      row of that command
+==================  ===  =====  ====================================================================
+
+Configuration. ``cfg_thresh``, ``cfg_causal``, ``cfg_qbase`` and ``cfg_last_group`` are valid in
+the cycle of ``cfg_start`` and stay stable until the next one. ``vw_rows`` counts the ``vw_`` writes the
+top has sent in the job, and the top clears it at ``START``. In the base
+revision ``u_sched`` issues no tile before ``vw_rows`` is 1024.
+
+Probability ingress. After each reset the top holds ``PI_CREDITS`` credits, spends one per
+``pi_valid`` beat and regains one per ``pi_credit`` pulse. The FIFO in ``u_sched`` holds
+``PI_CREDITS`` beats, so it never overflows.
+
+Operand bus. The beat fields are valid with ``op_valid``. ``op_flush`` and ``op_fresh`` appear
+only on beats, and ``op_fresh`` only together with ``op_flush``. ``op_group_end`` stays in the
+top, where it and ``op_valid`` feed ``GROUPS_DONE`` and ``TILES``. The rest of the bus passes
+the distribution register and reaches all four slices one cycle later.
+
+Drain commands. After each reset ``u_sched`` holds ``DC_CREDITS`` credits, spends one per
+``dc_valid`` and regains one per ``dc_credit``, which the top pulses when it takes a command
+from its FIFO. For each command, the top reads slice 0 words 8r to 8r+7, then slices 1, 2 and 3
+(``dr_``, one request per cycle), only against free return-buffer slots, the tag being the
+slot. For a command without ``dc_zero`` the top pulses ``dc_done`` with ``dc_done_row`` once all
+32 words are back, in command order. A command with ``dc_zero`` reads nothing and gives no
+``dc_done``, and its 64 results are computed from acc = 0.
