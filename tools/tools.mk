@@ -6,3 +6,9 @@ SYNTHESIS = gatesyn
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck
+
+# synthesis of one level: $(SYNTHESIZE) LEVEL OUTPUT_FOLDER
+SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
+
+# a netlist against the RTL in functional mode: $(PROVE) LEVEL NETLIST FOLDER
+PROVE = SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" THREADS=$(THREADS) tools/equiv/prove.sh
