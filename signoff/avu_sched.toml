@@ -1,0 +1,41 @@
+include = "signoff/avu_sched.limits.toml"
+design = "designs/avu_sched.json"
+
+[files]
+synth = "build/avu_sched/synth.v"
+def = "build/avu_sched/6_final.def"
+gds = "build/avu_sched/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/avu_sched.sdc", "constraints/avu_sched.drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/avu_sched.shift.sdc", "constraints/avu_sched.drivers.sdc"]
+
+# port budgets: 55% of the period outside, in both modes
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
