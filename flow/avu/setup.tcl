@@ -1,0 +1,82 @@
+set DESIGN_NAME avu
+set BUILD_DIR build/avu
+set SYNTH_NETLIST $BUILD_DIR/synth.v
+set SDC_FILES {constraints/avu.sdc constraints/avu.drivers.sdc}
+foreach name {BUILD_DIR SYNTH_NETLIST SDC_FILES} {
+  if {[info exists ::env($name)]} {
+    set $name $::env($name)
+  }
+}
+
+set MACRO_MASTERS {}
+set BLOCK_MASTERS {avu_slice avu_sched}
+
+# strips and channels are 27 x 0.432 um wide and 44 rows high, the largest steps of the site and track
+# grids under 12 um; the die follows from the partition outlines
+set CHANNEL_X 11.664
+set CHANNEL_Y 11.88
+set MAX_CHANNEL 12.0
+set UTIL_TARGET ""
+
+set BLOCK_ORIENTS {
+  u_sched R0
+  u_slice0 R0
+  u_slice1 R0
+  u_slice2 MX
+  u_slice3 MX
+}
+
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MAX_SUPPLY_LAYER M9
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set THROUGH_BUS_LAYER M6
+set PDN_PIN_LAYER M9
+
+set MACRO_HALO 1.0
+set TAP_DISTANCE 25
+set ROW_MIN_WIDTH 2.0
+
+# the through-bus crosses on M6 in bit order, data then sideband, two tracks a bit between the supply straps
+set THROUGH_BUS_BAND {0.38 0.73}
+set THROUGH_BUS_PITCH 0.128
+set THROUGH_BUS_FLOP SDFHx4_ASAP7_75t_L
+
+set PIN_GROUPS {
+  {{prob_*} left 0.18 0.36}
+  {{kvf_i_*} left 0.37 0.74}
+  {{apb_* clk rst_n pclk presetn scan_*} left 0.75 0.98}
+  {val_* top 0.04 0.96}
+  {res_* bottom 0.58 0.68}
+  {{kvf_o_*} right 0.37 0.74}
+}
+
+# top logic lives in the strips and channels; flops are held to their area by guides, the cross guide
+# reaching this far along each channel from the crossing
+set CROSS_REACH 60.0
+set GUIDE_PASSES 4
+set REGIONS {
+  west {u_apb.* u_clk_reset_sync.* u_pclk_reset_sync.* u_prob_ingress.* sched_rst_n*}
+  north {u_value_ingress.*}
+  south {u_drain.u_result.*}
+  cross {u_operand.* u_drain.slot* u_drain.g_lane* u_drain.command* cross_rst_n*}
+}
+
+set SCAN_CHAINS {
+  {scan_in[22] scan_out[22] clk}
+  {scan_in[23] scan_out[23] pclk}
+}
+set SCAN_ENABLE scan_en
+set SCAN_MAX_LENGTH 1200
+set SCAN_NO_END_PATTERN *sync*stage1*
+
+# the value-ready logic and the APB counters change after netlist freeze
+set LATE_CHANGE_SITES {
+  {u_value_ingress.rows* u_value_ingress.vw_key* u_operand.out_key*}
+  {u_control.tile_beats* u_control.groups_done* u_control.counter_value*}
+}
+set SPARE_CELLS {NAND2x1 4 NOR2x1 4 INVx1 4 BUFx2 4 AO22x1 4 OAI21x1 4 XOR2x1 2}
+
+set PLACE_DENSITY 0.60
+set MAX_FANOUT 24

@@ -1,0 +1,73 @@
+set DESIGN_NAME avu_sched
+set BUILD_DIR build/avu_sched
+set SYNTH_NETLIST $BUILD_DIR/synth.v
+set SDC_FILES {constraints/avu_sched.sdc constraints/avu_sched.drivers.sdc}
+set ABSTRACT_SDC constraints/avu_sched.sdc
+foreach name {BUILD_DIR SYNTH_NETLIST SDC_FILES} {
+  if {[info exists ::env($name)]} {
+    set $name $::env($name)
+  }
+}
+
+set MACRO_MASTERS {fakeram_256x128}
+set BLOCK_MASTERS {}
+
+# outline: 131 x 2.16 um high, so that the east pins stay on the M4 grid in the top, and 270 x 0.432 um
+# wide, which gives 48% once the placed cells grow by CELL_GROWTH; one row is left out at the north and
+# south edges, where the outer rails would get no vias
+set DIE_AREA {0 0 116.64 282.96}
+set CORE_AREA {0 0.27 116.64 282.69}
+set UTIL_TARGET 48.0
+
+# cell area still to come after each stage (clock tree, repair, hold buffers), as a share of the cell area then
+set CELL_GROWTH {2_floorplan 0.10 3_gpl 0.10 3_place 0.06}
+
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M5
+set MAX_SUPPLY_LAYER M5
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set PDN_PIN_LAYER M5
+
+set MACRO_HALO 2.0
+set TAP_DISTANCE 25
+set ROW_MIN_WIDTH 4.0
+
+# probability buffer: two rows of four at the north, bank 0 on top, each pair facing its pins into a channel;
+# the strip east of the macros holds the operand and drain port registers
+set BANK_CHANNEL 15.12
+set BANK_WEST_EDGE 0.432
+set BANK_TOP_GAP 1.32
+set BANK_ROW_GAP 2.16
+
+# orientation of each macro, in the order of their sorted instance names
+set MACRO_ORIENTS {
+  fakeram_256x128 {MY R0 MY R0 MY R0 MY R0}
+}
+
+# west pins below the macros; east pins face the channel between the slice rows of the top
+set PIN_GROUPS {
+  {{clk rst_n scan_* cfg_* pi_*} left 0.02 0.36}
+  {{op_* dc_* vw_rows*} right 0.481 0.523}
+}
+
+set SCAN_CHAINS {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+  {scan_in[2] scan_out[2] clk}
+  {scan_in[3] scan_out[3] clk}
+  {scan_in[4] scan_out[4] clk}
+  {scan_in[5] scan_out[5] clk}
+}
+set SCAN_ENABLE scan_en
+set SCAN_MAX_LENGTH 1200
+set SCAN_NO_END_PATTERN *sync*stage1*
+
+# the walker and the start logic change after netlist freeze: spare cells and free sites are kept beside them
+set LATE_CHANGE_SITES {
+  {*walk* *start*}
+}
+set SPARE_CELLS {NAND2x1 4 NOR2x1 4 INVx1 4 BUFx2 4 AO22x1 4 OAI21x1 4 XOR2x1 2}
+
+set PLACE_DENSITY 0.62
+set MAX_FANOUT 24

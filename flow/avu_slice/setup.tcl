@@ -1,0 +1,67 @@
+set DESIGN_NAME avu_slice
+set BUILD_DIR build/avu_slice
+set SYNTH_NETLIST $BUILD_DIR/synth.v
+set SDC_FILES {constraints/avu_slice.sdc constraints/avu_slice.drivers.sdc}
+set ABSTRACT_SDC constraints/avu_slice.sdc
+foreach name {BUILD_DIR SYNTH_NETLIST SDC_FILES} {
+  if {[info exists ::env($name)]} {
+    set $name $::env($name)
+  }
+}
+
+set MACRO_MASTERS {fakeram_256x128 fakeregfile_128x64}
+set BLOCK_MASTERS {}
+
+# outline: 500 rows high and 328 x 0.432 um wide (site and M5 track grid), which gives 46% once the
+# placed cells grow by CELL_GROWTH; one row is left out at the north and south edges, where the outer
+# rails would get no vias
+set DIE_AREA {0 0 141.696 135.0}
+set CORE_AREA {0 0.27 141.696 134.73}
+set UTIL_TARGET 46.0
+
+# cell area still to come after each stage (clock tree, repair, hold buffers), as a share of the cell area then
+set CELL_GROWTH {2_floorplan 0.10 3_gpl 0.10 3_place 0.06}
+
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M5
+set MAX_SUPPLY_LAYER M5
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set PDN_PIN_LAYER M5
+
+set MACRO_HALO 2.0
+set TAP_DISTANCE 25
+
+# value macros: two pairs in the north corners, each pair facing its pins into its own channel
+set VALUE_MACRO_CHANNEL 12.96
+set VALUE_MACRO_EDGE 1.728
+set VALUE_MACRO_TOP_GAP 1.32
+
+# register file above the drain pins, just east of the middle, pins facing west
+set REGFILE_ORIGIN {82.08 6.48}
+
+# orientation of each macro, in the order of their sorted instance names
+set MACRO_ORIENTS {
+  fakeram_256x128 {MY R0 MY R0}
+  fakeregfile_128x64 {R0}
+}
+
+# every signal port on the south edge; shares of the width
+set PIN_GROUPS {
+  {vw_* bottom 0.03 0.42}
+  {{op_* clk rst_n scan_*} bottom 0.42 0.58}
+  {dr_* bottom 0.58 0.97}
+}
+
+set SCAN_CHAINS {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+  {scan_in[2] scan_out[2] clk}
+  {scan_in[3] scan_out[3] clk}
+}
+set SCAN_ENABLE scan_en
+set SCAN_MAX_LENGTH 1200
+set SCAN_NO_END_PATTERN *sync*stage1*
+
+set PLACE_DENSITY 0.62
+set MAX_FANOUT 24

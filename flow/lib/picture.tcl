@@ -1,0 +1,14 @@
+source flow/$::env(LEVEL)/setup.tcl
+source flow/lib/platform.tcl
+
+read_lefs
+read_def $::env(PICTURE_DEF)
+
+# cell outlines only, at a scale where the placer still draws them; the supply straps and block
+# obstructions would cover the placement
+save_image -resolution 0.15 \
+  -display_option {Nets/* false} \
+  -display_option {Layers/* false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Misc/Instances/names false} \
+  [file normalize $::env(PICTURE_FILE)]

@@ -1,0 +1,234 @@
+# the scan flop has two pins more than the plain one, so the database refuses swapMaster and the
+# flop is rebuilt under its own name
+proc replace_flop {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set connections {}
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL"} {
+      lappend connections [[$term getMTerm] getName] [$term getNet]
+    }
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    [$scan findITerm $pin] connect $net
+  }
+  if {$status ne "NONE" && $status ne "UNPLACED"} {
+    $scan setLocation {*}$location
+    $scan setOrient $orient
+    $scan setPlacementStatus $status
+  }
+  return $scan
+}
+
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    replace_flop $inst $scan_master
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to scan flops"
+  return $swapped
+}
+
+proc source_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach term [$inst getITerms] {
+      set mterm [$term getMTerm]
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"
+          && ([string match CLK [$mterm getName]] || [string match A [$mterm getName]])} {
+        set next [$term getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc distance_to_port {inst port} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+}
+
+# orders flops along horizontal bands, alternating direction, so that neighbours in a chain are
+# neighbours on the die
+proc serpentine_order {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# drives a scan output port from the last flop of its chain, in place of the constant that synthesis
+# left on it
+proc drive_scan_out {port from_net buffer_master} {
+  set block [ord::get_db_block]
+  set net [port_net $port]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set inst [$term getInst]
+      $term disconnect
+      set used 0
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  set name scan_out_buffer_[regsub -all {\W} $port _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+proc remove_dangling_ties {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        set net [$term getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# chains: list of {scan_in scan_out clock}; the flops of one clock are split evenly over that clock's chains
+proc stitch_scan_chains {chains enable_port max_length no_end_pattern buffer_master} {
+  set by_clock [dict create]
+  foreach inst [scan_flops] {
+    set source [source_port [$inst findITerm CLK]]
+    dict lappend by_clock $source $inst
+  }
+  set enable_net [port_net $enable_port]
+  set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set report {}
+
+  foreach source [dict keys $by_clock] {
+    set domain_chains [lsearch -all -inline -index 2 -exact $chains $source]
+    if {[llength $domain_chains] == 0} {
+      error "scan: [llength [dict get $by_clock $source]] flops on clock '$source' have no chain"
+    }
+    set ordered [serpentine_order [dict get $by_clock $source] $band]
+    set count [llength $domain_chains]
+    set total [llength $ordered]
+    set start 0
+    for {set index 0} {$index < $count} {incr index} {
+      set end [expr {($index + 1) * $total / $count}]
+      set members [lrange $ordered $start [expr {$end - 1}]]
+      set start $end
+      if {[llength $members] > $max_length} {
+        puts "scan: warning, chain [lindex $domain_chains $index 0] holds [llength $members] flops, over $max_length"
+      }
+
+      # the chain runs towards its scan output, and must not end on the first stage of a synchronizer
+      lassign [lindex $domain_chains $index] scan_in scan_out
+      if {[distance_to_port [lindex $members 0] $scan_out] < [distance_to_port [lindex $members end] $scan_out]} {
+        set members [lreverse $members]
+      }
+      set last [lindex $members end]
+      if {[llength $members] > 1 && [string match $no_end_pattern [$last getName]]} {
+        set members [lreplace $members end-1 end $last [lindex $members end-1]]
+        set last [lindex $members end]
+      }
+
+      set previous [port_net $scan_in]
+      foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        [$inst findITerm SE] connect $enable_net
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      set buffer [drive_scan_out $scan_out $previous $buffer_master]
+      lassign [$last getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend report [list $scan_in $scan_out $source [llength $members]]
+    }
+  }
+
+  set removed [remove_dangling_ties]
+  foreach chain $report {
+    lassign $chain scan_in scan_out source length
+    puts "scan: $scan_in -> $scan_out on $source, $length flops"
+  }
+  puts "scan: $removed unused tie cells removed"
+  return $report
+}

@@ -1,0 +1,83 @@
+LAYOUT_LEVELS = avu_slice avu_sched avu
+LAYOUT_LIBRARY = $(wildcard flow/lib/*.tcl)
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# partition views that the top is placed against
+ABSTRACT_STAGE ?= 3_place
+BLOCK_VIEWS_avu = $(foreach block,avu_slice avu_sched, \
+  build/$(block)/abstract/$(block).lef build/$(block)/abstract/$(block)_SS.lib build/$(block)/abstract/$(block)_FF.lib)
+
+.SECONDEXPANSION:
+# no stage output is intermediate, the netlists included
+.PRECIOUS: build/%/synth.v build/%/2_floorplan.odb build/%/2_floorplan.def build/%/3_gpl.odb build/%/3_gpl.def \
+  build/%/3_place.odb build/%/3_place.def runs/%_place.png
+
+.PHONY: floorplan gpl place picture
+floorplan: $(addprefix floorplan-,$(LAYOUT_LEVELS))
+gpl: $(addprefix gpl-,$(LAYOUT_LEVELS))
+place: $(addprefix place-,$(LAYOUT_LEVELS))
+picture: $(addprefix picture-,$(LAYOUT_LEVELS))
+
+floorplan-%: build/%/2_floorplan.odb
+	@grep -E '^(utilization|scan:|macro )' build/$*/logs/2_floorplan.log
+
+gpl-%: build/%/3_gpl.odb
+	@grep -E '^(utilization|scan:)' build/$*/logs/3_gpl.log
+
+place-%: build/%/3_place.odb
+	@grep -E '^(utilization|worst slack|tns)' build/$*/logs/3_place.log
+
+picture-%: runs/%_place.png
+	@true
+
+# each stage saves a database and a DEF, and a later stage starts from the one before it
+build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl \
+    constraints/%.sdc constraints/%.drivers.sdc $(LAYOUT_LIBRARY) $$(BLOCK_VIEWS_$$*)
+	@mkdir -p $(@D)/logs
+	$(LAYOUT) flow/$*/floorplan.tcl > $(@D)/logs/2_floorplan.log 2>&1 || { tail -n 30 $(@D)/logs/2_floorplan.log; exit 1; }
+
+build/%/3_gpl.odb build/%/3_gpl.def: build/%/2_floorplan.odb flow/%/place.tcl
+	STAGE=gpl $(LAYOUT) flow/$*/place.tcl > $(@D)/logs/3_gpl.log 2>&1 || { tail -n 30 $(@D)/logs/3_gpl.log; exit 1; }
+
+build/%/3_place.odb build/%/3_place.def: build/%/3_gpl.odb flow/%/place.tcl
+	STAGE=place $(LAYOUT) flow/$*/place.tcl > $(@D)/logs/3_place.log 2>&1 || { tail -n 30 $(@D)/logs/3_place.log; exit 1; }
+
+runs/%_place.png: build/%/3_place.def flow/lib/picture.tcl
+	LEVEL=$* PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/lib/picture.tcl > build/$*/logs/picture.log 2>&1
+	@test -s $@
+
+# abstracts: one session for each corner, from the constraints without the driving cells
+define abstract_rules
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_SS.lib &: build/$(1)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	LEVEL=$(1) STAGE=$(ABSTRACT_STAGE) CORNER=SS $$(LAYOUT) flow/lib/abstract.tcl > build/$(1)/logs/abstract_SS.log 2>&1 || { tail -n 30 build/$(1)/logs/abstract_SS.log; exit 1; }
+
+build/$(1)/abstract/$(1)_FF.lib: build/$(1)/abstract/$(1).lef
+	LEVEL=$(1) STAGE=$(ABSTRACT_STAGE) CORNER=FF $$(LAYOUT) flow/lib/abstract.tcl > build/$(1)/logs/abstract_FF.log 2>&1 || { tail -n 30 build/$(1)/logs/abstract_FF.log; exit 1; }
+
+.PHONY: abstract-$(1)
+abstract-$(1): build/$(1)/abstract/$(1)_FF.lib
+endef
+$(foreach level,avu_slice avu_sched,$(eval $(call abstract_rules,$(level))))
+
+# floorplan and scan targets held against the flow's settings; CI reaches global placement of the slice only
+CHECK_FLOORPLAN_LEVELS ?= avu_slice
+CHECK_STAGE ?= 3_gpl
+CHECK_BAD_CASE = tests/cases/check_floorplan/avu_slice_bad.def
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(addprefix check-floorplan-,$(CHECK_FLOORPLAN_LEVELS)) check-floorplan-bad
+
+check-floorplan-%: build/%/$(CHECK_STAGE).def scripts/check_floorplan.tcl flow/%/setup.tcl
+	LEVEL=$* DEF=$< $(LAYOUT) scripts/check_floorplan.tcl > build/$*/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(pass|fail|check)' build/$*/logs/check_floorplan.log; exit $$status
+
+# the bad case must fail, and for the faults that were put into it
+check-floorplan-bad: $(CHECK_BAD_CASE) scripts/check_floorplan.tcl
+	@mkdir -p build/layout
+	@if LEVEL=avu_slice DEF=$(CHECK_BAD_CASE) $(LAYOUT) scripts/check_floorplan.tcl > build/layout/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan passed the bad case $(CHECK_BAD_CASE)"; exit 1; fi
+	@for fault in orientation pin_side keep_out chain_domain chain_end routing_layer; do \
+	  grep -q "^fail $$fault" build/layout/check_floorplan_bad.log || { echo "bad case: fault $$fault not found"; exit 1; }; \
+	done
+	@echo "check-floorplan fails the bad case, as it must"
