@@ -113,8 +113,8 @@ module avu
   logic        cfg_causal;
   logic [11:0] cfg_qbase;
   logic [7:0]  cfg_last_group;
-  logic        op_valid_q;
-  logic        op_group_end_q;
+  logic [31:0] tiles;
+  logic [15:0] groups_done;
   logic        job_done;
 
   avu_control u_control (
@@ -136,8 +136,8 @@ module avu
     .cfg_causal(cfg_causal),
     .cfg_qbase(cfg_qbase),
     .cfg_last_group(cfg_last_group),
-    .tile_beat(op_valid_q),
-    .group_end(op_group_end_q),
+    .tiles(tiles),
+    .groups_done(groups_done),
     .job_done(job_done)
   );
 
@@ -241,7 +241,8 @@ module avu
     .dc_done_row(dc_done_row)
   );
 
-  // operand register at the channel cross
+  // operand register and the TILES and GROUPS_DONE counters at the channel cross
+  logic       op_valid_q;
   logic [9:0] op_key_q;
   logic [7:0] op_prob_a_q;
   logic [7:0] op_prob_b_q;
@@ -253,6 +254,7 @@ module avu
   avu_operand_stage u_operand (
     .clk(clk),
     .rst_n(cross_rst_n),
+    .job_start(cfg_start),
     .in_valid(op_valid),
     .in_key(op_key),
     .in_prob_a(op_prob_a),
@@ -270,7 +272,8 @@ module avu
     .out_row_b(op_row_b_q),
     .out_flush(op_flush_q),
     .out_fresh(op_fresh_q),
-    .out_group_end(op_group_end_q)
+    .tiles(tiles),
+    .groups_done(groups_done)
   );
 
   // drain and scaling

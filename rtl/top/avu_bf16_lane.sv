@@ -75,8 +75,8 @@ module avu_bf16_lane (
   logic              s1_nan;
   logic              s1_inf;
   logic              s1_zero;
-  logic              s1_negative;
   logic [24:0]       s1_value;
+  logic [24:0]       s1_ones;
   logic [DIGITS-1:0] s1_one;
   logic [DIGITS-1:0] s1_two;
   logic [DIGITS-2:0] s1_digit_negative;
@@ -89,8 +89,8 @@ module avu_bf16_lane (
     s1_nan <= scale_nan | (scale_inf & accumulator_zero);
     s1_inf <= scale_inf & ~accumulator_zero;
     s1_zero <= ~(&scale_exponent) & ((scale_exponent == 8'd0) | accumulator_zero);
-    s1_negative <= negative;
     s1_value <= accumulator[24:0];
+    s1_ones <= accumulator[24:0] ^ {25{negative}};
     s1_one <= digit_one;
     s1_two <= digit_two;
     s1_digit_negative <= digit_negative;
@@ -109,7 +109,7 @@ module avu_bf16_lane (
   logic [4:0] leading_estimate;
   logic [4:0] trailing_zeros;
 
-  assign leading_estimate = leading_zeros({s1_value ^ {25{s1_negative}}, 7'h7F});
+  assign leading_estimate = leading_zeros({s1_ones, 7'h7F});
   assign trailing_zeros = leading_zeros(reversed({7'd1, s1_value}));
 
   logic [23:0]             multiplicand;

@@ -21,8 +21,8 @@ module avu_control (
   output logic [11:0] cfg_qbase,
   output logic [7:0]  cfg_last_group,
 
-  input  logic        tile_beat,
-  input  logic        group_end,
+  input  logic [31:0] tiles,
+  input  logic [15:0] groups_done,
   input  logic        job_done
 );
 
@@ -103,36 +103,21 @@ module avu_control (
     end
   end
 
-  // counters and the holding register read by pclk
-  logic [3:0]  tile_beat_count;
-  logic [31:0] tiles;
-  logic [15:0] groups_done;
+  // the counts arrive from the channel cross through one register, so a read returns them as they were
+  // two cycles before its clk edge, still within the access
+  logic [31:0] tiles_q;
+  logic [15:0] groups_done_q;
+
+  always_ff @(posedge clk) begin
+    tiles_q <= tiles;
+    groups_done_q <= groups_done;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_beat_count <= '0;
-      tiles <= '0;
-      groups_done <= '0;
       counter_value <= '0;
-    end else begin
-      if (start_event) begin
-        tile_beat_count <= '0;
-        tiles <= '0;
-        groups_done <= '0;
-      end else begin
-        if (tile_beat) begin
-          tile_beat_count <= tile_beat_count + 4'd1;
-        end
-        if (tile_beat & (&tile_beat_count)) begin
-          tiles <= tiles + 32'd1;
-        end
-        if (group_end) begin
-          groups_done <= groups_done + 16'd1;
-        end
-      end
-      if (read_event) begin
-        counter_value <= request_groups ? {16'd0, groups_done} : tiles;
-      end
+    end else if (read_event) begin
+      counter_value <= request_groups ? {16'd0, groups_done_q} : tiles_q;
     end
   end
 
