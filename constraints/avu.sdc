@@ -4,6 +4,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# scan_en is low in functional operation, and the shift constraints time the scan paths at 10 ns
+set_case_analysis 0 [get_ports scan_en]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -63,6 +66,17 @@ set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[23]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
+
+# the clk chains carry data only while scan_en is high, in mode shift, which times them at 10 ns. With scan_en
+# at 0 every scan flop and partition takes its functional input, and the tester samples scan_out only in
+# shift, so setup from scan_in and to scan_out is cut here. Hold stays.
+set_false_path -setup -from [get_ports $scan_inputs]
+set_false_path -setup -to [get_ports $scan_outputs]
+
+# on a clk edge the synchronizer output can only rise, because it falls only through its asynchronous reset,
+# which is bounded from rst_n below. The assertion release_quiet in avu shows that the gated outputs are all
+# low when it rises, so no port changes on that edge.
+set_false_path -setup -from [get_cells {u_clk_reset_sync.rst_out_n*}] -to [get_ports {prob_ready val_ready res_valid}]
 
 # rst_n and presetn are asynchronous and reach only their reset synchronizers,
 # so they are bounded instead of timed to a clock

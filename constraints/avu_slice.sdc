@@ -35,7 +35,8 @@ set_output_delay {*}$outside -min 0 [get_ports {dr_rvalid dr_rtag* dr_rdata*}]
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# scan_en is left free in func, so that layout also repairs hold on the shift paths
+# scan_en is low in functional operation, and the shift constraints time the scan paths at 10 ns
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
