@@ -340,7 +340,7 @@ proc driver_of {net} {
 }
 
 proc previous_flop {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       return [list none ""]
@@ -353,12 +353,25 @@ proc previous_flop {net} {
     if {[string match SDFH* $master]} {
       return [list flop $inst]
     }
+    if {[[$inst getMaster] isBlock]} {
+      return [list block $driver]
+    }
     if {![regexp {^(BUF|INV|HB)} $master]} {
       return [list other $inst]
     }
     set net [[$inst findITerm A] getNet]
   }
   return [list none ""]
+}
+
+# a chain that passes a block counts the block's own chain, as traced in the block's placed DEF
+set block_lengths [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $BLOCK_MASTERS && ![dict exists $block_lengths [$master getName]]} {
+    dict set block_lengths [$master getName] \
+      [def_scan_chain_lengths $BLOCK_ROOT/[$master getName]/$PARTITION_STAGE.def]
+  }
 }
 
 set flops [scan_flops]
@@ -376,9 +389,21 @@ foreach chain $SCAN_CHAINS {
     continue
   }
   set members {}
-  set reached ""
+  set in_block 0
+  set passed {}
   lassign [previous_flop [$bterm getNet]] kind item
-  while {$kind eq "flop"} {
+  while {$kind in {flop block}} {
+    if {$kind eq "block"} {
+      set inst [$item getInst]
+      set pin [[$item getMTerm] getName]
+      if {![regexp {^scan_out\[(\d+)\]$} $pin -> index] || "[$inst getName]/$pin" in $passed} {
+        break
+      }
+      lappend passed "[$inst getName]/$pin"
+      incr in_block [dict get $block_lengths [[$inst getMaster] getName] $index]
+      lassign [previous_flop [[$inst findITerm "scan_in\[$index\]"] getNet]] kind item
+      continue
+    }
     if {[dict exists $on_chain [$item getName]]} {
       lappend chain_faults "$scan_out loops at [$item getName]"
       break
@@ -390,7 +415,7 @@ foreach chain $SCAN_CHAINS {
   if {$kind ne "port" || $item ne $scan_in} {
     lappend chain_faults "$scan_out starts at $kind $item, not $scan_in"
   }
-  set length [llength $members]
+  set length [expr {[llength $members] + $in_block}]
   lappend lengths $length
   if {$length == 0 || $length > $SCAN_MAX_LENGTH} {
     lappend length_faults "$scan_out $length"
@@ -402,10 +427,10 @@ foreach chain $SCAN_CHAINS {
       lappend clocks $source
     }
   }
-  if {$clocks ne [list $clock]} {
+  if {[llength $members] > 0 && $clocks ne [list $clock]} {
     lappend domain_faults "$scan_out on {$clocks}, expected $clock"
   }
-  if {$length > 0 && [string match $SCAN_NO_END_PATTERN [[lindex $members 0] getName]]} {
+  if {[llength $passed] == 0 && [llength $members] > 0 && [string match $SCAN_NO_END_PATTERN [[lindex $members 0] getName]]} {
     lappend end_faults "$scan_out ends on [[lindex $members 0] getName]"
   }
 }
@@ -418,7 +443,7 @@ foreach inst $flops {
 }
 result [expr {[llength $chain_faults] == 0 && $loose == 0}] chain_count \
   "[llength $SCAN_CHAINS] chains over [llength $flops] scan flops, $loose flops on no chain [lrange $chain_faults 0 4]"
-result [expr {[llength $length_faults] == 0}] chain_length "lengths $lengths, at most $SCAN_MAX_LENGTH [lrange $length_faults 0 4]"
+result [expr {[llength $length_faults] == 0}] chain_length "whole lengths $lengths, at most $SCAN_MAX_LENGTH [lrange $length_faults 0 4]"
 result [expr {[llength $domain_faults] == 0}] chain_domain "one clock a chain [lrange $domain_faults 0 4]"
 result [expr {[llength $end_faults] == 0}] chain_end "no chain ends on $SCAN_NO_END_PATTERN [lrange $end_faults 0 4]"
 result [expr {$enable_faults == 0}] scan_enable "$enable_faults scan flops not enabled from $SCAN_ENABLE"

@@ -87,10 +87,18 @@ swap_scan_flops
 place_flops_at_pins [bus_ports kvf_i] 0 [expr {$CHANNEL_X - $MACRO_HALO}] 1 $THROUGH_BUS_FLOP
 place_flops_at_pins [bus_ports kvf_o] [expr {$die_width - $CHANNEL_X + $MACRO_HALO}] $die_width 0 $THROUGH_BUS_FLOP
 
+# repeaters for the middle hop in the two vertical channels
+set sched_channel [list [expr {$CHANNEL_X + $sched_width + $MACRO_HALO}] [expr {$west_column - $MACRO_HALO}]]
+set centre_column [list [expr {$west_column + $slice_width + $MACRO_HALO}] [expr {$east_column - $MACRO_HALO}]]
+add_through_bus_repeaters [bus_ports kvf_o] [list $sched_channel $centre_column] $THROUGH_BUS_REPEATER \
+  $THROUGH_BUS_DRIVER [list 0 [expr {$CHANNEL_X - $MACRO_HALO}]]
+
 # guides for the top logic
 set west_strip [list 0 0.27 [expr {$CHANNEL_X - $MACRO_HALO}] [expr {$die_height - 0.27}]]
 set north_strip [list 0 [expr {$die_height - $CHANNEL_Y + $MACRO_HALO}] $die_width [expr {$die_height - 0.27}]]
-set south_strip [list $west_column 0.27 [expr {$die_width - $CHANNEL_X}] [expr {$CHANNEL_Y - $MACRO_HALO}]]
+set result_pins [lsearch -exact -inline -index 0 $PIN_GROUPS res_*]
+set south_strip [list [expr {([lindex $result_pins 2] - $RESULT_MARGIN) * $die_width}] 0.27 \
+  [expr {([lindex $result_pins 3] + $RESULT_MARGIN) * $die_width}] [expr {$CHANNEL_Y - $MACRO_HALO}]]
 set cross_x [expr {($west_column + $slice_width + $east_column) / 2}]
 set cross_y [expr {$CHANNEL_Y + $slice_height + $CHANNEL_Y / 2}]
 set middle_channel [list [expr {$cross_x - $CROSS_REACH}] [expr {$CHANNEL_Y + $slice_height + $MACRO_HALO}] \
@@ -100,6 +108,13 @@ set centre_channel [list [expr {$west_column + $slice_width + $MACRO_HALO}] [exp
 add_guide west [dict get $REGIONS west] [list $west_strip]
 add_guide north [dict get $REGIONS north] [list $north_strip]
 add_guide south [dict get $REGIONS south] [list $south_strip]
+
+# the counters take the outer part of the west arm of the cross, towards u_control, and the cross guide starts
+# where theirs ends, because guides must not overlap
+set counter_arm [list [expr {$cross_x - $CROSS_REACH}] [lindex $middle_channel 1] \
+  [expr {$cross_x - $CROSS_REACH / 3}] [lindex $middle_channel 3]]
+lset middle_channel 0 [lindex $counter_arm 2]
+add_guide counters [dict get $REGIONS counters] [list $counter_arm]
 add_guide cross [dict get $REGIONS cross] [list $middle_channel $centre_channel]
 grow_guides $GUIDE_PASSES $MAX_FANOUT
 

@@ -3,6 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 source flow/lib/spares.tcl
+source flow/lib/regions.tcl
 
 if {$::env(STAGE) eq "gpl"} {
   load_stage 2_floorplan
@@ -10,7 +11,8 @@ if {$::env(STAGE) eq "gpl"} {
 
   global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
-  stitch_scan_chains $SCAN_CHAINS $SCAN_ENABLE $SCAN_MAX_LENGTH $SCAN_NO_END_PATTERN BUFx2_ASAP7_75t_R
+  set lengths [feed_lengths $SCAN_FEEDS $BLOCK_ROOT $PARTITION_STAGE]
+  stitch_joined_chains $SCAN_CHAINS $SCAN_FEEDS $lengths $SCAN_ENABLE $SCAN_MAX_LENGTH $SCAN_NO_END_PATTERN BUFx2_ASAP7_75t_R
   foreach site $LATE_CHANGE_SITES {
     add_spare_cells $site $SPARE_CELLS
   }
@@ -26,6 +28,8 @@ set_max_fanout $MAX_FANOUT [current_design]
 foreach site $LATE_CHANGE_SITES {
   pad_late_change_sites $site 2
 }
+
+drop_guides
 
 estimate_parasitics -placement
 repair_design

@@ -42,6 +42,8 @@ set ROW_MIN_WIDTH 2.0
 set THROUGH_BUS_BAND {0.38 0.73}
 set THROUGH_BUS_PITCH 0.128
 set THROUGH_BUS_FLOP SDFHx4_ASAP7_75t_L
+set THROUGH_BUS_REPEATER BUFx12f_ASAP7_75t_L
+set THROUGH_BUS_DRIVER INVx8_ASAP7_75t_L
 
 set PIN_GROUPS {
   {{prob_*} left 0.18 0.36}
@@ -53,28 +55,41 @@ set PIN_GROUPS {
 }
 
 # top logic lives in the strips and channels; flops are held to their area by guides, the cross guide
-# reaching this far along each channel from the crossing
-set CROSS_REACH 60.0
+# reaching this far along each channel from the crossing, and the result guide this share of the die width
+# beyond the result pins
+set CROSS_REACH 100.0
+set RESULT_MARGIN 0.03
 set GUIDE_PASSES 4
 set REGIONS {
-  west {u_apb.* u_clk_reset_sync.* u_pclk_reset_sync.* u_prob_ingress.* sched_rst_n*}
+  west {u_apb.* u_control.* u_clk_reset_sync.* u_pclk_reset_sync.* u_prob_ingress.* sched_rst_n*}
   north {u_value_ingress.*}
-  south {u_drain.u_result.*}
-  cross {u_operand.* u_drain.slot* u_drain.g_lane* u_drain.command* cross_rst_n*}
+  south {u_drain.u_result.* u_drain.job_done*}
+  counters {u_operand.tile* u_operand.groups_done* u_operand.start_q*}
+  cross {u_operand.* u_drain.* cross_rst_n*}
 }
 
-set SCAN_CHAINS {
-  {scan_in[22] scan_out[22] clk}
-  {scan_in[23] scan_out[23] pclk}
+# chains 0 to 21 enter the partitions behind top flops (scan_in[4s+k] feeds chain k of u_slice<s>, scan_in[16+k]
+# chain k of u_sched); chain 22 holds the remaining clk flops and chain 23 the pclk flops
+set SCAN_CHAINS {}
+set SCAN_FEEDS [dict create]
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend SCAN_CHAINS [list scan_in\[$chain\] scan_out\[$chain\] clk]
+  if {$chain < 16} {
+    dict set SCAN_FEEDS scan_in\[$chain\] [list u_slice[expr {$chain / 4}] scan_in\[[expr {$chain % 4}]\]]
+  } else {
+    dict set SCAN_FEEDS scan_in\[$chain\] [list u_sched scan_in\[[expr {$chain - 16}]\]]
+  }
 }
+lappend SCAN_CHAINS {scan_in[22] scan_out[22] clk} {scan_in[23] scan_out[23] pclk}
+set PARTITION_STAGE 3_place
 set SCAN_ENABLE scan_en
 set SCAN_MAX_LENGTH 1200
 set SCAN_NO_END_PATTERN *sync*stage1*
 
-# the value-ready logic and the APB counters change after netlist freeze
+# the value-ready logic and the counters at the channel cross change after netlist freeze
 set LATE_CHANGE_SITES {
   {u_value_ingress.rows* u_value_ingress.vw_key* u_operand.out_key*}
-  {u_control.tile_beats* u_control.groups_done* u_control.counter_value*}
+  {u_operand.tile* u_operand.groups_done*}
 }
 set SPARE_CELLS {NAND2x1 4 NOR2x1 4 INVx1 4 BUFx2 4 AO22x1 4 OAI21x1 4 XOR2x1 2}
 

@@ -1,4 +1,5 @@
-# a guide keeps the named flops inside its boxes, and other cells may enter it too
+# a guide keeps the named flops inside its boxes, and other cells may enter it too. A cell already in an
+# earlier guide stays there, so the narrower patterns go first.
 proc add_guide {name patterns boxes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -11,7 +12,7 @@ proc add_guide {name patterns boxes} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[$inst isFixed]} {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL"} {
       continue
     }
     foreach pattern $patterns {
@@ -69,4 +70,19 @@ proc grow_guides {passes max_fanout} {
     }
     puts "guides: pass [expr {$pass + 1}] added [dict size $added] cells"
   }
+}
+
+# the legalizer keeps every cell outside a guide that it does not belong to, buffers from repair included, so the
+# guides are dropped once global placement has put their members in place
+proc drop_guides {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+    incr count
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "guides: $count dropped"
 }

@@ -232,3 +232,240 @@ proc stitch_scan_chains {chains enable_port max_length no_end_pattern buffer_mas
   puts "scan: $removed unused tie cells removed"
   return $report
 }
+
+# lengths of a hardened block's chains, traced in its placed DEF from each scan_out[j] back to scan_in[j],
+# through the repeaters that repair put in
+proc def_scan_chain_lengths {def_file} {
+  if {![file readable $def_file]} {
+    error "scan: no DEF $def_file to read the block's chains from"
+  }
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+
+  set masters [dict create]
+  set drivers [dict create]
+  set inputs [dict create]
+  set out_ports [dict create]
+  set section ""
+  set statement ""
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^(COMPONENTS|NETS) } $line -> name]} {
+      set section $name
+      continue
+    }
+    if {$section eq "" || $line eq ""} {
+      continue
+    }
+    if {[string match "END *" $line]} {
+      set section ""
+      continue
+    }
+    append statement " " $line
+    if {![string match "*;" $line]} {
+      continue
+    }
+    if {$section eq "COMPONENTS"} {
+      if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> inst master]} {
+        dict set masters $inst $master
+      }
+    } elseif {[regexp {^\s*-\s+(\S+)} $statement -> net]} {
+      foreach {match inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $statement] {
+        if {$inst eq "PIN"} {
+          if {[string match scan_in* $pin]} {
+            dict set drivers $net [list PIN $pin]
+          } elseif {[string match scan_out* $pin]} {
+            dict set out_ports $pin $net
+          }
+        } elseif {$pin in {QN Q Y}} {
+          dict set drivers $net [list $inst $pin]
+        } elseif {$pin in {SI A}} {
+          dict set inputs "$inst $pin" $net
+        }
+      }
+    }
+    set statement ""
+  }
+
+  set lengths [dict create]
+  dict for {port net} $out_ports {
+    regexp {\[(\d+)\]} $port -> index
+    set length 0
+    for {set step 0} {$step < 100000} {incr step} {
+      if {![dict exists $drivers $net]} {
+        error "scan: $port of $def_file ends at net $net, which has no driver"
+      }
+      lassign [dict get $drivers $net] inst pin
+      if {$inst eq "PIN"} {
+        if {$pin ne "scan_in\[$index\]"} {
+          error "scan: $port of $def_file starts at $pin"
+        }
+        break
+      }
+      set master [dict get $masters $inst]
+      if {[string match SDFH* $master]} {
+        incr length
+        set next "$inst SI"
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set next "$inst A"
+      } else {
+        error "scan: $port of $def_file passes $inst ($master)"
+      }
+      if {![dict exists $inputs $next]} {
+        error "scan: $next of $def_file is not connected"
+      }
+      set net [dict get $inputs $next]
+    }
+    dict set lengths $index $length
+  }
+  return $lengths
+}
+
+# chain lengths of every block that a feed enters: {scan_in[k] length}
+proc feed_lengths {feeds block_root stage} {
+  set block [ord::get_db_block]
+  set by_master [dict create]
+  set lengths [dict create]
+  dict for {port feed} $feeds {
+    lassign $feed inst_name pin_name
+    set master [[[$block findInst $inst_name] getMaster] getName]
+    if {![dict exists $by_master $master]} {
+      dict set by_master $master [def_scan_chain_lengths $block_root/$master/$stage.def]
+    }
+    regexp {\[(\d+)\]} $pin_name -> index
+    dict set lengths $port [dict get $by_master $master $index]
+  }
+  return $lengths
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# at the top, a chain whose scan input feeds a block (feeds: scan_in[k] -> {instance pin}) takes top flops in
+# front of the block's own chain, as many as keep the whole chain within max_length, and the other chains end
+# at their scan output. Each flop joins the nearest chain end (block pin or scan output) that still has room.
+proc stitch_joined_chains {chains feeds lengths enable_port max_length no_end_pattern buffer_master} {
+  set block [ord::get_db_block]
+  set by_clock [dict create]
+  foreach inst [scan_flops] {
+    dict lappend by_clock [source_port [$inst findITerm CLK]] $inst
+  }
+  set enable_net [port_net $enable_port]
+  set band [expr {10 * [$block getDbUnitsPerMicron]}]
+  set report {}
+
+  foreach source [dict keys $by_clock] {
+    set domain_chains [lsearch -all -inline -index 2 -exact $chains $source]
+    if {[llength $domain_chains] == 0} {
+      error "scan: [llength [dict get $by_clock $source]] flops on clock '$source' have no chain"
+    }
+
+    # chain ends and the room left on each
+    set ends {}
+    set room {}
+    foreach chain $domain_chains {
+      lassign $chain scan_in scan_out
+      if {[dict exists $feeds $scan_in]} {
+        lassign [dict get $feeds $scan_in] inst_name pin_name
+        lappend ends [iterm_centre [[$block findInst $inst_name] findITerm $pin_name]]
+        lappend room [expr {$max_length - [dict get $lengths $scan_in]}]
+      } else {
+        lappend ends [port_centre $scan_out]
+        lappend room $max_length
+      }
+    }
+
+    set flops [dict get $by_clock $source]
+    set pairs {}
+    set index 0
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      set chain_index 0
+      foreach end $ends {
+        lassign $end ex ey
+        lappend pairs [list [expr {abs($x - $ex) + abs($y - $ey)}] $index $chain_index]
+        incr chain_index
+      }
+      incr index
+    }
+    set assigned [dict create]
+    set members [lrepeat [llength $domain_chains] {}]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance index chain_index
+      if {[dict exists $assigned $index] || [lindex $room $chain_index] <= 0} {
+        continue
+      }
+      dict set assigned $index $chain_index
+      lset room $chain_index [expr {[lindex $room $chain_index] - 1}]
+      lset members $chain_index [concat [lindex $members $chain_index] [list [lindex $flops $index]]]
+    }
+    if {[dict size $assigned] < [llength $flops]} {
+      error "scan: [expr {[llength $flops] - [dict size $assigned]}] flops on '$source' find no room on a chain"
+    }
+
+    foreach chain $domain_chains end $ends chain_members $members {
+      lassign $chain scan_in scan_out
+      set joined [dict exists $feeds $scan_in]
+      if {[llength $chain_members] == 0} {
+        if {!$joined} {
+          error "scan: chain $scan_out is left without flops"
+        }
+        lappend report [list $scan_in $scan_out $source 0 [dict get $lengths $scan_in]]
+        continue
+      }
+
+      # the chain runs from its scan input to its end, and a top-only chain must not end on a synchronizer's first stage
+      set ordered [serpentine_order $chain_members $band]
+      lassign $end ex ey
+      lassign [[lindex $ordered 0] getLocation] x0 y0
+      lassign [[lindex $ordered end] getLocation] x1 y1
+      if {abs($x0 - $ex) + abs($y0 - $ey) < abs($x1 - $ex) + abs($y1 - $ey)} {
+        set ordered [lreverse $ordered]
+      }
+      set last [lindex $ordered end]
+      if {!$joined && [llength $ordered] > 1 && [string match $no_end_pattern [$last getName]]} {
+        set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
+      }
+
+      set previous [port_net $scan_in]
+      foreach inst $ordered {
+        [$inst findITerm SI] connect $previous
+        [$inst findITerm SE] connect $enable_net
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      if {$joined} {
+        lassign [dict get $feeds $scan_in] inst_name pin_name
+        set pin [[$block findInst $inst_name] findITerm $pin_name]
+        $pin disconnect
+        $pin connect $previous
+        lappend report [list $scan_in $scan_out $source [llength $ordered] [dict get $lengths $scan_in]]
+      } else {
+        set buffer [drive_scan_out $scan_out $previous $buffer_master]
+        lassign [[lindex $ordered end] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend report [list $scan_in $scan_out $source [llength $ordered] 0]
+      }
+    }
+  }
+
+  set removed [remove_dangling_ties]
+  foreach chain $report {
+    lassign $chain scan_in scan_out source length block_length
+    puts "scan: $scan_in -> $scan_out on $source, $length flops at the top and $block_length in the block, [expr {$length + $block_length}] in all"
+  }
+  puts "scan: $removed unused tie cells removed"
+  return $report
+}

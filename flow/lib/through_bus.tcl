@@ -14,7 +14,7 @@ proc is_repeater {inst} {
 }
 
 proc flop_behind {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set next "NULL"
     foreach term [$net getITerms] {
       if {![$term isOutputSignal]} {
@@ -34,7 +34,7 @@ proc flop_behind {net} {
 }
 
 proc flop_ahead {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set next "NULL"
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} {
@@ -87,10 +87,8 @@ proc place_through_bus_pins {in_prefix out_prefix layer band pitch} {
   }
 }
 
-# places the flop behind (or ahead of) each port in the row at the pin's height, packed from the strip's
-# outer edge, on free sites only, and fixes it so that placement keeps the bit order; repair neither moves
-# nor sizes a fixed cell, so each flop takes the given master (the same pins) before it is placed
-proc place_flops_at_pins {ports strip_x0 strip_x1 from_west master_name} {
+# rows that reach into the strip from x0 to x1 (um), and the placed cells there by row, as {xMin xMax} in dbu
+proc strip_rows {strip_x0 strip_x1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set left [expr {round($strip_x0 * $dbu)}]
@@ -112,8 +110,63 @@ proc place_flops_at_pins {ports strip_x0 strip_x1 from_west master_name} {
       dict lappend used [$box yMin] [list [$box xMin] [$box xMax]]
     }
   }
-  set site [[lindex $rows 0] getSite]
-  set site_width [$site getWidth]
+  return [list $left $right $rows $used]
+}
+
+# the strip's row nearest to y (dbu)
+proc nearest_row {rows y} {
+  set best ""
+  foreach row $rows {
+    set box [$row getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# fixes inst on the first free sites of row within left..right, packed from one side, and records it in the
+# caller's used dict
+proc fix_in_row {inst row left right from_west used_name} {
+  upvar $used_name used
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set row_x0 [expr {max($left, [$box xMin])}]
+  set row_x1 [expr {min($right, [$box xMax])}]
+  set intervals [expr {[dict exists $used [$box yMin]] ? [dict get $used [$box yMin]] : {}}]
+  for {set step 0} {$step * $site_width + $width <= $row_x1 - $row_x0} {incr step} {
+    if {$from_west} {
+      set candidate [expr {$row_x0 + $step * $site_width}]
+    } else {
+      set candidate [expr {$row_x1 - $width - $step * $site_width}]
+    }
+    set candidate [expr {[$box xMin] + (($candidate - [$box xMin]) / $site_width) * $site_width}]
+    set free 1
+    foreach interval $intervals {
+      if {$candidate < [lindex $interval 1] && $candidate + $width > [lindex $interval 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $candidate [$box yMin]
+      $inst setPlacementStatus FIRM
+      dict lappend used [$box yMin] [list $candidate [expr {$candidate + $width}]]
+      return
+    }
+  }
+  error "through-bus: no free site for [$inst getName] in row [$row getName]"
+}
+
+# places the flop behind (or ahead of) each port in the row at the pin's height, packed from the strip's
+# outer edge, on free sites only, and fixes it so that placement keeps the bit order; repair neither moves
+# nor sizes a fixed cell, so each flop takes the given master (the same pins) before it is placed
+proc place_flops_at_pins {ports strip_x0 strip_x1 from_west master_name} {
+  set block [ord::get_db_block]
+  lassign [strip_rows $strip_x0 $strip_x1] left right rows used
   set placed 0
   foreach port $ports {
     set bterm [$block findBTerm $port]
@@ -124,52 +177,78 @@ proc place_flops_at_pins {ports strip_x0 strip_x1 from_west master_name} {
     }
     $flop swapMaster [[ord::get_db] findMaster $master_name]
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    foreach row $rows {
-      set box [$row getBBox]
-      set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $row]
-      }
-    }
-    set row [lindex $best 1]
-    set box [$row getBBox]
-    set width [[$flop getMaster] getWidth]
-    set row_x0 [expr {max($left, [$box xMin])}]
-    set row_x1 [expr {min($right, [$box xMax])}]
-    set intervals [expr {[dict exists $used [$box yMin]] ? [dict get $used [$box yMin]] : {}}]
-    set x ""
-    set candidates {}
-    for {set step 0} {$step * $site_width + $width <= $row_x1 - $row_x0} {incr step} {
-      if {$from_west} {
-        lappend candidates [expr {$row_x0 + $step * $site_width}]
-      } else {
-        lappend candidates [expr {$row_x1 - $width - $step * $site_width}]
-      }
-    }
-    foreach candidate $candidates {
-      set candidate [expr {[$box xMin] + (($candidate - [$box xMin]) / $site_width) * $site_width}]
-      set free 1
-      foreach interval $intervals {
-        if {$candidate < [lindex $interval 1] && $candidate + $width > [lindex $interval 0]} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        set x $candidate
-        break
-      }
-    }
-    if {$x eq ""} {
-      error "through-bus: no free site for [$flop getName] in row [$row getName]"
-    }
-    $flop setOrient [$row getOrient]
-    $flop setLocation $x [$box yMin]
-    $flop setPlacementStatus FIRM
-    dict lappend used [$box yMin] [list $x [expr {$x + $width}]]
+    set row [nearest_row $rows [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    fix_in_row $flop $row $left $right $from_west used
     incr placed
   }
   puts "through-bus: $placed flops fixed beside their pins"
+}
+
+# one repeater per channel (strips as {x0 x1}, west to east) in front of each stage-2 flop, in the flop's row.
+# The repeaters, the drivers beside stage 1 and the nets between them are fixed and kept from repair, so that
+# no unbuffered stretch is longer than a partition and repair does not scatter buffers along the bus.
+proc add_through_bus_repeaters {out_ports channels master_name driver_name west_strip} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set strips {}
+  foreach channel $channels {
+    lappend strips [strip_rows {*}$channel]
+  }
+  set added 0
+  set repeaters {}
+  set drivers {}
+  lassign [strip_rows {*}$west_strip] west_left west_right west_rows west_used
+  foreach port $out_ports {
+    set flop [flop_behind [[$block findBTerm $port] getNet]]
+    if {$flop eq ""} {
+      error "through-bus: no flop at $port"
+    }
+    set load [$flop findITerm D]
+    lassign [$flop getLocation] x y
+    for {set index [expr {[llength $strips] - 1}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $strips $index] left right rows used
+      set net [$load getNet]
+      set name [regsub -all {\W} "through_repeater_${added}_[$flop getName]" _]
+      set repeater [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_y]
+      $load disconnect
+      $load connect $output
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      fix_in_row $repeater [nearest_row $rows $y] $left $right 1 used
+      lset strips $index 3 $used
+      lappend repeaters $repeater
+      set load [$repeater findITerm A]
+      incr added
+    }
+
+    # the gates that synthesis left between stage 1 and the first repeater go beside stage 1, strong enough
+    # for the first stretch
+    set net [$load getNet]
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isOutputSignal] && [is_repeater $inst] && ![$inst isFixed]} {
+          set strong [expr {[string match INV* [[$inst getMaster] getName]] ? $driver_name : $master_name}]
+          $inst swapMaster [[ord::get_db] findMaster $strong]
+          lassign [[flop_behind [[$inst findITerm A] getNet]] getLocation] x y
+          fix_in_row $inst [nearest_row $west_rows $y] $west_left $west_right 1 west_used
+          lappend drivers $inst
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  foreach driver $drivers {
+    $driver setDoNotTouch 1
+    [[$driver findITerm Y] getNet] setDoNotTouch 1
+  }
+  foreach repeater $repeaters {
+    $repeater setDoNotTouch 1
+    [[$repeater findITerm A] getNet] setDoNotTouch 1
+    [[$repeater findITerm Y] getNet] setDoNotTouch 1
+  }
+  puts "through-bus: $added repeaters fixed in [llength $channels] channels, [llength $drivers] drivers beside stage 1"
 }
