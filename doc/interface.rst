@@ -111,10 +111,8 @@ only then. The slave acts on an access only in the cycle in which it completes. 
 complete in their first access cycle, with these exceptions:
 
 * A counter read (``TILES``, ``GROUPS_DONE``) holds ``apb_pready`` low until the counter has
-  come back through the handshake. With the clocks at their nominal rates this takes a few
-  wait states, never more than 8.
-* A counter read that finds the previous handshake still closing waits for it first (at most
-  3 more wait states).
+  come back through the handshake and the handshake has closed (request and acknowledge both
+  low again), which takes a few wait states.
 * ``apb_pready`` is low while ``pclk`` logic is in reset (see Resets).
 
 Register map
@@ -143,8 +141,8 @@ Offset 0x024 is kept free for the second late change and is unmapped in the base
 while the synchronized acknowledge is high, or while the synchronized ``clk`` busy is high.
 The ``clk`` busy rises when the ``clk`` side starts a job and falls when the job's last result
 beat has been taken. ``BUSY`` therefore reads 1 from the cycle after a ``START`` write
-completes. It also reads 1 while the handshake of a counter read closes, for up to three
-``pclk`` cycles after that read completes. ``STATUS.CLK_RESET`` is 1 while the ``clk`` domain
+completes. A counter read completes only once its handshake has closed, so it leaves no busy
+state behind. ``STATUS.CLK_RESET`` is 1 while the ``clk`` domain
 is in reset. It follows the reset within three ``pclk`` cycles at each edge. After power-up,
 ``STATUS`` reads 0 once both domains are out of reset.
 
@@ -152,9 +150,11 @@ is in reset. It follows the reset within three ``pclk`` cycles at each edge. Aft
 end of a job it is the sum over the job's groups of the tile counts of all pairs.
 ``GROUPS_DONE`` counts the group-end markers and is ``LAST_GROUP`` + 1 at the end of a job. Both
 clear when a job starts and when the clk domain is reset, and hold their value after the job.
-A read returns the counter at a ``clk`` edge between the request and the acknowledge, so a read
-during a job returns a value that lies between the counts at the start and at the end of the
-access.
+A read returns the counter as it stood two ``clk`` cycles before a ``clk`` edge between the
+request and the acknowledge, because the counts are kept at the operand register and reach the
+control logic through one register. The request itself takes more than two ``clk`` cycles to
+cross, so a read during a job still returns a value that lies between the counts at the start
+and at the end of the access.
 
 The configuration registers read back what was last written. Because writes are refused while
 busy, they hold the configuration of the running job, except after a ``pclk`` reset during a
@@ -220,9 +220,9 @@ Where requests meet
        busy from the first on.
    * - configuration write right after ``START``
      - ``PSLVERR``, register unchanged (review finding DR-7).
-   * - configuration write or ``START`` within three ``pclk`` cycles after a counter read
-     - Either accepted or refused with ``PSLVERR``, which one is free. Software polls
-       ``STATUS.BUSY`` before configuring.
+   * - configuration write or ``START`` right after a counter read
+     - Accepted when the unit is idle, because the read completes only once its handshake has
+       closed.
    * - ``START`` or counter read within three ``pclk`` cycles after the job's last result
      - ``START`` may still get ``PSLVERR`` until ``BUSY`` reads 0. A counter read is accepted
        and returns the final count.

@@ -526,8 +526,8 @@ global placement. The rules are:
   chain and bit 23 its ``pclk`` chain.
 
 The top has more ``clk`` flops than one chain may hold (the through-bus alone has 1,072). Its
-``clk`` flops beyond the 1,200 of chain 22 are stitched at the top in front of the partition
-chains on bits 0 to 21, and every joined chain stays within 1,200 flops. ``scan_en`` and the
+``clk`` flops are stitched by location in front of the partition chains on bits 0 to 21, as far
+as each joined chain stays within 1,200 flops, and chain 22 takes the rest. ``scan_en`` and the
 clock gates' test enables are driven through a buffer tree. In the RTL the partitions tie ``scan_out``
 to 0 and leave ``scan_in`` unread, and the top wires the partition chains to its own ports and
 ties bits 22 and 23 of its ``scan_out`` to 0.
@@ -600,7 +600,20 @@ closed in the flat timing run.
 Exceptions
 ----------
 
-There is no multicycle or false path inside one clock. Between ``clk`` and ``pclk`` every path
+There is no multicycle path. In ``func`` ``scan_en`` is held at 0 by case analysis, because
+functional operation keeps it low and ``shift`` times the scan paths at 10 ns. At the top three
+setup-only false paths stand in ``func``, each with its reason in the constraints, and hold stays
+timed on all of them:
+
+* from ``scan_in[0]`` to ``scan_in[22]``, and to ``scan_out[0]`` to ``scan_out[22]``, because
+  the scan ports carry data only in ``shift``;
+* from the output of the ``clk`` reset synchronizer to ``prob_ready``, ``val_ready`` and
+  ``res_valid``. The gating only ever pulls these outputs low. Its release edge never reaches a
+  port, because the ready and valid flops behind the gate are still in reset when the
+  synchronizer releases, which the RTL assertion ``release_quiet`` in ``avu`` checks in every
+  testbench run.
+
+Between ``clk`` and ``pclk`` every path
 is bounded with a maximum delay of one ``clk`` period (1,000 ps, clock latency ignored) and
 exempt from hold. The reason is that every crossing passes a two-flop synchronizer or is data
 held stable by the four-phase handshake for at least two cycles of the receiving clock. The
