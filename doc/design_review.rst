@@ -4,10 +4,9 @@ Schongau-AVU design review
 
 The architecture plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases through it, and each
-finding below comes with its failing case. The plan was then corrected. The change to the
-walker, the drain and the ``pclk`` reset that these fixes caused was reviewed again in the same
-way, which gave the cases R2-1 to R2-3. Both reviews worked on paper, and nothing was
-simulated or built for them.
+finding below comes with its failing case. The plan was then corrected. A second reading of
+the plan and the requirements gave the cases R2-1 to R2-3, and the change they caused is R2-A.
+Both readings worked on paper, and nothing was simulated or built for them.
 
 Each row names the testbench run (``+test=NAME``), the RTL assertion (by module) or the layout
 check (by make target) that covers the finding. A finding counts as closed when that check
@@ -75,7 +74,7 @@ passes, and the results are recorded in ``runs/``.
        group-end marker appears, and the second late change would merge its skipped
        pair-tiles into the next group's count.
      - ``op_group_end`` is sent for every group, with ``op_valid`` low for an empty group.
-     - ``+test=empty_group``
+     - ``+test=empty``
    * - DR-7
      - serious
      - A ``THRESH`` write right after ``START`` lands while the synchronized busy still reads
@@ -131,7 +130,7 @@ passes, and the results are recorded in ``runs/``.
        as zeros.
      - The walker finishes a group only after every drain command of the previous group has
        been issued.
-     - ``+test=empty_group``
+     - ``+test=empty``
    * - R2-2
      - serious
      - In every group rows 0 and 8 keep all 64 tiles and rows i and i+8 (i = 1 to 7) keep only
@@ -152,11 +151,11 @@ passes, and the results are recorded in ``runs/``.
      - ``+test=pclk_reset``
    * - R2-A
      - change
-     - The architecture change caused by R2-1 to R2-3, reviewed as above.
+     - The architecture change caused by R2-1 to R2-3.
      - Local accumulators of 26 bits with the extended first window. Pair order falls back to
        the pair with the most tiles. The drain-side table of a group is loaded only after the
        previous group's drain commands. Per-row undrained flags are set at a pair's last
        flush and released by ``dc_done``. Two extra ``pclk`` reset flops.
-     - ``+test=mirror``, ``+test=case2``, ``+test=empty_group``, ``+test=pclk_reset``,
+     - ``+test=mirror``, ``+test=case2``, ``+test=empty``, ``+test=pclk_reset``,
        ``+test=random``, assertions in ``avu_slice`` (shadow chain empty by the next flush, no
        drain read of a word awaiting write-back) and ``avu_sched`` (mask to first operand beat)
