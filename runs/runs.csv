@@ -1,3 +1,8 @@
 run,level,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,note
 avu_place_1,avu,3_place,-139.7,-3.2,,,,,counters at the channel cross; scan and reset-release exceptions; joined scan chains; through-bus repeaters
 avu_place_2,avu,3_place,57.9,0.0,-5.8,,,113107,guides dropped before repair; counter and result guides; through-bus drivers fixed
+avu_slice_4_cts_1,avu_slice,4_cts,33.4,0.0,5.2,,,8624,SLVT clock tree with a skew limit of 25 ps; constraints read again after the tree; setup and hold repaired at SS and FF
+avu_slice_5_route_1,avu_slice,5_1_grt,25.5,0.0,7.3,11,,8675,register file moved to x 71.28 and value macros lowered by 2.16 um; global route from 525 tracks over capacity to 11
+avu_slice_5_route_2,avu_slice,6_final,32.6,0.0,7.8,11,0,8675,M5 blocked over the register file pin column; router violations from 4 to 0; extracted; utilization 45.53%
+avu_sched_5_route_1,avu_sched,5_1_grt,79.6,0.0,6.0,1259,,15648,channels 17.28 um; gap above the north row 6.72 um and between the rows 15.36 um; global route from 13740 tracks over capacity to 1259; detailed route not started
+avu_slice_5_route_3,avu_slice,6_final,37.1,0.0,7.1,6,0,8676,buffers on the inputs that drove gates from the pin (repair removed the one on vw_valid); tree routing and extraction run again; utilization 45.54%

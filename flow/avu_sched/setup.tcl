@@ -34,11 +34,13 @@ set TAP_DISTANCE 25
 set ROW_MIN_WIDTH 4.0
 
 # probability buffer: two rows of four at the north, bank 0 on top, each pair facing its pins into a channel;
-# the strip east of the macros holds the operand and drain port registers
-set BANK_CHANNEL 15.12
+# the strip east of the macros holds the operand and drain port registers. The gaps above each row carry the
+# bits that cross a pair to the other channel. At 2.4 um both overflowed in global routing, and the gap between
+# the rows, which also takes the north row's wires, still did at 6.72 um, so it is 15.36 um and the top gap 6.72.
+set BANK_CHANNEL 17.28
 set BANK_WEST_EDGE 0.432
-set BANK_TOP_GAP 1.32
-set BANK_ROW_GAP 2.16
+set BANK_TOP_GAP 5.64
+set BANK_ROW_GAP 15.12
 
 # orientation of each macro, in the order of their sorted instance names
 set MACRO_ORIENTS {
@@ -71,3 +73,17 @@ set SPARE_CELLS {NAND2x1 4 NOR2x1 4 INVx1 4 BUFx2 4 AO22x1 4 OAI21x1 4 XOR2x1 2}
 
 set PLACE_DENSITY 0.62
 set MAX_FANOUT 24
+
+# clock tree and repair after it. The tree takes SLVT buffers, whose insertion delay of about 190 ps
+# (300 with RVT) leaves less to the derates on paths between branches.
+set CLOCK_BUFFERS {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CLOCK_MAX_SKEW 25
+set MIN_CLOCK_LAYER M4
+set SETUP_MARGIN 10
+set HOLD_MARGIN 5
+set SHIFT_SDC_FILES {constraints/avu_sched.shift.sdc constraints/avu_sched.drivers.sdc}
+
+# routing and fill
+set ROUTING_ADJUSTMENT 0.25
+set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

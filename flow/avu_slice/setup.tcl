@@ -35,10 +35,14 @@ set TAP_DISTANCE 25
 # value macros: two pairs in the north corners, each pair facing its pins into its own channel
 set VALUE_MACRO_CHANNEL 12.96
 set VALUE_MACRO_EDGE 1.728
-set VALUE_MACRO_TOP_GAP 1.32
+# the gap above the value macros carries the bits that cross over a pair to its channel, 3.48 um (16 tracks
+# of M2 and M4 each after the rails) where 1.32 overflowed in global routing
+set VALUE_MACRO_TOP_GAP 3.48
 
-# register file above the drain pins, just east of the middle, pins facing west
-set REGFILE_ORIGIN {82.08 6.48}
+# register file just east of the middle, pins facing west. It ends 13.7 um short of the east pair, so that
+# the wires into that pair's channel pass under macro 2 over the full height; at 82.08 they had to squeeze
+# between the register file and macro 2, which overflowed in global routing.
+set REGFILE_ORIGIN {71.28 6.48}
 
 # orientation of each macro, in the order of their sorted instance names
 set MACRO_ORIENTS {
@@ -65,3 +69,17 @@ set SCAN_NO_END_PATTERN *sync*stage1*
 
 set PLACE_DENSITY 0.62
 set MAX_FANOUT 24
+
+# clock tree and repair after it. The tree takes SLVT buffers, whose insertion delay of about 190 ps
+# (300 with RVT) leaves less to the derates on paths between branches.
+set CLOCK_BUFFERS {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CLOCK_MAX_SKEW 25
+set MIN_CLOCK_LAYER M4
+set SETUP_MARGIN 10
+set HOLD_MARGIN 5
+set SHIFT_SDC_FILES {constraints/avu_slice.shift.sdc constraints/avu_slice.drivers.sdc}
+
+# routing and fill
+set ROUTING_ADJUSTMENT 0.15
+set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,23 @@
+source flow/avu_slice/setup.tcl
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+
+if {$::env(STAGE) eq "tree"} {
+  load_stage_corners 3_place
+  source flow/lib/cts.tcl
+  report_corners 4_1_tree
+  save_stage 4_1_tree
+  exit
+}
+
+# scan_en is held at 1 here, so the shift paths get a hold pass of their own
+set ::clock_tree_built 1
+load_stage_corners 4_1_tree $SHIFT_SDC_FILES
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+connect_supplies
+report_corners 4_cts_shift
+save_stage 4_cts

@@ -1,0 +1,40 @@
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+set_max_fanout $MAX_FANOUT [current_design]
+
+# an input that reaches gates straight from the pin gets a buffer of its own; flops, buffers and
+# inverters at the pin are left as they are
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set gates 0
+  foreach term [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB|SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {$gates == 0} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+}
+
+clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER -max_skew $CLOCK_MAX_SKEW
+report_cts
+
+# the constraints are read again so that the port budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+connect_supplies
