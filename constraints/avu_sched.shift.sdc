@@ -3,9 +3,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# the chains shift with scan_en held at 1
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -25,8 +22,9 @@ set outside [at_mean_arrival clk]
 set budget 5500
 
 # scan chains
-set_input_delay {*}$outside -max $budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# scan_en is timed as an input, so its buffer tree to every scan flop and clock gate is checked at the shift period
+set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

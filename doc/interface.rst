@@ -151,7 +151,7 @@ end of a job it is the sum over the job's groups of the tile counts of all pairs
 ``GROUPS_DONE`` counts the group-end markers and is ``LAST_GROUP`` + 1 at the end of a job. Both
 clear when a job starts and when the clk domain is reset, and hold their value after the job.
 A read returns the counter as it stood two ``clk`` cycles before a ``clk`` edge between the
-request and the acknowledge, because the counts are kept at the operand register and reach the
+request and the acknowledge, because the counts are kept at the distribution register and reach the
 control logic through one register. The request itself takes more than two ``clk`` cycles to
 cross, so a read during a job still returns a value that lies between the counts at the start
 and at the end of the access.
@@ -235,9 +235,12 @@ Where requests meet
 Resets
 ======
 
-No port accepts a transfer while the logic behind it is in reset. ``prob_ready`` and
-``val_ready`` fall at the instant ``rst_n`` falls, and ``apb_pready`` at the instant
-``presetn`` falls.
+No port accepts a transfer while the logic behind it is in reset. ``prob_ready``,
+``val_ready`` and ``res_valid`` fall at the instant ``rst_n`` falls, and ``apb_pready`` at the
+instant ``presetn`` falls. ``rst_n`` must stay low for at least four ``clk`` cycles with the
+clock running, and ``presetn`` for at least four ``pclk`` cycles, so that the reset reaches
+every register copy in the partitions before it ends. The APB master drops ``apb_psel`` while
+``presetn`` is low, as APB requires, so an access open when ``presetn`` falls is abandoned.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +256,9 @@ No port accepts a transfer while the logic behind it is in reset. ``prob_ready``
      - Unaffected, the running job goes on.
      - As ``clk`` alone.
    * - results
-     - A beat already offered can be taken at the first ``clk`` edge after ``rst_n`` falls.
-       From that edge ``res_valid`` is low until the next job has results. The rest of the
-       job is lost.
+     - A beat offered when ``rst_n`` falls is withdrawn at that instant without transfer,
+       and ``res_valid`` stays low until the next job has results. The rest of the job is
+       lost.
      - Unaffected, the job finishes with its captured configuration.
      - As ``clk`` alone.
    * - APB
@@ -281,9 +284,9 @@ After a reset ends:
   data 0, or without error with the counter captured before the reset or 0. Which one depends
   on the point of the handshake and is free.
 * ``pclk`` reset. ``apb_pready`` stays low through the fourth ``pclk`` edge after ``presetn``
-  rises, while the synchronizer and the two reset flops behind it clear. An access offered
-  earlier is held with wait states and completes at the fifth edge at the earliest, on the
-  reset register values. A job still running keeps ``BUSY`` at 1, so configuration writes and
+  rises, while the synchronizer and the two reset flops behind it clear. An access whose setup
+  phase begins in that time is held with wait states and completes at the fifth edge at the
+  earliest, on the reset register values. A job still running keeps ``BUSY`` at 1, so configuration writes and
   ``START`` are refused until it ends.
 * ``START`` and ``pclk`` reset. A ``START`` that completed before ``presetn`` fell starts its
   job with the complete configuration written before it. A ``START`` whose access was open when

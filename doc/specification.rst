@@ -482,9 +482,16 @@ a stable configuration for that long, which is ample for the ``clk`` side to cap
 written configuration or not at all (review case R2-3).
 
 To hold the rule that no port accepts a transfer while the logic behind it is in reset,
-``prob_ready`` and ``val_ready`` are ANDed with ``clk_rst_sync_n``, and ``apb_pready`` with both
-``preset_sync_n`` and ``preset_q_n``. These act from the first instant of a reset because the
-synchronizer outputs assert asynchronously.
+``prob_ready``, ``val_ready`` and ``res_valid`` are ANDed with ``clk_rst_sync_n``, and
+``apb_pready`` with both ``preset_sync_n`` and ``preset_q_n``. These act from the first instant
+of a reset because the synchronizer outputs assert asynchronously.
+
+The slices see the ``clk`` reset three edges after the top and ``u_sched`` two edges after,
+so ``rst_n`` must stay low for at least four ``clk`` cycles with the clock running. A shorter
+pulse could let a partition that is not yet in reset hand the top a credit (``pi_credit``,
+``dc_credit``) that the top's reset has already cleared. The clk-side synchronizer of the
+handshake request has no reset, like the status synchronizers, so a request that is still high
+across a ``clk`` reset is never seen as a new rising edge.
 
 Reset of one domain
 -------------------
@@ -620,8 +627,11 @@ held stable by the four-phase handshake for at least two cycles of the receiving
 ``rst_n`` and ``presetn`` inputs are asynchronous and reach only their reset synchronizers, so
 their paths are bounded at 1,000 ps in the same way instead of being timed to a clock. Release
 is synchronous, and the testbench asserts in its reset runs that no ready output is high while
-its domain is in reset. In ``shift`` ``scan_en`` is held at 1 by case
-analysis.
+its domain is in reset. In ``shift`` the partitions time ``scan_en`` as an input at the shift
+period, so their scan-enable trees are checked there. The top holds ``scan_en`` at 1 by case
+analysis in ``shift``, because its tree reaches both ``clk`` and ``pclk`` flops and the crossing
+bound between the clocks would apply to it, so the top's own part of the tree is not timed in
+either mode. This is listed as open in the README.
 
 Floorplan
 =========
