@@ -30,6 +30,9 @@ place-%: build/%/3_place.odb
 picture-%: runs/%_place.png
 	@true
 
+picture-overview: runs/overview.png
+	@true
+
 # each stage saves a database and a DEF, and a later stage starts from the one before it
 build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl \
     constraints/%.sdc constraints/%.drivers.sdc $(LAYOUT_LIBRARY) $$(BLOCK_VIEWS_$$*)
@@ -41,6 +44,11 @@ build/%/3_gpl.odb build/%/3_gpl.def: build/%/2_floorplan.odb flow/%/place.tcl
 
 build/%/3_place.odb build/%/3_place.def: build/%/3_gpl.odb flow/%/place.tcl
 	STAGE=place $(LAYOUT) flow/$*/place.tcl > $(@D)/logs/3_place.log 2>&1 || { tail -n 30 $(@D)/logs/3_place.log; exit 1; }
+
+# the small picture at the head of the README: one slice, where the cells still show at this scale
+runs/overview.png: build/avu_slice/3_place.def flow/lib/picture.tcl
+	LEVEL=avu_slice PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 $(PICTURE) flow/lib/picture.tcl > build/avu_slice/logs/picture_overview.log 2>&1
+	@test -s $@
 
 runs/%_place.png: build/%/3_place.def flow/lib/picture.tcl
 	LEVEL=$* PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/lib/picture.tcl > build/$*/logs/picture.log 2>&1

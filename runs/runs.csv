@@ -6,3 +6,6 @@ avu_slice_5_route_1,avu_slice,5_1_grt,25.5,0.0,7.3,11,,8675,register file moved 
 avu_slice_5_route_2,avu_slice,6_final,32.6,0.0,7.8,11,0,8675,M5 blocked over the register file pin column; router violations from 4 to 0; extracted; utilization 45.53%
 avu_sched_5_route_1,avu_sched,5_1_grt,79.6,0.0,6.0,1259,,15648,channels 17.28 um; gap above the north row 6.72 um and between the rows 15.36 um; global route from 13740 tracks over capacity to 1259; detailed route not started
 avu_slice_5_route_3,avu_slice,6_final,37.1,0.0,7.1,6,0,8676,buffers on the inputs that drove gates from the pin (repair removed the one on vw_valid); tree routing and extraction run again; utilization 45.54%
+place_all_1,avu_slice,3_place,23.5,0.0,,,,,all levels from commit 1b1d0af
+place_all_1,avu_sched,3_place,116.3,0.0,,,,,all levels from commit 1b1d0af
+place_all_1,avu,3_place,70.7,0.0,,,,,all levels from commit 1b1d0af; partitions as placed abstracts

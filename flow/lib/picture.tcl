@@ -6,7 +6,11 @@ read_def $::env(PICTURE_DEF)
 
 # cell outlines only, at a scale where the placer still draws them; the supply straps and block
 # obstructions would cover the placement
-save_image -resolution 0.15 \
+set resolution 0.15
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/* false} \
   -display_option {Layers/* false} \
   -display_option {Instances/Physical/* false} \
