@@ -121,6 +121,6 @@ module avu_control (
     end
   end
 
-  start_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1) new_request & ~request_read |-> ~busy);
+  start_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && (new_request & ~request_read) |-> ~busy);
 
 endmodule

@@ -312,24 +312,24 @@ module avu_drain
   // checks
   // each waits until its reset copy has been high for three samples, because that copy trails the
   // reset synchronizer and starts unknown
-  command_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    dc_valid |-> (write_pointer - head_pointer) < (COMMAND_BITS + 1)'(DC_CREDITS));
+  command_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && (dc_valid) |-> (write_pointer - head_pointer) < (COMMAND_BITS + 1)'(DC_CREDITS));
 
   for (genvar s = 0; s < SLICES; s++) begin : g_return_check
-    return_to_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-      dr_rvalid[s] |-> ~slot_valid[dr_rtag[s]] & ({1'b0, TAG_BITS'(dr_rtag[s] - read_slot)} < (allocate_pointer - read_pointer)));
+    return_to_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && (dr_rvalid[s]) |-> ~slot_valid[dr_rtag[s]] & ({1'b0, TAG_BITS'(dr_rtag[s] - read_slot)} < (allocate_pointer - read_pointer)));
   end
 
   for (genvar slot = 0; slot < RETURN_SLOTS; slot++) begin : g_slot_check
-    one_return_per_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1) $onehot0(slot_hit[slot]));
+    one_return_per_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> ($onehot0(slot_hit[slot])));
   end
 
-  select_matches_pointer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1) read_select == RETURN_SLOTS'(1) << read_slot);
+  select_matches_pointer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> (read_select == RETURN_SLOTS'(1) << read_slot));
 
-  one_row_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1) ~(received_next[0][5] & received_next[1][5]));
+  one_row_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> (~(received_next[0][5] & received_next[1][5])));
 
-  accumulator_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1)
-    take_word |-> ($signed(word[31:0]) > -33554432) & ($signed(word[31:0]) < 33554432)
+  accumulator_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && (take_word) |-> ($signed(word[31:0]) > -33554432) & ($signed(word[31:0]) < 33554432)
                 & ($signed(word[63:32]) > -33554432) & ($signed(word[63:32]) < 33554432));
 
 endmodule

@@ -92,7 +92,7 @@ module avu_operand_stage (
     end
   end
 
-  quiet_after_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1) start_q |-> ~out_valid & ~out_group_end);
-  tiles_sum_current: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1) tile_done |-> tiles_plus == tiles + 32'd1);
+  quiet_after_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && (start_q) |-> ~out_valid & ~out_group_end);
+  tiles_sum_current: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 && (tile_done) |-> tiles_plus == tiles + 32'd1);
 
 endmodule

@@ -91,6 +91,6 @@ module avu_prob_ingress
     end
   end
 
-  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1) credits <= 3'(PI_CREDITS));
+  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> (credits <= 3'(PI_CREDITS)));
 
 endmodule

@@ -49,6 +49,6 @@ module avu_value_ingress
   assign vw_key = rows[9:0];
   assign vw_rows = rows;
 
-  row_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 1) !== 1'b1 || $past(rst_n, 2) !== 1'b1) rows <= 11'(KEYS));
+  row_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 1) === 1'b1 && $past(rst_n, 2) === 1'b1 |-> (rows <= 11'(KEYS)));
 
 endmodule
