@@ -211,9 +211,10 @@ module avu_sched
   logic            marker_valid;
   logic            mask_loaded;
   logic            drain_free;
+  logic            drain_walk_valid;
+  logic            drain_bank;
+  logic            drain_last;
   logic            drain_load;
-  logic            drain_load_bank;
-  logic            drain_load_last;
 
   assign value_ready = vw_rows_q == 11'(KEYS);
 
@@ -253,9 +254,10 @@ module avu_sched
     .drain_free(drain_free),
     .release_valid(release_valid),
     .release_bank(release_bank),
-    .drain_load(drain_load),
-    .drain_load_bank(drain_load_bank),
-    .drain_load_last(drain_load_last)
+    .drain_walk_valid(drain_walk_valid),
+    .drain_bank(drain_bank),
+    .drain_last(drain_last),
+    .drain_load(drain_load)
   );
 
   // probability bank
@@ -324,10 +326,11 @@ module avu_sched
   avu_sched_drain u_drain (
     .clk(clk),
     .rst_n(rst_q_n),
+    .walk_valid(drain_walk_valid),
+    .walk_last(drain_last),
+    .walk_scale(row_scale[drain_bank]),
+    .walk_zero(row_zero[drain_bank]),
     .load(drain_load),
-    .load_last(drain_load_last),
-    .load_scale(row_scale[drain_load_bank]),
-    .load_zero(row_zero[drain_load_bank]),
     .table_free(drain_free),
     .flush_valid(flush_valid),
     .flush_row_a(flush_row_a),

@@ -4,10 +4,11 @@ module avu_sched_drain
   input  logic            clk,
   input  logic            rst_n,
 
+  input  logic            walk_valid,
+  input  logic            walk_last,
+  input  logic [31:0]     walk_scale [ROWS],
+  input  logic [ROWS-1:0] walk_zero,
   input  logic            load,
-  input  logic            load_last,
-  input  logic [31:0]     load_scale [ROWS],
-  input  logic [ROWS-1:0] load_zero,
   output logic            table_free,
 
   input  logic            flush_valid,
@@ -45,17 +46,31 @@ module avu_sched_drain
     end
   end
 
-  // drain-side table, shifted down one row per command
+  // command source
+  // rows of the walked group are commanded straight from the walk-side table once every row of the
+  // copied group has gone. at the copy the rows still due move to the drain-side table and the row
+  // count carries on
   logic                   table_valid;
   logic                   table_last;
-  logic [3:0]             row;
   logic [31:0]            table_scale [ROWS];
   logic [ROWS-1:0]        table_zero;
+  logic                   walk_done;
+  logic [3:0]             row;
+  logic                   source_valid;
+  logic                   source_last;
+  logic [31:0]            source_scale;
+  logic                   source_zero;
   logic [CREDIT_BITS-1:0] credits;
   logic                   issue;
+  logic                   row_last;
 
   assign table_free = !table_valid;
-  assign issue = table_valid && credits != '0 && (table_zero[0] || row_ready[row]);
+  assign source_valid = table_valid || (walk_valid && !walk_done);
+  assign source_last = table_valid ? table_last : walk_last;
+  assign source_scale = table_valid ? table_scale[row] : walk_scale[row];
+  assign source_zero = table_valid ? table_zero[row] : walk_zero[row];
+  assign row_last = row == 4'd15;
+  assign issue = source_valid && credits != '0 && (source_zero || row_ready[row]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,6 +78,7 @@ module avu_sched_drain
       undrained <= '0;
       table_valid <= 1'b0;
       table_last <= 1'b0;
+      walk_done <= 1'b0;
       row <= '0;
       credits <= CREDIT_BITS'(DC_CREDITS);
       dc_valid <= 1'b0;
@@ -78,7 +94,7 @@ module avu_sched_drain
           flushed[r] <= 1'b1;
           delay[r] <= DELAY_BITS'(DRAIN_DELAY - 2);
         end else begin
-          if (issue && !table_zero[0] && row == 4'(r)) begin
+          if (issue && !source_zero && row == 4'(r)) begin
             flushed[r] <= 1'b0;
           end
           if (delay[r] != '0) begin
@@ -95,40 +111,40 @@ module avu_sched_drain
 
       credits <= credits + CREDIT_BITS'(credit) - CREDIT_BITS'(issue);
 
-      if (load) begin
-        table_valid <= 1'b1;
-        table_last <= load_last;
-        row <= '0;
-      end else if (issue) begin
+      if (issue) begin
         row <= row + 1'b1;
-        if (row == 4'd15) begin
-          table_valid <= 1'b0;
-        end
+      end
+
+      if (issue && row_last && table_valid) begin
+        table_valid <= 1'b0;
+      end
+
+      if (load) begin
+        table_valid <= !(walk_done || (issue && row_last));
+        table_last <= walk_last;
+        walk_done <= 1'b0;
+      end else if (issue && row_last && !table_valid) begin
+        walk_done <= 1'b1;
       end
 
       dc_valid <= issue;
       if (issue) begin
         dc_row <= row;
-        dc_zero <= table_zero[0];
-        dc_last <= table_last && row == 4'd15;
+        dc_zero <= source_zero;
+        dc_last <= source_last && row_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      table_zero <= load_zero;
+      table_zero <= walk_zero;
       for (int r = 0; r < ROWS; r++) begin
-        table_scale[r] <= load_scale[r];
-      end
-    end else if (issue) begin
-      table_zero <= table_zero >> 1;
-      for (int r = 0; r < ROWS - 1; r++) begin
-        table_scale[r] <= table_scale[r + 1];
+        table_scale[r] <= walk_scale[r];
       end
     end
     if (issue) begin
-      dc_scale <= table_scale[0];
+      dc_scale <= source_scale;
     end
   end
 
@@ -136,6 +152,8 @@ module avu_sched_drain
     if (rst_n) begin
       assert (!(load && table_valid))
         else $error("drain table loaded while still in use");
+      assert (!(load && !walk_valid))
+        else $error("drain table loaded with no group walked");
       assert (!(done && !undrained[done_row]))
         else $error("drain done for a row that holds no undrained data");
       assert (!(credit && !issue && credits == CREDIT_BITS'(DC_CREDITS)))

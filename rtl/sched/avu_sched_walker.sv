@@ -43,9 +43,10 @@ module avu_sched_walker
   input  logic             drain_free,
   output logic             release_valid,
   output logic             release_bank,
-  output logic             drain_load,
-  output logic             drain_load_bank,
-  output logic             drain_load_last
+  output logic             drain_walk_valid,
+  output logic             drain_bank,
+  output logic             drain_last,
+  output logic             drain_load
 );
 
   typedef enum logic [1:0] {
@@ -116,7 +117,7 @@ module avu_sched_walker
   logic [PAIRS-1:0] rows_clear;
   logic [PAIRS-1:0] ready_pairs;
   logic [2:0]       first_ready;
-  logic [2:0]       largest;
+  logic [2:0]       earliest;
   logic [2:0]       choice;
 
   assign busy = undrained | pending;
@@ -138,36 +139,44 @@ module avu_sched_walker
     end
   end
 
-  // largest pair
-  // which pair outranks which (more tiles, or as many and a lower number) is settled when the group
-  // starts, so the choice only has to look at which pairs are still available
+  // pair drained earliest
+  // with no pair clear, the pair whose higher row comes first in the drain order is taken, because
+  // its fresh flush is released first. the ranking is settled when the group starts, so the choice
+  // only has to look at which pairs are still available
+  logic [3:0]       bank_last_row [PAIRS];
   logic [PAIRS-1:0] outranks [PAIRS];
-  logic [PAIRS-1:0] largest_onehot;
+  logic [PAIRS-1:0] earliest_onehot;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      bank_last_row[p] = (pair_row_a[bank][p] > pair_row_b[bank][p]) ? pair_row_a[bank][p] : pair_row_b[bank][p];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       for (int p = 0; p < PAIRS; p++) begin
         for (int q = 0; q < PAIRS; q++) begin
-          outranks[p][q] <= (p < q) ? pair_tiles[bank][p] >= pair_tiles[bank][q] : pair_tiles[bank][p] > pair_tiles[bank][q];
+          outranks[p][q] <= (p < q) ? bank_last_row[p] <= bank_last_row[q] : bank_last_row[p] < bank_last_row[q];
         end
       end
     end
   end
 
   always_comb begin
-    largest = '0;
+    earliest = '0;
     for (int p = 0; p < PAIRS; p++) begin
-      largest_onehot[p] = available[p] && (available & ~outranks[p] & ~(PAIRS'(1) << p)) == '0;
-      largest = largest | ({3{largest_onehot[p]}} & 3'(p));
+      earliest_onehot[p] = available[p] && (available & ~outranks[p] & ~(PAIRS'(1) << p)) == '0;
+      earliest = earliest | ({3{earliest_onehot[p]}} & 3'(p));
     end
   end
 
   // the pair choice is registered in two steps to keep the pair tables off the mask read
   logic [PAIRS-1:0] ready_held;
   logic [2:0]       first_ready_held;
-  logic [2:0]       largest_held;
+  logic [2:0]       earliest_held;
 
-  assign choice = (ready_held != '0) ? first_ready_held : largest_held;
+  assign choice = (ready_held != '0) ? first_ready_held : earliest_held;
 
   // current pair
   logic [TILES-1:0] remaining;
@@ -348,7 +357,7 @@ module avu_sched_walker
     if (select_state == SELECT_IDLE) begin
       ready_held <= ready_pairs;
       first_ready_held <= first_ready;
-      largest_held <= largest;
+      earliest_held <= earliest;
     end
 
     if (select_state == SELECT_CHOOSE) begin
@@ -375,11 +384,14 @@ module avu_sched_walker
 
   assign marker_valid = group_state == GROUP_EMPTY && issue_idle;
 
+  // the bank stays allocated until its rows have moved to the drain-side table, because the drain
+  // takes the scales and zero flags of the walked group from it
   assign release_valid = finish;
   assign release_bank = bank;
+  assign drain_walk_valid = group_state != GROUP_IDLE;
+  assign drain_bank = bank;
+  assign drain_last = group == last_group;
   assign drain_load = finish;
-  assign drain_load_bank = bank;
-  assign drain_load_last = group == last_group;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
