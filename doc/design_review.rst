@@ -6,7 +6,10 @@ The architecture plan was reviewed before design work by reviewers who had no pa
 were given only the requirements and the plan. They worked concrete cases through it, and each
 finding below comes with its failing case. The plan was then corrected. A second reading of
 the plan and the requirements gave the cases R2-1 to R2-3, and the change they caused is R2-A.
-Both readings worked on paper, and nothing was simulated or built for them.
+Both readings worked on paper, and nothing was simulated or built for them. The changed
+specification was then read again by a reviewer who had no part in the design and was given
+only the requirements, the specification and the interface document. That reading gave the
+cases R3-1 to R3-8, with small arithmetic models as its only runs.
 
 Each row names the testbench run (``+test=NAME``), the RTL assertion (by module) or the layout
 check (by make target) that covers the finding. A finding counts as closed when that check
@@ -159,3 +162,62 @@ passes, and the results are recorded in ``runs/``.
      - ``+test=mirror``, ``+test=case2``, ``+test=empty``, ``+test=pclk_reset``,
        ``+test=random``, assertions in ``avu_slice`` (shadow chain empty by the next flush, no
        drain read of a word awaiting write-back) and ``avu_sched`` (mask to first operand beat)
+   * - R3-1
+     - serious
+     - Rows k and 15-k share 8-tile masks, each pair on its own tiles, so every group has 64
+       pair-tiles and pairs (0,15) to (7,8). The row-order drain leaves rows 7 to 15 undrained at
+       the group change, every next pair holds one of them, and the first pair walks 128 cycles
+       and then holds its fresh flush for about 200 cycles: about 19 cycles per pair-tile against
+       the bound of 16.5.
+     - Drain commands start during the walk, and the fallback pair is the one whose later row
+       drains first. The measured rate fell from 23.1 to 17.2 cycles per pair-tile (16-tile
+       masks: 18.6 to 16.0). The rest comes from the pairing latency and stays open.
+     - scheduler harness figures in ``runs/``. Not yet a bench run: ``+test=mirror`` uses
+       32-tile masks.
+   * - R3-2
+     - serious
+     - A dense group is followed by a group of one pair-tile. The plan released that group's
+       bank at its last tile, before its delayed table copy, so the ingress of the group two
+       ahead could overwrite its row scales first.
+     - The bank and mask buffer are released at the copy. Commands issued before the copy read
+       the walk-side table, which the release protects.
+     - ``+test=empty``, ``+test=random``; the scheduler harness reached the hazard in one run of
+       eight with the release moved back, so this check is weak.
+   * - R3-3
+     - serious
+     - ``presetn`` falls during a ``START`` access and the master holds the access. It would
+       then complete after the reset on reset register values and start a job.
+     - The master drops ``apb_psel`` while ``presetn`` is low, as APB requires, and an access
+       open when the reset falls is abandoned.
+     - ``+test=pclk_reset``
+   * - R3-4
+     - minor
+     - The documents disagreed on whether ``res_valid`` is gated by the ``clk`` reset.
+     - ``res_valid`` is gated, like ``prob_ready`` and ``val_ready``, and a beat offered when
+       ``rst_n`` falls is withdrawn.
+     - ``+test=clk_reset``
+   * - R3-5
+     - minor
+     - A ``rst_n`` pulse shorter than a cycle resets the top but not yet the partitions, whose
+       reset copies trail by two and three edges, so a stale credit can reach the top.
+     - ``rst_n`` must stay low for at least four ``clk`` cycles, ``presetn`` for four ``pclk``
+       cycles.
+     - stated rule; the bench's resets are at least that long
+   * - R3-6
+     - minor
+     - A request synchronizer with a reset would see a request that is high across a ``clk``
+       reset as a new rising edge.
+     - The request synchronizer has no reset.
+     - ``+test=clk_reset`` (a ``START`` cut at every offset of its handshake)
+   * - R3-7
+     - minor
+     - With ``scan_en`` held by case analysis in both modes, its buffer tree is timed in
+       neither.
+     - The partitions time ``scan_en`` as an input in ``shift``. The top's own part of the tree
+       is still untimed.
+     - sign-off timing in ``shift`` of each partition; the top's part is open
+   * - R3-8
+     - minor
+     - The counters were said to sit at the operand register, which is inside ``u_sched``.
+     - They sit at the distribution register at the channel cross.
+     - ``+test=apb`` (counter reads)

@@ -172,8 +172,9 @@ gets probability 0 for all 16 keys.
 When the walker chooses its next pair, which it does before the current pair's last tile
 ends, it takes the lowest-numbered remaining pair whose two rows
 are both drained of the previous group (their undrained flags, see Drain, are clear). If no
-remaining pair qualifies, it takes the remaining pair with the most tiles, and the lower number
-on a tie. A dense stream always finds a qualifying pair.
+remaining pair qualifies, it takes the remaining pair whose later row (the higher row number,
+since rows drain in row order) is lowest, and the lower pair number on a tie. That pair's rows
+are drained soonest, so its fresh flush is the least likely to wait.
 
 Accumulation windows
 --------------------
@@ -208,12 +209,15 @@ rows of a pair with an empty union carry the zero flag and wait only for the row
 read nothing, and their results are computed from acc = 0. The last command of the job (row 15
 of group ``LAST_GROUP``) is marked.
 
-The probability bank and mask buffer of group ``g`` are released when the walker has issued
-the last tile of ``g``, and group ``g+2`` may then use them. The row scales and zero flags of a
-group are copied at that point into a single drain-side table, but only once every drain
-command of the previous group has been issued. Until then the walker does not finish the group
-(no table copy, no ``op_group_end``, no next group). This keeps a group with no surviving tile
-from overwriting the table of a group that is still draining (review case R2-1).
+A group's commands start during its walk, as soon as every command of the previous group has
+been issued. Until the walk ends they take the scale and the zero flag from the walk-side table
+of the group's bank, which stays unchanged while the group is walked. When the walker has
+issued the group's last tile, the rows not yet commanded are copied into a single drain-side
+table, and only then are the probability bank and mask buffer released for group ``g+2``,
+because that group's ingress rewrites the bank's scales. The copy also waits until every
+command of the previous group has been issued, and until then the walker does not finish the
+group (no table copy, no ``op_group_end``, no next group). This keeps a group with no surviving
+tile from overwriting the table of a group that is still draining (review case R2-1).
 
 Result arithmetic
 -----------------
@@ -389,9 +393,16 @@ group of a run.
 The mirrored pattern gives rows ``k`` and ``15-k`` the same 32-tile mask in two consecutive
 groups, so the pairs are (0,15) to (7,8) and each group walks 4,096 cycles. At the group
 change rows 7 to 15 are still undrained, so no pair of the next group qualifies and the walker
-takes pair 0 (0,15) and extends its first window. Row 15 is drained some 300 cycles later,
-well inside the pair's 512-cycle walk, so the walk goes on without a stall. The bound of 64
-cycles is margin for the implementation.
+takes pair 7 (7,8), whose later row drains first, and extends its first window. Its rows are
+drained well inside the pair's 512-cycle walk, and so are the later rows of the pairs that
+follow, so the walk goes on without a stall. The bound of 64 cycles is margin for the
+implementation.
+
+Shorter mirrored masks are harder, because each pair's walk is shorter than the drain of the
+rows it waits for. With 8-tile masks (64 pair-tiles a group) the steady rate is 17.2 cycles per
+pair-tile, and with 16-tile masks 16.0. Of the 8-tile excess, about 45 cycles a group are the
+pairing latency ``L`` (see below) and about 24 cycles a fresh-flush hold of the first pair. The
+8-tile figure misses the bound of 16.5 and is listed as open in the README.
 
 A steady stream is also limited by ingress. Group ``g+2`` can enter only when the walker has
 issued the last tile of group ``g``, because it reuses that bank. With ``n`` pair-tiles per

@@ -1,0 +1,47 @@
+Scheduler rate at group changes, run 1
+======================================
+
+A reading of the changed specification showed that mirrored pairs on short masks stall at
+every group change. This run measured that on the scheduler alone and changed the drain start
+and the fallback pair order.
+
+Cause
+-----
+
+A group's drain commands began only when its walk ended, because the drain-side table of
+scales and zero flags was loaded then. With rows k and 15-k on 8-tile masks, the pairs are
+(0,15) to (7,8), every pair of the next group holds a row of the previous group that drains
+late, and the walker's fallback (the pair with the most tiles, all equal here) took pair 0,
+whose row 15 drains last. The first pair walked 128 cycles and then held its fresh flush.
+
+Fix
+---
+
+Drain commands issue during the walk from the walk-side table of the group's bank, the
+remaining rows move to the drain-side table at the copy, and the bank is released only at the
+copy. When no pair has both rows drained, the walker takes the pair whose later row is lowest.
+
+Results
+-------
+
+Steady cycles per pair-tile, groups 2 to 7 of the scheduler harness (a model of the slices'
+write-back and of the top's drain around ``u_sched``), before and after:
+
+===================  ==============  ==============  ==============  ==============
+Pattern              2 rows, before  2 rows, after   1 row, before   1 row, after
+===================  ==============  ==============  ==============  ==============
+mirror, 8 tiles      23.12           17.20           36.88           32.00
+mirror, 16 tiles     18.56           16.00           32.44           32.00
+mirror, 32 tiles     16.28           16.00           32.00           32.00
+second review case 2 16.02           16.02           32.00           32.00
+===================  ==============  ==============  ==============  ==============
+
+With the new drain but the old fallback, the 8-tile and 16-tile patterns gave 20.26 and 16.98.
+The remaining excess at 8 tiles (1,093 cycles a group against 1,024) is about 45 cycles of
+waiting for pairing, which ends about 124 cycles after the group's last beat, and about 24
+cycles of fresh-flush hold. The walker's advance path kept 100.7 ps of setup slack in a quick
+synthesis at SS (93.7 ps before).
+
+All twelve bench runs pass with two MAC rows, in Verilator and four-state. With one MAC row the
+``backtoback`` run's short-group check fails (1,082.8 cycles a group against 1,056) before and
+after this change, from the same pairing latency. The 8-tile pattern is not yet a bench run.
