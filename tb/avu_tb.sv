@@ -521,6 +521,44 @@ module avu_tb;
       fill_group(made, group);
     endfunction
 
+    // rows paired at random share a base of tiles, and each row adds a few of its own
+    function void want_hidden_partners(int shared, int own);
+      int order [ROWS];
+      foreach (order[r]) order[r] = r;
+      for (int r = ROWS - 1; r > 0; r--) begin
+        int other;
+        int kept;
+        other = random.range(0, r);
+        kept = order[r];
+        order[r] = order[other];
+        order[other] = kept;
+      end
+      for (int p = 0; p < PAIRS; p++) begin
+        logic [63:0] base;
+        base = mask_of_size(shared);
+        wanted[order[2 * p]] = base | mask_of_size(random.range(0, own));
+        wanted[order[2 * p + 1]] = base | mask_of_size(random.range(0, own));
+      end
+    endfunction
+
+    // every row draws a few tiles from a small pool, so overlaps tie often
+    function void want_from_pool(int pool_size, int low, int high);
+      int pool [$];
+      while (pool.size() < pool_size) begin
+        int tile;
+        tile = random.range(0, TILES - 1);
+        if (!(tile inside {pool})) begin
+          pool.push_back(tile);
+        end
+      end
+      foreach (wanted[r]) begin
+        wanted[r] = '0;
+        repeat (random.range(low, high)) begin
+          wanted[r][pool[random.range(0, pool_size - 1)]] = 1'b1;
+        end
+      end
+    endfunction
+
     // causal boundary: even rows survive on key qpos, odd rows only reach THRESH on key qpos+1, which is hidden
     function void fill_boundary(avu_job made, int group);
       int thresh;
@@ -556,6 +594,57 @@ module avu_tb;
     settings.qbase = 12'(qbase);
     settings.last_group = 8'(last_group);
     return settings;
+  endfunction
+
+  // TILES of a group under the specified greedy pairing and under three wrong rules
+  typedef enum int {
+    PAIR_GREEDY,
+    PAIR_LEAST,
+    PAIR_TIE_HIGH,
+    PAIR_IN_ORDER
+  } pairing_rule_t;
+
+  function automatic int pairing_tiles(logic [63:0] masks [ROWS], pairing_rule_t rule);
+    bit taken [ROWS];
+    int total;
+    foreach (taken[r]) taken[r] = 1'b0;
+    total = 0;
+    for (int a = 0; a < ROWS; a++) begin
+      int best;
+      int best_overlap;
+      if (taken[a]) continue;
+      taken[a] = 1'b1;
+      best = -1;
+      best_overlap = 0;
+      for (int b = a + 1; b < ROWS; b++) begin
+        int overlap;
+        bit better;
+        if (taken[b]) continue;
+        overlap = popcount64(masks[a] & masks[b]);
+        case (rule)
+          PAIR_GREEDY: better = best < 0 || overlap > best_overlap;
+          PAIR_LEAST: better = best < 0 || overlap < best_overlap;
+          PAIR_TIE_HIGH: better = best < 0 || overlap >= best_overlap;
+          default: better = best < 0;
+        endcase
+        if (better) begin
+          best = b;
+          best_overlap = overlap;
+        end
+      end
+      taken[best] = 1'b1;
+      total += popcount64(masks[a] | masks[best]);
+    end
+    return total;
+  endfunction
+
+  function automatic bit pairing_separates(logic [63:0] masks [ROWS], bit with_ties);
+    int greedy;
+    greedy = pairing_tiles(masks, PAIR_GREEDY);
+    if (with_ties && greedy == pairing_tiles(masks, PAIR_TIE_HIGH)) begin
+      return 1'b0;
+    end
+    return greedy != pairing_tiles(masks, PAIR_LEAST) && greedy != pairing_tiles(masks, PAIR_IN_ORDER);
   endfunction
 
   // apb master, one process, so that each access is expanded once
@@ -913,6 +1002,40 @@ module avu_tb;
     end
   endfunction
 
+  // mean steady period against max(W, I, (W + I + L) / 2), with L at most 64 cycles. the ingress
+  // term I matters below 64 pair-tiles, where one group's beats take longer than its walk
+  function automatic void report_ingress_period(avu_job made, string name, bit judged);
+    real walk;
+    real ingress;
+    real bound;
+    real period;
+    if (group_done_cycle.size() != made.groups) begin
+      fail("group timing missing");
+      return;
+    end
+    for (int g = 1; g < made.groups; g++) begin
+      $display("%s group %0d: %0d pair-tiles, %0d cycles", name, g, made.group_tiles[g], group_interval(g));
+    end
+    walk = 0.0;
+    for (int g = 2; g <= last_steady_group(made); g++) begin
+      walk += real'(made.group_tiles[g] * TILE_CYCLES);
+    end
+    walk = walk / real'(last_steady_group(made) - 1);
+    ingress = real'(ROWS * TILES);
+    bound = (walk + ingress + 64.0) / 2.0;
+    if (walk > bound) begin
+      bound = walk;
+    end
+    if (ingress > bound) begin
+      bound = ingress;
+    end
+    period = real'(group_done_cycle[last_steady_group(made)] - group_done_cycle[1]) / real'(last_steady_group(made) - 1);
+    $display("FIGURE %s_group_cycles %0.1f", name, period);
+    if (judged && period > bound) begin
+      fail($sformatf("%s: %0.1f cycles per group, bound %0.1f", name, period, bound));
+    end
+  endfunction
+
   // sustained dense stream
   task automatic test_workload();
     avu_job made;
@@ -978,6 +1101,21 @@ module avu_tb;
     if (worst > GROUP_CHANGE_STALL_BOUND) begin
       fail($sformatf("group-change stall %0d cycles, bound %0d", worst, GROUP_CHANGE_STALL_BOUND));
     end
+
+    // one-tile mirrored pairs behind a mirrored group: every pair waits for a row still being drained,
+    // so fresh flushes are held while the next pair is already chosen
+    made = stim.new_job(make_settings(64, 1'b0, 0, 1));
+    for (int k = 0; k < ROWS / 2; k++) begin
+      stim.wanted[k] = stim.mask_of_size(32);
+      stim.wanted[ROWS - 1 - k] = stim.wanted[k];
+    end
+    stim.fill_group(made, 0);
+    for (int k = 0; k < ROWS / 2; k++) begin
+      stim.wanted[k] = 64'h1 << (8 * k);
+      stim.wanted[ROWS - 1 - k] = stim.wanted[k];
+    end
+    stim.fill_group(made, 1);
+    run_job(made, 100_000);
   endtask
 
   // rows 0 and 8 keep every tile, rows i and i+8 only tile i
@@ -1014,6 +1152,21 @@ module avu_tb;
     end
     run_job(made, 100_000);
     report_tile_rate(made, "backtoback");
+
+    // groups of 32 pair-tiles, where a group's drain shares the register-file read port with the next
+    // walk. the drain must not be the limit, so ingress sets the period. with MAC_ROWS = 1 the walk
+    // is as long as the ingress and the period rests on L, which no rate bounds there, so that
+    // build only prints the figure
+    made = stim.new_job(make_settings(30, 1'b0, 0, 7));
+    for (int g = 0; g < made.groups; g++) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        stim.wanted[2 * p] = stim.mask_of_size(4);
+        stim.wanted[2 * p + 1] = stim.wanted[2 * p];
+      end
+      stim.fill_group(made, g);
+    end
+    run_job(made, 100_000);
+    report_ingress_period(made, "short", MAC_ROWS == 2);
   endtask
 
   task automatic test_backpressure();
@@ -1146,6 +1299,42 @@ module avu_tb;
     made = stim.new_job(settings);
     stim.fill_random(made, 0, 50);
     run_job(made, 100_000);
+
+    // counter reads cut by a clk reset, rst_n falling from 20 ns before to 40 ns after the setup phase.
+    // the read ends with PSLVERR and data 0, or without error on the count from before the reset or 0
+    for (int step = 0; step < 13; step++) begin
+      real         delay;
+      logic [31:0] earlier_count;
+      delay = -20.0 + 5.0 * step;
+      read_counter(ADDR_TILES);
+      earlier_count = apb_rdata;
+      @(posedge pclk);
+      fork
+        begin
+          if (delay < 0.0) begin
+            #(-delay);
+          end
+          apb_raw(1'b0, ADDR_TILES, '0);
+        end
+        begin
+          if (delay > 0.0) begin
+            #(delay);
+          end
+          clk_reset_assert();
+          wait_cycles(60);
+          clk_reset_release();
+        end
+      join
+      $display("clk reset at %0.1f ns from a TILES read: %s, data %0d", delay, (apb_error === 1'b1) ? "pslverr" : "done", apb_rdata);
+      if (apb_aborted || $isunknown(apb_error)) begin
+        fail("a TILES read cut by a clk reset did not complete");
+      end else if (apb_error === 1'b1 && apb_rdata !== 32'h0) begin
+        fail($sformatf("a TILES read cut by a clk reset returned %h with pslverr", apb_rdata));
+      end else if (apb_error === 1'b0 && apb_rdata !== earlier_count && apb_rdata !== 32'h0) begin
+        fail($sformatf("a TILES read cut by a clk reset returned %0d, neither %0d nor 0", apb_rdata, earlier_count));
+      end
+      wait_status_idle(10);
+    end
   endtask
 
   task automatic test_pclk_reset();
@@ -1450,6 +1639,42 @@ module avu_tb;
     made.set_scale(1, 0, 32'h7B00_0000);
     made.set_scale(1, 1, 32'h7F00_0000);
     run_job(made, 100_000);
+
+    test_pairing();
+  endtask
+
+  // groups whose TILES tells the greedy pairing from a choice of the least overlap and from pairing in
+  // row order, and the pooled masks also from ties going to the higher row. the last job walks one
+  // such group while the next is paired
+  task automatic test_pairing();
+    for (int n = 0; n < 5; n++) begin
+      avu_job made;
+      int     expected [$];
+      made = stim.new_job(make_settings(90, 1'b0, 0, (n == 4) ? 3 : 0));
+      for (int g = 0; g < made.groups; g++) begin
+        bit found;
+        found = 1'b0;
+        for (int tries = 0; tries < 500 && !found; tries++) begin
+          case ((n + g) % 3)
+            0: stim.want_hidden_partners(12, 6);
+            1: stim.want_from_pool(10, 2, 5);
+            default: stim.want_from_pool(24, 1, 12);
+          endcase
+          found = pairing_separates(stim.wanted, (n + g) % 3 != 0);
+        end
+        if (!found) begin
+          fail($sformatf("pairing case %0d group %0d: no mask set separates the pairing rules", n, g));
+        end
+        expected.push_back(pairing_tiles(stim.wanted, PAIR_GREEDY));
+        stim.fill_group(made, g);
+      end
+      run_job(made, 100_000);
+      foreach (expected[g]) begin
+        if (made.group_tiles[g] != expected[g]) begin
+          fail($sformatf("pairing case %0d group %0d: model pairs to %0d tiles, greedy rule %0d", n, g, made.group_tiles[g], expected[g]));
+        end
+      end
+    end
   endtask
 
   task automatic test_random();
