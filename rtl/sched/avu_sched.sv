@@ -122,10 +122,9 @@ module avu_sched
   logic [127:0]     write_data;
   logic             built_valid;
   logic             built_bank;
-  logic             pair_port_active;
-  logic             pair_port_bank;
-  logic [3:0]       pair_port_row;
-  logic [TILES-1:0] pair_port_mask;
+  logic [6:0]       overlap [ROWS][ROWS];
+  logic [6:0]       row_tiles [ROWS];
+  logic             counts_written;
   logic             walk_port_bank;
   logic [3:0]       walk_port_row;
   logic [TILES-1:0] walk_port_mask;
@@ -153,10 +152,9 @@ module avu_sched
     .write_data(write_data),
     .built_valid(built_valid),
     .built_bank(built_bank),
-    .pair_port_active(pair_port_active),
-    .pair_port_bank(pair_port_bank),
-    .pair_port_row(pair_port_row),
-    .pair_port_mask(pair_port_mask),
+    .overlap(overlap),
+    .row_tiles(row_tiles),
+    .counts_written(counts_written),
     .walk_port_bank(walk_port_bank),
     .walk_port_row(walk_port_row),
     .walk_port_mask(walk_port_mask),
@@ -177,10 +175,9 @@ module avu_sched
     .job_start(start_q),
     .built_valid(built_valid),
     .built_bank(built_bank),
-    .port_active(pair_port_active),
-    .port_bank(pair_port_bank),
-    .port_row(pair_port_row),
-    .port_mask(pair_port_mask),
+    .overlap(overlap),
+    .row_tiles(row_tiles),
+    .counts_written(counts_written),
     .paired_valid(paired_valid),
     .paired_bank(paired_bank),
     .pair_row_a(pair_row_a),

@@ -28,13 +28,14 @@ module avu_sched_bitmap
   output logic               built_valid,
   output logic               built_bank,
 
-  input  logic               pair_port_active,
-  input  logic               pair_port_bank,
-  input  logic [3:0]         pair_port_row,
-  output logic [TILES-1:0]   pair_port_mask,
+  output logic [6:0]         overlap [ROWS][ROWS],
+  output logic [6:0]         row_tiles [ROWS],
+
   input  logic               walk_port_bank,
   input  logic [3:0]         walk_port_row,
   output logic [TILES-1:0]   walk_port_mask,
+
+  output logic               counts_written,
 
   output logic [31:0]        scale [2][ROWS]
 );
@@ -189,9 +190,18 @@ module avu_sched_bitmap
   end
 
   // tile masks
-  // each row shifts in one bit per beat from the top, so after its 64 beats bit t holds tile t
-  // and no clear is needed between groups
+  // the row being written shifts its bits in from the top. every earlier row of the bank rotates by
+  // one on the same beat, so its bit 0 holds the tile now arriving, and after the row's 64 beats it
+  // is back in tile order
   logic [TILES-1:0] mask [2][ROWS];
+  logic [ROWS-1:0]  column [2];
+  logic [ROWS-1:0]  rows_reached;
+
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      rows_reached[i] = 4'(i) <= s2_row;
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar r = 0; r < ROWS; r++) begin : g_row
@@ -199,7 +209,7 @@ module avu_sched_bitmap
       logic             row_clk;
       logic [TILES-1:0] row_mask;
 
-      assign row_enable = s2_valid && s2_bank == 1'(b) && s2_row == 4'(r);
+      assign row_enable = s2_valid && s2_bank == 1'(b) && rows_reached[r];
 
       avu_clock_gate u_gate (
         .clk(clk),
@@ -209,25 +219,97 @@ module avu_sched_bitmap
       );
 
       always_ff @(posedge row_clk) begin
-        row_mask <= {s2_survive, row_mask[TILES-1:1]};
+        if (s2_row == 4'(r)) begin
+          row_mask <= {s2_survive, row_mask[TILES-1:1]};
+        end else begin
+          row_mask <= {row_mask[0], row_mask[TILES-1:1]};
+        end
       end
 
       assign mask[b][r] = row_mask;
+      assign column[b][r] = row_mask[0];
     end
   end
 
-  // mask read ports, one per buffer
-  logic [3:0]       port_row [2];
-  logic [TILES-1:0] port_mask [2];
+  // overlap counts
+  // running[i] counts the tiles that the arriving row shares with earlier row i, and running[row]
+  // counts the arriving row's own tiles. a row's counts are stored at its last beat
+  logic            s3_valid;
+  logic [ROWS-1:0] s3_shared;
+  logic [3:0]      s3_row;
+  logic            s3_first;
+  logic            s3_last;
+  logic [6:0]      running [ROWS];
+  logic [6:0]      running_next [ROWS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      for (int i = 0; i < ROWS; i++) begin
+        s3_shared[i] <= s2_survive && (column[s2_bank][i] || s2_row == 4'(i));
+      end
+      s3_row <= s2_row;
+      s3_first <= s2_tile == 6'd0;
+      s3_last <= s2_tile == 6'd63;
+    end
+  end
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      port_row[b] = (pair_port_active && pair_port_bank == 1'(b)) ? pair_port_row : walk_port_row;
-      port_mask[b] = mask[b][port_row[b]];
+    for (int i = 0; i < ROWS; i++) begin
+      running_next[i] = (s3_first ? 7'd0 : running[i]) + 7'(s3_shared[i]);
     end
   end
 
-  assign pair_port_mask = port_mask[pair_port_bank];
-  assign walk_port_mask = port_mask[walk_port_bank];
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      running <= running_next;
+    end
+  end
+
+  // the counts are kept once, not per bank. the next group's row 0 ends at least 64 beats after this
+  // group's last one, and pairing has read them by then (asserted in the pairing)
+  logic [ROWS-1:0] count_write;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_count
+    logic       count_clk;
+    logic [6:0] stored [r+1];
+
+    assign count_write[r] = s3_valid && s3_row == 4'(r) && s3_last;
+
+    avu_clock_gate u_gate (
+      .clk(clk),
+      .enable(count_write[r]),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      for (int i = 0; i <= r; i++) begin
+        stored[i] <= running_next[i];
+      end
+    end
+
+    for (genvar i = 0; i < ROWS; i++) begin : g_pair
+      if (i < r) begin : g_kept
+        assign overlap[i][r] = stored[i];
+      end else begin : g_none
+        assign overlap[i][r] = '0;
+      end
+    end
+
+    assign row_tiles[r] = stored[r];
+  end
+
+  assign counts_written = count_write != '0;
+
+  // walker read port
+  assign walk_port_mask = mask[walk_port_bank][walk_port_row];
 
 endmodule

@@ -1,32 +1,28 @@
 module avu_sched_pairing
   import avu_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             job_start,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            job_start,
 
-  input  logic             built_valid,
-  input  logic             built_bank,
+  input  logic            built_valid,
+  input  logic            built_bank,
+  input  logic [6:0]      overlap [ROWS][ROWS],
+  input  logic [6:0]      row_tiles [ROWS],
+  input  logic            counts_written,
 
-  output logic             port_active,
-  output logic             port_bank,
-  output logic [3:0]       port_row,
-  input  logic [TILES-1:0] port_mask,
-
-  output logic             paired_valid,
-  output logic             paired_bank,
-  output logic [3:0]       pair_row_a [2][PAIRS],
-  output logic [3:0]       pair_row_b [2][PAIRS],
-  output logic [6:0]       pair_tiles [2][PAIRS],
-  output logic [ROWS-1:0]  row_zero [2]
+  output logic            paired_valid,
+  output logic            paired_bank,
+  output logic [3:0]      pair_row_a [2][PAIRS],
+  output logic [3:0]      pair_row_b [2][PAIRS],
+  output logic [6:0]      pair_tiles [2][PAIRS],
+  output logic [ROWS-1:0] row_zero [2]
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    ANCHOR,
-    ISSUE,
-    SETTLE,
-    RESOLVE,
+    READ,
+    CHOOSE,
     FINISH
   } state_t;
 
@@ -39,68 +35,140 @@ module avu_sched_pairing
     end
   endfunction
 
-  function automatic logic [ROWS-1:0] rows_above(input logic [3:0] row);
-    for (int i = 0; i < ROWS; i++) begin
-      rows_above[i] = 4'(i) > row;
+  state_t          state;
+  logic            bank;
+  logic [1:0]      built;
+  logic [ROWS-1:0] paired;
+  logic [3:0]      anchor;
+  logic [ROWS-1:0] anchor_select;
+  logic [2:0]      step;
+
+  // anchor's counts
+  // the anchor is also kept one-hot, because it selects among 120 counts
+  logic [6:0]      read_count [ROWS];
+  logic [ROWS-1:0] unpaired_after;
+  logic [3:0]      first_free;
+  logic [3:0]      second_free;
+
+  assign unpaired_after = ~paired & ~anchor_select;
+  assign first_free = lowest_row(unpaired_after);
+  assign second_free = lowest_row(unpaired_after & ~(ROWS'(1) << first_free));
+
+  always_comb begin
+    for (int j = 0; j < ROWS; j++) begin
+      read_count[j] = '0;
+      for (int i = 0; i < j; i++) begin
+        read_count[j] = read_count[j] | ({7{anchor_select[i]}} & overlap[i][j]);
+      end
     end
+  end
+
+  // best partner
+  // a tree of strict comparisons in which the left input always holds the lower rows, so a tie goes to
+  // the lower row. the read cycle narrows the 16 rows to 4, the choice takes the last two levels
+  function automatic logic right_wins(input logic left_valid, input logic [6:0] left_count,
+                                      input logic right_valid, input logic [6:0] right_count);
+    right_wins = right_valid && (!left_valid || right_count > left_count);
   endfunction
 
-  function automatic logic [3:0] popcount8(input logic [7:0] bits);
-    popcount8 = '0;
-    for (int i = 0; i < 8; i++) begin
-      popcount8 = popcount8 + 4'(bits[i]);
+  logic            narrow_valid [3][ROWS];
+  logic [6:0]      narrow_count [3][ROWS];
+  logic [3:0]      narrow_row [3][ROWS];
+  logic            held_valid [4];
+  logic [6:0]      held_count [4];
+  logic [3:0]      held_row [4];
+  logic [3:0]      held_first;
+  logic [3:0]      held_second;
+  logic            final_valid [3][4];
+  logic [6:0]      final_count [3][4];
+  logic [3:0]      final_row [3][4];
+  logic [3:0]      winner;
+  logic [6:0]      winner_count;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      for (int n = 0; n < ROWS; n++) begin
+        narrow_valid[l][n] = 1'b0;
+        narrow_count[l][n] = '0;
+        narrow_row[l][n] = '0;
+      end
     end
-  endfunction
 
-  state_t           state;
-  logic             bank;
-  logic [1:0]       built;
-  logic [ROWS-1:0]  paired;
-  logic [ROWS-1:0]  candidates;
-  logic [3:0]       anchor;
-  logic [2:0]       step;
-  logic [TILES-1:0] anchor_mask;
+    for (int j = 0; j < ROWS; j++) begin
+      narrow_valid[0][j] = unpaired_after[j];
+      narrow_count[0][j] = read_count[j];
+      narrow_row[0][j] = 4'(j);
+    end
 
-  // overlap pipeline: masked AND (or OR for a formed pair), popcount by byte, then the sum
-  logic             p2_valid;
-  logic             p2_union;
-  logic [3:0]       p2_row;
-  logic [3:0]       p2_anchor;
-  logic [2:0]       p2_step;
-  logic [TILES-1:0] p2_bits;
-  logic             p3_valid;
-  logic             p3_union;
-  logic [3:0]       p3_row;
-  logic [3:0]       p3_anchor;
-  logic [2:0]       p3_step;
-  logic [3:0]       p3_partial [8];
-  logic             p4_valid;
-  logic             p4_union;
-  logic [3:0]       p4_row;
-  logic [3:0]       p4_anchor;
-  logic [2:0]       p4_step;
-  logic [6:0]       p4_count;
+    for (int l = 1; l < 3; l++) begin
+      for (int n = 0; n < (ROWS >> l); n++) begin
+        if (right_wins(narrow_valid[l-1][2*n], narrow_count[l-1][2*n], narrow_valid[l-1][2*n+1], narrow_count[l-1][2*n+1])) begin
+          narrow_valid[l][n] = 1'b1;
+          narrow_count[l][n] = narrow_count[l-1][2*n+1];
+          narrow_row[l][n] = narrow_row[l-1][2*n+1];
+        end else begin
+          narrow_valid[l][n] = narrow_valid[l-1][2*n];
+          narrow_count[l][n] = narrow_count[l-1][2*n];
+          narrow_row[l][n] = narrow_row[l-1][2*n];
+        end
+      end
+    end
+  end
 
-  logic             best_valid;
-  logic [3:0]       best_row;
-  logic [6:0]       best_count;
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      for (int n = 0; n < 4; n++) begin
+        held_valid[n] <= narrow_valid[2][n];
+        held_count[n] <= narrow_count[2][n];
+        held_row[n] <= narrow_row[2][n];
+      end
+      held_first <= first_free;
+      held_second <= second_free;
+    end
+  end
 
-  // the row to read next is kept in port_row (anchor, then each candidate, then the winner),
-  // so the mask read is selected straight from flops
-  logic [3:0]       best_row_next;
-  logic [ROWS-1:0]  anchor_candidates;
-  logic [3:0]       following;
-  logic             pipe_empty;
-  logic [ROWS-1:0]  paired_next;
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      for (int n = 0; n < 4; n++) begin
+        final_valid[l][n] = 1'b0;
+        final_count[l][n] = '0;
+        final_row[l][n] = '0;
+      end
+    end
 
-  assign anchor_candidates = ~paired & rows_above(anchor);
-  assign following = lowest_row(candidates);
-  assign pipe_empty = !p2_valid && !p3_valid && !p4_valid;
-  assign best_row_next = (p4_valid && !p4_union && (!best_valid || p4_count > best_count)) ? p4_row : best_row;
-  assign paired_next = paired | (ROWS'(1) << anchor) | (ROWS'(1) << best_row);
+    for (int n = 0; n < 4; n++) begin
+      final_valid[0][n] = held_valid[n];
+      final_count[0][n] = held_count[n];
+      final_row[0][n] = held_row[n];
+    end
 
-  assign port_active = state != IDLE;
-  assign port_bank = bank;
+    for (int l = 1; l < 3; l++) begin
+      for (int n = 0; n < (4 >> l); n++) begin
+        if (right_wins(final_valid[l-1][2*n], final_count[l-1][2*n], final_valid[l-1][2*n+1], final_count[l-1][2*n+1])) begin
+          final_valid[l][n] = 1'b1;
+          final_count[l][n] = final_count[l-1][2*n+1];
+          final_row[l][n] = final_row[l-1][2*n+1];
+        end else begin
+          final_valid[l][n] = final_valid[l-1][2*n];
+          final_count[l][n] = final_count[l-1][2*n];
+          final_row[l][n] = final_row[l-1][2*n];
+        end
+      end
+    end
+  end
+
+  assign winner = final_row[2][0];
+  assign winner_count = final_count[2][0];
+
+  // union tile count of the formed pair, one cycle after its choice
+  logic       formed_valid;
+  logic [2:0] formed_step;
+  logic [3:0] formed_row_a;
+  logic [3:0] formed_row_b;
+  logic [6:0] formed_overlap;
+  logic [6:0] formed_tiles;
+
+  assign formed_tiles = row_tiles[formed_row_a] + row_tiles[formed_row_b] - formed_overlap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,24 +177,16 @@ module avu_sched_pairing
       built <= '0;
       paired_valid <= 1'b0;
       paired_bank <= 1'b0;
-      p2_valid <= 1'b0;
-      p3_valid <= 1'b0;
-      p4_valid <= 1'b0;
-      best_valid <= 1'b0;
+      formed_valid <= 1'b0;
     end else if (job_start) begin
       state <= IDLE;
       bank <= 1'b0;
       built <= '0;
       paired_valid <= 1'b0;
-      p2_valid <= 1'b0;
-      p3_valid <= 1'b0;
-      p4_valid <= 1'b0;
-      best_valid <= 1'b0;
+      formed_valid <= 1'b0;
     end else begin
       paired_valid <= 1'b0;
-      p2_valid <= 1'b0;
-      p3_valid <= p2_valid;
-      p4_valid <= p3_valid;
+      formed_valid <= state == CHOOSE;
 
       if (built_valid) begin
         built[built_bank] <= 1'b1;
@@ -136,123 +196,60 @@ module avu_sched_pairing
         IDLE: begin
           if (built[bank]) begin
             built[bank] <= 1'b0;
-            state <= ANCHOR;
+            state <= READ;
           end
         end
 
-        ANCHOR: begin
-          best_valid <= 1'b0;
-          state <= ISSUE;
-        end
+        READ: state <= CHOOSE;
 
-        ISSUE: begin
-          p2_valid <= 1'b1;
-          if (candidates == '0) begin
-            state <= SETTLE;
-          end
-        end
-
-        SETTLE: begin
-          if (pipe_empty) begin
-            state <= RESOLVE;
-          end
-        end
-
-        RESOLVE: begin
-          p2_valid <= 1'b1;
-          state <= (step == 3'(PAIRS - 1)) ? FINISH : ANCHOR;
-        end
+        CHOOSE: state <= (step == 3'(PAIRS - 1)) ? FINISH : READ;
 
         FINISH: begin
-          if (pipe_empty) begin
-            paired_valid <= 1'b1;
-            paired_bank <= bank;
-            bank <= !bank;
-            state <= IDLE;
-          end
+          paired_valid <= 1'b1;
+          paired_bank <= bank;
+          bank <= !bank;
+          state <= IDLE;
         end
 
         default: state <= IDLE;
       endcase
-
-      // best partner so far; candidates arrive in row order, so a tie keeps the lower row
-      if (p4_valid && !p4_union && (!best_valid || p4_count > best_count)) begin
-        best_valid <= 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    case (state)
-      IDLE: begin
-        paired <= '0;
-        anchor <= '0;
-        step <= '0;
-        port_row <= '0;
-      end
-
-      ANCHOR: begin
-        anchor_mask <= port_mask;
-        port_row <= lowest_row(anchor_candidates);
-        candidates <= anchor_candidates & (anchor_candidates - 1'b1);
-      end
-
-      ISSUE: begin
-        port_row <= (candidates == '0) ? best_row_next : following;
-        candidates <= candidates & (candidates - 1'b1);
-        p2_union <= 1'b0;
-        p2_row <= port_row;
-        p2_anchor <= anchor;
-        p2_step <= step;
-        p2_bits <= anchor_mask & port_mask;
-      end
-
-      SETTLE: begin
-        port_row <= best_row_next;
-      end
-
-      RESOLVE: begin
-        pair_row_a[bank][step] <= anchor;
-        pair_row_b[bank][step] <= best_row;
-        paired <= paired_next;
-        anchor <= lowest_row(~paired_next);
-        port_row <= lowest_row(~paired_next);
-        step <= step + 1'b1;
-        p2_union <= 1'b1;
-        p2_row <= best_row;
-        p2_anchor <= anchor;
-        p2_step <= step;
-        p2_bits <= anchor_mask | port_mask;
-      end
-
-      default: begin
-      end
-    endcase
-
-    p3_union <= p2_union;
-    p3_row <= p2_row;
-    p3_anchor <= p2_anchor;
-    p3_step <= p2_step;
-    for (int i = 0; i < 8; i++) begin
-      p3_partial[i] <= popcount8(p2_bits[8*i +: 8]);
+    if (state == IDLE) begin
+      paired <= '0;
+      anchor <= '0;
+      anchor_select <= ROWS'(1);
+      step <= '0;
     end
 
-    p4_union <= p3_union;
-    p4_row <= p3_row;
-    p4_anchor <= p3_anchor;
-    p4_step <= p3_step;
-    p4_count <= 7'(p3_partial[0]) + 7'(p3_partial[1]) + 7'(p3_partial[2]) + 7'(p3_partial[3])
-                + 7'(p3_partial[4]) + 7'(p3_partial[5]) + 7'(p3_partial[6]) + 7'(p3_partial[7]);
-
-    if (p4_valid && !p4_union && (!best_valid || p4_count > best_count)) begin
-      best_row <= p4_row;
-      best_count <= p4_count;
+    if (state == CHOOSE) begin
+      pair_row_a[bank][step] <= anchor;
+      pair_row_b[bank][step] <= winner;
+      paired <= paired | (ROWS'(1) << anchor) | (ROWS'(1) << winner);
+      anchor <= (winner == held_first) ? held_second : held_first;
+      anchor_select <= ROWS'(1) << ((winner == held_first) ? held_second : held_first);
+      step <= step + 1'b1;
+      formed_step <= step;
+      formed_row_a <= anchor;
+      formed_row_b <= winner;
+      formed_overlap <= winner_count;
     end
 
-    if (p4_valid && p4_union) begin
-      pair_tiles[bank][p4_step] <= p4_count;
-      row_zero[bank][p4_anchor] <= p4_count == '0;
-      row_zero[bank][p4_row] <= p4_count == '0;
+    if (formed_valid) begin
+      pair_tiles[bank][formed_step] <= formed_tiles;
+      row_zero[bank][formed_row_a] <= formed_tiles == '0;
+      row_zero[bank][formed_row_b] <= formed_tiles == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(state == CHOOSE && !final_valid[2][0]))
+        else $error("pairing step without a candidate");
+      assert (!(counts_written && state != IDLE))
+        else $error("overlap counts rewritten while a group is being paired");
     end
   end
 
