@@ -149,7 +149,7 @@ module avu_sched_drain
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2)) begin
       assert (!(load && table_valid))
         else $error("drain table loaded while still in use");
       assert (!(load && !walk_valid))

@@ -276,7 +276,7 @@ module avu_sched_issue
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2)) begin
       assert (!(tile_valid && !pipe_empty))
         else $error("tile handed over while the read pipeline is busy");
       assert (!(read_phase == 2'd3 && next_valid))

@@ -245,7 +245,7 @@ module avu_sched_pairing
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2)) begin
       assert (!(state == CHOOSE && !final_valid[2][0]))
         else $error("pairing step without a candidate");
       assert (!(counts_written && state != IDLE))

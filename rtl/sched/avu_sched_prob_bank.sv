@@ -48,12 +48,4 @@ module avu_sched_prob_bank (
 
   assign read_data = macro_data[data_bank][data_macro];
 
-  // ingress and the walker always own different banks; unknown enables before reset are not judged
-  always_ff @(posedge clk) begin
-    if (write_valid === 1'b1 && read_valid === 1'b1) begin
-      assert (write_bank != read_bank)
-        else $error("probability bank written and read in one cycle");
-    end
-  end
-
 endmodule

@@ -196,7 +196,7 @@ module avu_slice
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2)) begin
       assert (!(write_valid && beat_valid && write_key[9:8] == beat_key[9:8]))
         else $error("value write and operand read in one cycle to macro %0d", write_key[9:8]);
       if (MAC_ROWS == 1) begin

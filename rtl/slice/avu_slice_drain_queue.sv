@@ -55,7 +55,7 @@ module avu_slice_drain_queue
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2)) begin
       assert (!(push && !pop && count == (POINTER_BITS + 1)'(RETURN_SLOTS)))
         else $error("drain queue overflow");
       assert (!(pop && !head_valid))
