@@ -169,9 +169,10 @@ passes, and the results are recorded in ``runs/``.
        the group change, every next pair holds one of them, and the first pair walks 128 cycles
        and then holds its fresh flush for about 200 cycles: about 19 cycles per pair-tile against
        the bound of 16.5.
-     - Drain commands start during the walk, and the fallback pair is the one whose later row
-       drains first. The measured rate fell from 23.1 to 17.2 cycles per pair-tile (16-tile
-       masks: 18.6 to 16.0). The rest comes from the pairing latency and stays open.
+     - Drain commands start during the walk, the fallback pair is the one whose later row
+       drains first, and the overlap counts are kept during ingress so pairing ends 37 cycles
+       after the last beat. The measured rate fell from 23.1 to 17.1 cycles per pair-tile
+       (16-tile masks: 18.6 to 16.0). The rest is a fresh-flush hold and stays open.
      - scheduler harness figures in ``runs/``. Not yet a bench run: ``+test=mirror`` uses
        32-tile masks.
    * - R3-2

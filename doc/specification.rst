@@ -291,8 +291,8 @@ perform 128 MACs per cycle. With ``MAC_ROWS`` = 1 each value word is held for tw
      - 16 comparators and the causal window, then mask bit and bank write
    * - pairing selection
      - ``avu_sched``
-     - 8p
-     - eight steps with an overlap pipeline of depth p (see Rates)
+     - 16
+     - eight steps of two cycles from the overlap counts kept during ingress (see Rates)
    * - walker find-next and advance
      - ``avu_sched``
      - 1
@@ -399,10 +399,11 @@ follow, so the walk goes on without a stall. The bound of 64 cycles is margin fo
 implementation.
 
 Shorter mirrored masks are harder, because each pair's walk is shorter than the drain of the
-rows it waits for. With 8-tile masks (64 pair-tiles a group) the steady rate is 17.2 cycles per
-pair-tile, and with 16-tile masks 16.0. Of the 8-tile excess, about 45 cycles a group are the
-pairing latency ``L`` (see below) and about 24 cycles a fresh-flush hold of the first pair. The
-8-tile figure misses the bound of 16.5 and is listed as open in the README.
+rows it waits for. With 8-tile masks (64 pair-tiles a group) the steady rate is 17.1 cycles per
+pair-tile, and with 16-tile masks 16.0. The 8-tile excess of about 70 cycles a group is mostly a
+fresh-flush hold of the first pair, whose later row the row-order drain reaches only after the
+pair's short walk. The 8-tile figure misses the bound of 16.5 and is listed as open in the
+README.
 
 A steady stream is also limited by ingress. Group ``g+2`` can enter only when the walker has
 issued the last tile of group ``g``, because it reuses that bank. With ``n`` pair-tiles per
@@ -410,13 +411,13 @@ group, a walk of ``W = 16n`` cycles, ingress of ``I = 1,024`` cycles at one beat
 ``L`` cycles from a group's last probability beat at the port to its first operand beat at the
 ``u_sched`` output, the steady group period is
 
-   P = max(W, (W + I + L) / 2)
+   P = max(W, I, (W + I + L) / 2)
 
 At 64 pair-tiles the bound of 16.5 cycles per pair-tile (``P`` at most 1,056) therefore needs
-``L`` of at most 64 cycles. Pairing that starts only after the last beat (64 + 8p cycles) would
-miss this, so the overlap counts are accumulated while the group's rows arrive. Only the eight
-selection steps (8p cycles) remain after the last beat, and ``L`` is then about 20 cycles for
-p = 1.
+``L`` of at most 64 cycles. Pairing that started only after the last beat, one overlap a cycle,
+would miss this. The bitmap builder therefore counts each arriving row's overlap with every
+earlier row of the group (120 counts of 7 bits, and each row's own tile count), and only the
+eight selection steps of two cycles remain after the last beat. ``L`` is 37 cycles.
 
 The drain needs 512 cycles per group at one result beat per cycle, so it is never the limit for
 groups of 32 or more pair-tiles.

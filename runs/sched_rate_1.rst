@@ -45,3 +45,21 @@ synthesis at SS (93.7 ps before).
 All twelve bench runs pass with two MAC rows, in Verilator and four-state. With one MAC row the
 ``backtoback`` run's short-group check fails (1,082.8 cycles a group against 1,056) before and
 after this change, from the same pairing latency. The 8-tile pattern is not yet a bench run.
+
+Run 2: pairing latency
+----------------------
+
+Pairing evaluated one overlap a cycle after the group's last beat, so the time from that beat
+at the port to the group's first operand beat (``L``) was 136 cycles. The bitmap builder now
+keeps the overlap counts as the rows arrive, and pairing picks each partner from them in two
+cycles, so ``L`` is 37 cycles. A quick synthesis at SS grew from 23,691 to 25,545 cells (939
+more registers); every new stage closed at 0.8 ns there.
+
+=====================================================  ===========  ===========
+Figure                                                 Before       After
+=====================================================  ===========  ===========
+``L`` (cycles)                                         136          37
+short back-to-back groups, one MAC row (cycles)        1,082.8      1,024.0
+``+test=backtoback``, two MAC rows (cycles/pair-tile)  16.226       16.044
+mirror, 8 tiles, two MAC rows (cycles/pair-tile)       17.20        17.08
+=====================================================  ===========  ===========
