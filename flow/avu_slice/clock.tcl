@@ -11,7 +11,7 @@ if {$::env(STAGE) eq "tree"} {
   exit
 }
 
-# scan_en is held at 1 here, so the shift paths get a hold pass of their own
+# the shift constraints time scan_en and the chains, so they get a hold pass of their own
 set ::clock_tree_built 1
 load_stage_corners 4_1_tree $SHIFT_SDC_FILES
 estimate_parasitics -placement

@@ -25,6 +25,11 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
 }
 
+# timing repair would take these buffers out again
+foreach buffer [get_cells port_buffer*] {
+  set_dont_touch $buffer
+}
+
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER -max_skew $CLOCK_MAX_SKEW
 report_cts
 
