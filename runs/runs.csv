@@ -9,3 +9,4 @@ avu_slice_5_route_3,avu_slice,6_final,37.1,0.0,7.1,6,0,8676,buffers on the input
 place_all_1,avu_slice,3_place,23.5,0.0,,,,,all levels from commit 1b1d0af
 place_all_1,avu_sched,3_place,116.3,0.0,,,,,all levels from commit 1b1d0af
 place_all_1,avu,3_place,70.7,0.0,,,,,all levels from commit 1b1d0af; partitions as placed abstracts
+slice_signoff_1,avu_slice,6_final,46.1,0.0,5.9,0,0,2689.6,whole sign-off: 26 checks pass, gatesim failed on start-up assertions (fixed after)
