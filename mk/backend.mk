@@ -13,7 +13,7 @@ cts: $(addprefix cts-,$(BACKEND_LEVELS))
 grt: $(addprefix grt-,$(BACKEND_LEVELS))
 route: $(addprefix route-,$(BACKEND_LEVELS))
 final: $(addprefix final-,$(BACKEND_LEVELS))
-views: $(addprefix views-,$(BACKEND_LEVELS))
+views: $(addprefix views-,$(filter-out avu,$(BACKEND_LEVELS)))
 
 cts-%: build/%/4_cts.odb
 	@grep -E '^(utilization|slow|fast)' build/$*/reports/4_1_tree.rpt
@@ -54,12 +54,20 @@ build/%/6_final.gds: build/%/6_final.def flow/lib/merge_gds.py
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='(fakeram|fakeregfile).*' > $(@D)/logs/6_gds.log 2>&1 \
 	  || { tail -n 30 $(@D)/logs/6_gds.log; rm -f $@; exit 1; }
 
+# the top times its partitions with their views at each corner, and its GDS takes in their routed GDS
+BLOCK_LEFS_avu = build/avu_slice/abstract/avu_slice.lef build/avu_sched/abstract/avu_sched.lef
+BLOCK_GDS_avu = build/avu_slice/6_final.gds build/avu_sched/6_final.gds
+build/avu/4_1_tree.odb build/avu/5_1_grt.odb build/avu/5_route.odb build/avu/6_final.odb: flow/avu/corners.tcl
+build/avu/6_final.gds: $(BLOCK_GDS_avu)
+build/avu/6_final.gds: GDS_LEFS += $(BLOCK_LEFS_avu)
+build/avu/6_final.gds: GDS_CELLS += $(BLOCK_GDS_avu)
+
 # hand-off views from the routed database, one corner a session
 define view_rules
 build/$(1)/abstract/$(1)_TT.lib: build/$(1)/abstract/$(1).lef
 	LEVEL=$(1) STAGE=$$(ABSTRACT_STAGE) CORNER=TT $$(LAYOUT) flow/lib/abstract.tcl > build/$(1)/logs/abstract_TT.log 2>&1 || { tail -n 30 build/$(1)/logs/abstract_TT.log; exit 1; }
 endef
-$(foreach level,$(BACKEND_LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(filter-out avu,$(BACKEND_LEVELS)),$(eval $(call view_rules,$(level))))
 
 views-%: build/%/6_final.odb
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final abstract-$* build/$*/abstract/$*_TT.lib

@@ -50,3 +50,11 @@ cells (synthesis)                      15,070
 The IR figure feeds the slice over its own 144 M5 pin shapes, so it is the partition's share
 only; the sum with the top's drop at the slice pins is not measured yet. Paths through the
 memories rest on their typical-only views with the 10% derate and are estimates.
+
+Run 2
+-----
+
+After the start-up assertions were guarded, ``signoff run signoff/avu_slice.toml`` on the same
+layout ended SIGNOFF PASS: 28 checks passed, and frozen, antenna (no rules in the kit),
+rebuilt, levels, goals and faults had nothing to judge. The run took 19 minutes 29 seconds at
+6 threads, and its figures lie within the record of run 1.
