@@ -12,5 +12,5 @@ place_all_1,avu,3_place,70.7,0.0,,,,,all levels from commit 1b1d0af; partitions 
 slice_signoff_1,avu_slice,6_final,46.1,0.0,5.9,0,0,2689.6,whole sign-off: 26 checks pass, gatesim failed on start-up assertions (fixed after)
 avu_route_1,avu,5_1_grt,70.7,0.0,6.8,0,,113818,global routing adjustment 0.08 and none on M4; from 315 tracks over capacity at 0.15 to 0
 avu_route_1,avu,6_final,81.2,0.0,5.5,0,0,113818,slice views from its routed layout and scheduler views from its clock tree stage; extracted; no GDS while the scheduler is unrouted
-avu_sched_5_route_2,avu_sched,6_final,121.4,0.0,7.0,0,0,15901,banks at the north and south edges with the logic between; north row mirrored; channels 20.736 um; outline 120.528 um; closed channels in global placement; scan_en slew repaired in shift mode; utilization 48.08%
+avu_sched_5_route_2,avu_sched,6_final,121.4,0.0,7.0,0,0,16365,banks at the north and south edges with the logic between; north row mirrored; channels 20.736 um; outline 120.528 um; closed channels in global placement; scan_en slew repaired in shift mode; utilization 48.08%
 slice_signoff_2,avu_slice,6_final,46.1,0.0,5.9,0,0,2689.6,whole sign-off: SIGNOFF PASS, 28 checks

@@ -15,13 +15,16 @@ if {$::env(STAGE) eq "tree"} {
   exit
 }
 
-# scan_en is held at 1 here, so the shift paths get a hold pass of their own
+# the shift constraints time scan_en and the chains, so they get a hold pass of their own
 set ::clock_tree_built 1
 load_stage_corners 4_1_tree $SHIFT_SDC_FILES
 foreach site $LATE_CHANGE_SITES {
   pad_late_change_sites $site 2
 }
 estimate_parasitics -placement
+
+# scan_en is a constant under the functional constraints, so its slew to the clock gates is repaired only here
+repair_design -slew_margin $SHIFT_SLEW_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose

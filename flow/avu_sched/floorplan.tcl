@@ -15,18 +15,14 @@ initialize_floorplan -die_area $DIE_AREA -core_area $CORE_AREA -site $PLACE_SITE
 source $PLATFORM_DIR/openRoad/make_tracks.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
-# probability buffer in macro order: 0 to 3 on the north row, 4 to 7 below, pairs side by side from the west
+# probability buffer in macro order: bank 0 on the north row, bank 1 on the south row, pairs side by side from the west
 set banks [macros_of fakeram_256x128]
 if {[llength $banks] != 8} {
   error "expected eight probability macros, found [llength $banks]"
 }
-lassign $DIE_AREA die_x0 die_y0 die_x1 die_y1
 set macro_width 16.72
-set macro_height 84.0
-set north_y [snap_down [expr {$die_y1 - $macro_height - $BANK_TOP_GAP}] 2.16]
-set south_y [snap_down [expr {$north_y - $macro_height - $BANK_ROW_GAP}] 2.16]
 set orients [dict get $MACRO_ORIENTS fakeram_256x128]
-foreach y [list $north_y $south_y] first {0 4} {
+foreach y [list $BANK_NORTH_Y $BANK_SOUTH_Y] first {0 4} {
   set x $BANK_WEST_EDGE
   foreach index [list $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]] {
     place_macro -macro_name [lindex $banks $index] -orientation [lindex $orients $index] -location "$x $y"

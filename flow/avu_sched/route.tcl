@@ -9,6 +9,9 @@ load_stage_corners 4_cts
 foreach site $LATE_CHANGE_SITES {
   pad_late_change_sites $site 2
 }
+
+# global routing writes no congestion report when it ends without overflow, so an older one must not survive
+file delete $BUILD_DIR/reports/5_1_congestion.rpt
 source flow/lib/route.tcl
 save_stage 5_1_grt
 if {$::env(STAGE) eq "grt"} {

@@ -12,11 +12,11 @@ foreach name {BUILD_DIR SYNTH_NETLIST SDC_FILES} {
 set MACRO_MASTERS {fakeram_256x128}
 set BLOCK_MASTERS {}
 
-# outline: 131 x 2.16 um high, so that the east pins stay on the M4 grid in the top, and 270 x 0.432 um
+# outline: 131 x 2.16 um high, so that the east pins stay on the M4 grid in the top, and 279 x 0.432 um
 # wide, which gives 48% once the placed cells grow by CELL_GROWTH; one row is left out at the north and
 # south edges, where the outer rails would get no vias
-set DIE_AREA {0 0 116.64 282.96}
-set CORE_AREA {0 0.27 116.64 282.69}
+set DIE_AREA {0 0 120.528 282.96}
+set CORE_AREA {0 0.27 120.528 282.69}
 set UTIL_TARGET 48.0
 
 # cell area still to come after each stage (clock tree, repair, hold buffers), as a share of the cell area then
@@ -33,23 +33,32 @@ set MACRO_HALO 2.0
 set TAP_DISTANCE 25
 set ROW_MIN_WIDTH 4.0
 
-# probability buffer: two rows of four at the north, bank 0 on top, each pair facing its pins into a channel;
-# the strip east of the macros holds the operand and drain port registers. The gaps above each row carry the
-# bits that cross a pair to the other channel. At 2.4 um both overflowed in global routing, and the gap between
-# the rows, which also takes the north row's wires, still did at 6.72 um, so it is 15.36 um and the top gap 6.72.
-set BANK_CHANNEL 17.28
+# probability buffer: bank 0 along the north edge and bank 1 along the south edge, four macros a row in two
+# pairs that face their pins into a channel, so that every channel opens onto the logic between the rows and
+# no wire of the buffer has to cross a macro row. The north row is mirrored about the x axis, so that in both
+# rows the write, address and clock pins lie next to the logic and only the read pins, which have one load
+# each, run the length of the channel. A mirrored row stands 1.08 um off the 2.16 um step, which puts its M4
+# pins back on the track grid. Each row keeps about 3 to 4 um along the outline, where read bits detour
+# from a full channel to its neighbour.
+set BANK_CHANNEL 20.736
 set BANK_WEST_EDGE 0.432
-set BANK_TOP_GAP 5.64
-set BANK_ROW_GAP 15.12
+set BANK_NORTH_Y 195.48
+set BANK_SOUTH_Y 4.32
+
+# in global placement only: no cells in the channels or along the outline, and a low-density strip along
+# the inner edge of each row
+set FANOUT_DEPTH 10.0
+set FANOUT_DENSITY 20
 
 # orientation of each macro, in the order of their sorted instance names
 set MACRO_ORIENTS {
-  fakeram_256x128 {MY R0 MY R0 MY R0 MY R0}
+  fakeram_256x128 {R180 MX R180 MX MY R0 MY R0}
 }
 
-# west pins below the macros; east pins face the channel between the slice rows of the top
+# west pins at the foot of the logic between the macro rows; east pins face the channel between the slice
+# rows of the top
 set PIN_GROUPS {
-  {{clk rst_n scan_* cfg_* pi_*} left 0.02 0.36}
+  {{clk rst_n scan_* cfg_* pi_*} left 0.31 0.47}
   {{op_* dc_* vw_rows*} right 0.481 0.523}
 }
 
@@ -72,6 +81,7 @@ set LATE_CHANGE_SITES {
 set SPARE_CELLS {NAND2x1 4 NOR2x1 4 INVx1 4 BUFx2 4 AO22x1 4 OAI21x1 4 XOR2x1 2}
 
 set PLACE_DENSITY 0.62
+set PLACE_PADDING 1
 set MAX_FANOUT 24
 
 # clock tree and repair after it. The tree takes SLVT buffers, whose insertion delay of about 190 ps
@@ -83,6 +93,7 @@ set MIN_CLOCK_LAYER M4
 set SETUP_MARGIN 10
 set HOLD_MARGIN 5
 set SHIFT_SDC_FILES {constraints/avu_sched.shift.sdc constraints/avu_sched.drivers.sdc}
+set SHIFT_SLEW_MARGIN 20
 
 # routing and fill
 set ROUTING_ADJUSTMENT 0.25
