@@ -689,8 +689,12 @@ pairs that face their M4 pins into a shared channel where the read select sits. 
 fills the middle, and the register file sits near the port edge, with its pins facing the
 shadow chain and the drain port. Every slice signal port is on the south edge.
 
-Inside ``u_sched`` the eight macros form two rows of four at the north, each pair facing its
-pins into a shared channel. The mask buffers, pairing and walker lie below them. ``clk``,
+Inside ``u_sched`` the eight macros form two rows of four, bank 0 along the north edge and
+bank 1 along the south edge, each pair facing its pins into a shared channel that opens onto the
+logic between the rows. Ingress writes one bank and the issue stage reads one bank, so no bus
+crosses a macro row. The plan put both rows at the north, and that floorplan overflowed global
+routing where the buses crossed between the rows (run avu_sched_5_route_2). The mask buffers,
+pairing and walker lie between the two banks. ``clk``,
 ``rst_n``, scan, ``cfg_`` and ``pi_`` are on the west edge, and ``op_``, ``dc_`` and
 ``vw_rows`` on the east edge at the height of the channel between the slice rows.
 

@@ -27,3 +27,11 @@ The top's 24 chains hold 897 to 1,200 flops (bits 0 to 21 with their partition c
 
 Not run here: the clock tree, routing and sign-off of the top, and hold beyond the one buffer
 that placement repair added at the top.
+
+Run 2
+-----
+
+The same sequence from a clean clone of commit c5fa64e (the scheduler with overlap counts and
+its new floorplan): slice +19.3 ps at 44.83%, scheduler +92.7 ps at 47.64%, top +59.6 ps, TNS 0
+everywhere. check-floorplan fails the scheduler: its six chains hold 1,312 and 1,313 flops,
+over the limit of 1,200.
