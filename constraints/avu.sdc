@@ -51,10 +51,10 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwri
 set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# scan chains 0 to 22 run on clk and chain 23 on pclk
+# scan chains 0 to 24 run on clk and chain 25 on pclk
 set scan_inputs {}
 set scan_outputs {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 25} {incr chain} {
   lappend scan_inputs "scan_in\[$chain\]"
   lappend scan_outputs "scan_out\[$chain\]"
 }
@@ -62,10 +62,10 @@ set_input_delay {*}$outside -max 400 [get_ports [concat scan_en $scan_inputs]]
 set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $scan_inputs]]
 set_output_delay {*}$outside -max 400 [get_ports $scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
-set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[23]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[23]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[25]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[25]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[25]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[25]}]
 
 # the clk chains carry data only while scan_en is high, in mode shift, which times them at 10 ns. With scan_en
 # at 0 every scan flop and partition takes its functional input, and the tester samples scan_out only in

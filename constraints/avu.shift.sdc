@@ -22,10 +22,10 @@ set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 set budget 4000
 
-# scan chains 0 to 22 run on clk and chain 23 on pclk
+# scan chains 0 to 24 run on clk and chain 25 on pclk
 set scan_inputs {}
 set scan_outputs {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 25} {incr chain} {
   lappend scan_inputs "scan_in\[$chain\]"
   lappend scan_outputs "scan_out\[$chain\]"
 }
@@ -33,10 +33,10 @@ set_input_delay {*}$outside -max $budget [get_ports $scan_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $scan_inputs]
 set_output_delay {*}$outside -max $budget [get_ports $scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
-set_input_delay {*}$apb_outside -max $budget [get_ports {scan_in[23]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$apb_outside -max $budget [get_ports {scan_out[23]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$apb_outside -max $budget [get_ports {scan_in[25]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[25]}]
+set_output_delay {*}$apb_outside -max $budget [get_ports {scan_out[25]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[25]}]
 
 # clk links
 set_input_delay {*}$outside -max $budget [get_ports {prob_valid prob_data* prob_scale* val_valid val_data* res_ready kvf_i_*}]

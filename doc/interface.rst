@@ -19,8 +19,8 @@ Port               Dir  Width  Clock  Meaning
 ``pclk``           in   1             100 MHz, asynchronous to ``clk``
 ``presetn``        in   1             asynchronous reset of the ``pclk`` domain, active low
 ``scan_en``        in   1             1 in ``shift``, also the test enable of the clock gates
-``scan_in``        in   24     both   chain inputs, bit 22 ``clk`` and bit 23 ``pclk`` of the top
-``scan_out``       out  24     both   chain outputs, numbered as ``scan_in``
+``scan_in``        in   26     both   chain inputs, bit 24 ``clk`` and bit 25 ``pclk`` of the top
+``scan_out``       out  26     both   chain outputs, numbered as ``scan_in``
 ``prob_valid``     in   1      clk    probability beat offered
 ``prob_ready``     out  1      clk    probability beat accepted
 ``prob_data``      in   128    clk    16 UINT8 probabilities, key 16t+i in bits 8i+7:8i
@@ -344,8 +344,8 @@ one cycle with ``dr_rvalid``.
 ==================  ===  =====  ====================================================================
 Port                Dir  Width  Meaning
 ==================  ===  =====  ====================================================================
-``scan_in``         in   6      chain inputs (``SCAN_SCHED``)
-``scan_out``        out  6      chain outputs
+``scan_in``         in   8      chain inputs (``SCAN_SCHED``)
+``scan_out``        out  8      chain outputs
 ``cfg_start``       in   1      one-cycle pulse, a job starts
 ``cfg_thresh``      in   8      ``THRESH`` of the job
 ``cfg_causal``      in   1      ``CAUSAL`` of the job

@@ -88,7 +88,7 @@ shared wrappers (``avu_sync2``, ``avu_reset_sync``, ``avu_clock_gate``, ``avu_sr
      - 40
      - cycles from a pair's last flush beat leaving ``u_sched`` until its rows may be drained
    * - ``SCAN_SLICE``, ``SCAN_SCHED``, ``SCAN_TOP``
-     - 4, 6, 24
+     - 4, 8, 26
      - scan chains declared at each level
 
 ``MAC_ROWS`` is planned at 2. The first synthesis of the slice counts its cells, and
@@ -539,17 +539,18 @@ global placement. The rules are:
 * A chain holds at most 1,200 flops.
 * A chain never mixes ``clk`` and ``pclk`` flops.
 * A chain never ends on a synchronizer's first stage. The reset synchronizers are not scanned.
-* Each slice has ``SCAN_SLICE`` = 4 chains and ``u_sched`` has ``SCAN_SCHED`` = 6.
-* At the top (``SCAN_TOP`` = 24), ``scan_in[4s+k]`` and ``scan_out[4s+k]`` carry chain ``k`` of
-  ``u_slice<s>``, bits 16 to 21 carry the chains of ``u_sched``, bit 22 is the top's own ``clk``
-  chain and bit 23 its ``pclk`` chain.
+* Each slice has ``SCAN_SLICE`` = 4 chains and ``u_sched`` has ``SCAN_SCHED`` = 8, since its 7,877
+  flops fill six chains to 1,313 flops each.
+* At the top (``SCAN_TOP`` = 26), ``scan_in[4s+k]`` and ``scan_out[4s+k]`` carry chain ``k`` of
+  ``u_slice<s>``, bits 16 to 23 carry the chains of ``u_sched``, bit 24 is the top's own ``clk``
+  chain and bit 25 its ``pclk`` chain.
 
 The top has more ``clk`` flops than one chain may hold (the through-bus alone has 1,072). Its
-``clk`` flops are stitched by location in front of the partition chains on bits 0 to 21, as far
-as each joined chain stays within 1,200 flops, and chain 22 takes the rest. ``scan_en`` and the
+``clk`` flops are stitched by location in front of the partition chains on bits 0 to 23, as far
+as each joined chain stays within 1,200 flops, and chain 24 takes the rest. ``scan_en`` and the
 clock gates' test enables are driven through a buffer tree. In the RTL the partitions tie ``scan_out``
 to 0 and leave ``scan_in`` unread, and the top wires the partition chains to its own ports and
-ties bits 22 and 23 of its ``scan_out`` to 0.
+ties bits 24 and 25 of its ``scan_out`` to 0.
 
 Timing constraints
 ==================
@@ -624,7 +625,7 @@ functional operation keeps it low and ``shift`` times the scan paths at 10 ns. A
 setup-only false paths stand in ``func``, each with its reason in the constraints, and hold stays
 timed on all of them:
 
-* from ``scan_in[0]`` to ``scan_in[22]``, and to ``scan_out[0]`` to ``scan_out[22]``, because
+* from ``scan_in[0]`` to ``scan_in[24]``, and to ``scan_out[0]`` to ``scan_out[24]``, because
   the scan ports carry data only in ``shift``;
 * from the output of the ``clk`` reset synchronizer to ``prob_ready``, ``val_ready`` and
   ``res_valid``. The gating only ever pulls these outputs low. Its release edge never reaches a

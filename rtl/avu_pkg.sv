@@ -32,7 +32,7 @@ package avu_pkg;
 
   // scan chains
   localparam int SCAN_SLICE = 4;
-  localparam int SCAN_SCHED = 6;
-  localparam int SCAN_TOP = 24;
+  localparam int SCAN_SCHED = 8;
+  localparam int SCAN_TOP = 26;
 
 endpackage

@@ -68,11 +68,11 @@ set REGIONS {
   cross {u_operand.* u_drain.* cross_rst_n*}
 }
 
-# chains 0 to 21 enter the partitions behind top flops (scan_in[4s+k] feeds chain k of u_slice<s>, scan_in[16+k]
-# chain k of u_sched); chain 22 holds the remaining clk flops and chain 23 the pclk flops
+# chains 0 to 23 enter the partitions behind top flops (scan_in[4s+k] feeds chain k of u_slice<s>, scan_in[16+k]
+# chain k of u_sched); chain 24 holds the remaining clk flops and chain 25 the pclk flops
 set SCAN_CHAINS {}
 set SCAN_FEEDS [dict create]
-for {set chain 0} {$chain < 22} {incr chain} {
+for {set chain 0} {$chain < 24} {incr chain} {
   lappend SCAN_CHAINS [list scan_in\[$chain\] scan_out\[$chain\] clk]
   if {$chain < 16} {
     dict set SCAN_FEEDS scan_in\[$chain\] [list u_slice[expr {$chain / 4}] scan_in\[[expr {$chain % 4}]\]]
@@ -80,7 +80,7 @@ for {set chain 0} {$chain < 22} {incr chain} {
     dict set SCAN_FEEDS scan_in\[$chain\] [list u_sched scan_in\[[expr {$chain - 16}]\]]
   }
 }
-lappend SCAN_CHAINS {scan_in[22] scan_out[22] clk} {scan_in[23] scan_out[23] pclk}
+lappend SCAN_CHAINS {scan_in[24] scan_out[24] clk} {scan_in[25] scan_out[25] pclk}
 set PARTITION_STAGE 3_place
 set SCAN_ENABLE scan_en
 set SCAN_MAX_LENGTH 1200

@@ -69,6 +69,8 @@ set SCAN_CHAINS {
   {scan_in[3] scan_out[3] clk}
   {scan_in[4] scan_out[4] clk}
   {scan_in[5] scan_out[5] clk}
+  {scan_in[6] scan_out[6] clk}
+  {scan_in[7] scan_out[7] clk}
 }
 set SCAN_ENABLE scan_en
 set SCAN_MAX_LENGTH 1200

@@ -419,8 +419,8 @@ module avu
   // the top's own chains (22 on clk, 23 on pclk) are stitched in the layout
   logic scan_unused;
 
-  assign scan_unused = &scan_in[23:22];
-  assign scan_out[23:22] = 2'b00;
+  assign scan_unused = &scan_in[25:24];
+  assign scan_out[25:24] = 2'b00;
 
   // through-bus
   avu_kvf u_kvf (
