@@ -2,8 +2,8 @@ LAYOUT_LEVELS = avu_slice avu_sched avu
 LAYOUT_LIBRARY = $(wildcard flow/lib/*.tcl)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-# partition views that the top is placed against
-ABSTRACT_STAGE ?= 3_place
+# partition views that the top is placed against, from the routed partitions
+ABSTRACT_STAGE ?= 6_final
 BLOCK_VIEWS_avu = $(foreach block,avu_slice avu_sched, \
   build/$(block)/abstract/$(block).lef build/$(block)/abstract/$(block)_SS.lib build/$(block)/abstract/$(block)_FF.lib)
 
@@ -85,7 +85,20 @@ check-floorplan-bad: $(CHECK_BAD_CASE) scripts/check_floorplan.tcl
 	@mkdir -p build/layout
 	@if LEVEL=avu_slice DEF=$(CHECK_BAD_CASE) $(LAYOUT) scripts/check_floorplan.tcl > build/layout/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan passed the bad case $(CHECK_BAD_CASE)"; exit 1; fi
-	@for fault in orientation pin_side keep_out chain_domain chain_end routing_layer; do \
+	@for fault in utilization orientation pin_side keep_out chain_domain chain_end routing_layer; do \
 	  grep -q "^fail $$fault" build/layout/check_floorplan_bad.log || { echo "bad case: fault $$fault not found"; exit 1; }; \
 	done
+	@grep -q "^fail routing_layer: .*first_q M6" build/layout/check_floorplan_bad.log || { echo "bad case: the wire on M6 was not found"; exit 1; }
 	@echo "check-floorplan fails the bad case, as it must"
+
+# the top's bad case needs the partitions' LEFs, so it runs with the full build only: u_slice1 stands 6 um
+# east of its place, which widens the channel beside u_slice0 over the limit
+CHECK_TOP_BAD_CASE = tests/cases/check_floorplan/avu_bad.def
+
+.PHONY: check-floorplan-top-bad
+check-floorplan-top-bad: $(CHECK_TOP_BAD_CASE) scripts/check_floorplan.tcl $(filter %.lef,$(BLOCK_VIEWS_avu))
+	@mkdir -p build/layout
+	@if LEVEL=avu DEF=$(CHECK_TOP_BAD_CASE) $(LAYOUT) scripts/check_floorplan.tcl > build/layout/check_floorplan_top_bad.log 2>&1; then \
+	  echo "check-floorplan passed the bad case $(CHECK_TOP_BAD_CASE)"; exit 1; fi
+	@grep -q "^fail channel: .*u_slice0 east" build/layout/check_floorplan_top_bad.log || { echo "top bad case: the wide channel was not found"; exit 1; }
+	@echo "check-floorplan fails the top's bad case, as it must"

@@ -19,7 +19,7 @@ synth: synth-avu_slice synth-avu_sched synth-avu
 synth-avu_slice synth-avu_sched synth-avu: synth-%: build/%/synth.v
 	@cat build/$*/synth_summary.txt
 
-build/%/synth.v: $$(RTL_$$*) constraints/%.sdc constraints/%.drivers.sdc tools/synth.tcl scripts/check_cells.tcl
+build/%/synth.v: $$(RTL_$$*) constraints/%.sdc constraints/%.drivers.sdc tools/synth.tcl
 	@mkdir -p $(@D)
 	rm -f $@
 	$(SYNTHESIZE) $* $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }

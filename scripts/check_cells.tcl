@@ -18,6 +18,10 @@ set slvt 0
 set async 0
 set unswappable {}
 foreach {match master} [regexp -all -inline -line {^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL|SRAM))\s+\S} $text] {
+  # a routed netlist also lists fill, decap and tap cells, which are no placed logic
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    continue
+  }
   incr cells
   if {[string match *_SL $master]} {
     incr slvt

@@ -301,16 +301,31 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {!$special && $wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-        lappend too_high "[$net getName] [[$shape getTechLayer] getName]"
-        break
-      }
+}
+
+# the database gives no shapes of a routed wire here, so signal wires are read from the DEF's NETS section
+set channel [open $::env(DEF)]
+set in_nets 0
+set net_name ""
+set reported ""
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  if {[regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer_name] && $net_name ne $reported} {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_signal} {
+      lappend too_high "$net_name $layer_name"
+      set reported $net_name
     }
   }
 }
+close $channel
 foreach bterm [$block getBTerms] {
   set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $max_supply : $max_signal}]
   foreach pin [$bterm getBPins] {

@@ -40,7 +40,9 @@ NETS 8 ;
     - rst_n ( PIN rst_n ) ( second_flop CLK ) ;
     - scan_en ( PIN scan_en ) ( first_flop SE ) ( second_flop SE ) ( u_in_sync.stage1_reg SE ) ;
     - scan_in[0] ( PIN scan_in[0] ) ( first_flop SI ) ;
-    - first_q ( first_flop QN ) ( second_flop SI ) ;
+    - first_q ( first_flop QN ) ( second_flop SI )
+      + ROUTED M2 ( 49500 60300 ) ( 49500 61000 ) VIA23
+      NEW M6 ( 49500 61000 ) ( 60500 61000 ) ;
     - second_q ( second_flop QN ) ( u_in_sync.stage1_reg SI ) ;
     - sync_q ( u_in_sync.stage1_reg QN ) ( scan_out_buffer A ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( scan_out_buffer Y ) ;
