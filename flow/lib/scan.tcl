@@ -167,6 +167,17 @@ proc remove_dangling_ties {} {
   return $removed
 }
 
+# several synchronizers can stand side by side, so the nearest flop that is no first stage moves to the end
+proc end_off_pattern {members pattern} {
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $pattern [[lindex $members $index] getName]]} {
+      set keep [lindex $members $index]
+      return [concat [lreplace $members $index $index] [list $keep]]
+    }
+  }
+  return $members
+}
+
 # chains: list of {scan_in scan_out clock}; the flops of one clock are split evenly over that clock's chains
 proc stitch_scan_chains {chains enable_port max_length no_end_pattern buffer_master} {
   set by_clock [dict create]
@@ -200,11 +211,8 @@ proc stitch_scan_chains {chains enable_port max_length no_end_pattern buffer_mas
       if {[distance_to_port [lindex $members 0] $scan_out] < [distance_to_port [lindex $members end] $scan_out]} {
         set members [lreverse $members]
       }
+      set members [end_off_pattern $members $no_end_pattern]
       set last [lindex $members end]
-      if {[llength $members] > 1 && [string match $no_end_pattern [$last getName]]} {
-        set members [lreplace $members end-1 end $last [lindex $members end-1]]
-        set last [lindex $members end]
-      }
 
       set previous [port_net $scan_in]
       foreach inst $members {
@@ -430,9 +438,8 @@ proc stitch_joined_chains {chains feeds lengths enable_port max_length no_end_pa
       if {abs($x0 - $ex) + abs($y0 - $ey) < abs($x1 - $ex) + abs($y1 - $ey)} {
         set ordered [lreverse $ordered]
       }
-      set last [lindex $ordered end]
-      if {!$joined && [llength $ordered] > 1 && [string match $no_end_pattern [$last getName]]} {
-        set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
+      if {!$joined} {
+        set ordered [end_off_pattern $ordered $no_end_pattern]
       }
 
       set previous [port_net $scan_in]
