@@ -10,7 +10,7 @@
                       "tb/avu_model_pkg.sv", "tb/avu_tb.sv"],
             "inc": [], "data": null, "seconds": 40,
             "instance": "dut.u_slice0",
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload", "+test=mirror", "+test=case2", "+test=backtoback", "+test=backpressure", "+test=clk_reset", "+test=pclk_reset", "+test=apb", "+test=empty", "+test=edges", "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/specification.rst",
   "model": null,
   "macros": ["fakeram_256x128", "fakeregfile_128x64"],

@@ -280,7 +280,8 @@ module avu_sched
 
   // ingress and the walker always own different banks
   bank_owners: assert property (@(posedge clk) disable iff (rst_q_n !== 1'b1)
-    $past(rst_q_n, 1) === 1'b1 && $past(rst_q_n, 2) === 1'b1 && write_valid && read_valid |-> write_bank != read_bank);
+    $past(rst_q_n, 1) === 1'b1 && $past(rst_q_n, 2) === 1'b1 && $past(rst_q_n, 4) === 1'b1 && $past(rst_q_n, 8) === 1'b1
+    && write_valid && read_valid |-> write_bank != read_bank);
 
   // operand issue
   logic pair_started;

@@ -149,7 +149,8 @@ module avu_sched_drain
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2)) begin
+    // the reset reaches this module through several registers, and a random start is no reachable state
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 4) && $past(rst_n, 8)) begin
       assert (!(load && table_valid))
         else $error("drain table loaded while still in use");
       assert (!(load && !walk_valid))

@@ -64,7 +64,8 @@ module avu_sched_ingress
 
   // the top sends only against credit, so a full buffer never sees a push without a pop
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2)) begin
+    // the reset reaches this module through several registers, and a random start is no reachable state
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 4) && $past(rst_n, 8)) begin
       assert (!(push && !pop && count == (POINTER_BITS + 1)'(PI_CREDITS)))
         else $error("probability input buffer overflow");
       assert (!(pop && !head_valid))

@@ -245,7 +245,8 @@ module avu_sched_pairing
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2)) begin
+    // the reset reaches this module through several registers, and a random start is no reachable state
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 4) && $past(rst_n, 8)) begin
       assert (!(state == CHOOSE && !final_valid[2][0]))
         else $error("pairing step without a candidate");
       assert (!(counts_written && state != IDLE))

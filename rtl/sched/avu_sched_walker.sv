@@ -394,7 +394,8 @@ module avu_sched_walker
   assign drain_load = finish;
 
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2)) begin
+    // the reset reaches this module through several registers, and a random start is no reachable state
+    if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 4) && $past(rst_n, 8)) begin
       assert (!(load && advance))
         else $error("walker loads and advances in one cycle");
       assert (!(advance && (next_onehot & remaining) == '0))

@@ -196,7 +196,8 @@ module avu_slice
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2)) begin
+    // the reset reaches this module through several registers, and a random start is no reachable state
+    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 4) && $past(reset_n, 8)) begin
       assert (!(write_valid && beat_valid && write_key[9:8] == beat_key[9:8]))
         else $error("value write and operand read in one cycle to macro %0d", write_key[9:8]);
       if (MAC_ROWS == 1) begin

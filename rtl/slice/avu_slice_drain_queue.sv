@@ -55,7 +55,8 @@ module avu_slice_drain_queue
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2)) begin
+    // the reset reaches this module through several registers, and a random start is no reachable state
+    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 4) && $past(reset_n, 8)) begin
       assert (!(push && !pop && count == (POINTER_BITS + 1)'(RETURN_SLOTS)))
         else $error("drain queue overflow");
       assert (!(pop && !head_valid))

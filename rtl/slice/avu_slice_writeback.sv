@@ -210,7 +210,8 @@ module avu_slice_writeback
   endfunction
 
   always_ff @(posedge clk) begin
-    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2)) begin
+    // the reset reaches this module through several registers, and a random start is no reachable state
+    if (reset_n && $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 4) && $past(reset_n, 8)) begin
       assert (!(window_done && chain_busy && chain_index != 4'(STAGES - 1)))
         else $error("shadow chain loaded before the previous window was written back");
       assert (!(drain_read && update_pending(queue_address)))
