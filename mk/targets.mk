@@ -21,3 +21,21 @@ check-cells-bad: tests/cases/check_cells_slvt.v tests/cases/check_cells_flops.v 
 	@grep -q 'asynchronous reset' build/layout/check_cells_flops.log || { echo "bad case: the asynchronous flop was not found"; exit 1; }
 	@grep -q 'no scan twin' build/layout/check_cells_flops.log || { echo "bad case: the flop without a scan twin was not found"; exit 1; }
 	@echo "check_cells fails both bad cases, as it must"
+
+# the levels' drops add: the top and its worst partition share the 3% of each rail
+IR_LIMIT = 3.0
+IR_REPORTS = --top $(SIGNOFF_OUT)/avu/report.json --partition $(SIGNOFF_OUT)/avu_slice/report.json \
+  --partition $(SIGNOFF_OUT)/avu_sched/report.json
+IR_BAD_CASE = tests/cases/ir_sum
+
+check-ir:
+	python3 scripts/ir_sum.py $(IR_REPORTS) --limit $(IR_LIMIT)
+
+# the case's scheduler drops 0.62% on VDD, which with the top's 2.44% is over the limit
+check-ir-bad: scripts/ir_sum.py
+	@mkdir -p build/layout
+	@if python3 scripts/ir_sum.py --top $(IR_BAD_CASE)/top.json --partition $(IR_BAD_CASE)/slice.json \
+	    --partition $(IR_BAD_CASE)/sched.json --limit $(IR_LIMIT) > build/layout/check_ir_bad.log 2>&1; then \
+	  echo "check-ir passed the bad case $(IR_BAD_CASE)"; exit 1; fi
+	@grep -q '^fail ir_sum/VDD: 3.060' build/layout/check_ir_bad.log || { echo "bad case: the VDD sum was not found"; exit 1; }
+	@echo "check-ir fails the bad case, as it must"

@@ -9,9 +9,10 @@ avu_slice_5_route_3,avu_slice,6_final,37.1,0.0,7.1,6,0,8676,buffers on the input
 place_all_1,avu_slice,3_place,23.5,0.0,,,,,all levels from commit 1b1d0af
 place_all_1,avu_sched,3_place,116.3,0.0,,,,,all levels from commit 1b1d0af
 place_all_1,avu,3_place,70.7,0.0,,,,,all levels from commit 1b1d0af; partitions as placed abstracts
-slice_signoff_1,avu_slice,6_final,46.1,0.0,5.9,0,0,2689.6,whole sign-off: 26 checks pass, gatesim failed on start-up assertions (fixed after)
+slice_signoff_1,avu_slice,6_final,46.1,0.0,5.9,0,0,2689.6,"whole sign-off: 26 checks pass, gatesim failed on start-up assertions (fixed after)"
 avu_route_1,avu,5_1_grt,70.7,0.0,6.8,0,,113818,global routing adjustment 0.08 and none on M4; from 315 tracks over capacity at 0.15 to 0
 avu_route_1,avu,6_final,81.2,0.0,5.5,0,0,113818,slice views from its routed layout and scheduler views from its clock tree stage; extracted; no GDS while the scheduler is unrouted
 avu_sched_5_route_2,avu_sched,6_final,121.4,0.0,7.0,0,0,16365,banks at the north and south edges with the logic between; north row mirrored; channels 20.736 um; outline 120.528 um; closed channels in global placement; scan_en slew repaired in shift mode; utilization 48.08%
-slice_signoff_2,avu_slice,6_final,46.1,0.0,5.9,0,0,2689.6,whole sign-off: SIGNOFF PASS, 28 checks
-place_all_2,avu_sched,3_place,92.7,0.0,,,,,commit c5fa64e; chains 1,313 flops over the limit
+slice_signoff_2,avu_slice,6_final,46.1,0.0,5.9,0,0,2689.6,"whole sign-off: SIGNOFF PASS, 28 checks"
+place_all_2,avu_sched,3_place,92.7,0.0,,,,,"commit c5fa64e; chains 1,313 flops over the limit"
+flat_timing_1,avu,6_final,38.9,0.0,5.3,,,,flat with every level's netlist and parasitics (top of 15:01); func and shift at SS and FF; crossing setup +169.9 and hold +46.8; insertion within 10.2 ps and skew 25.7 ps

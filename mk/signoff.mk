@@ -1,0 +1,33 @@
+# the whole sign-off from a clean checkout: every level to GDS and views, the command at each level in turn,
+# then the project's own checks on the routed layouts. Every step runs, and build/signoff/steps.txt keeps
+# each verdict; only SIGNOFF PASS counts for a level.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LEVELS = avu_slice avu_sched avu
+OWN_CHECKS = check-routed scan-shift xcheck flat-timing flat-timing-bad check-clock check-clock-bad check-ir check-ir-bad
+
+.PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff-layout:
+	$(MAKE) --no-print-directory BACKEND_LEVELS="$(SIGNOFF_LEVELS)" ABSTRACT_STAGE=6_final \
+	  final-avu_slice views-avu_slice final-avu_sched views-avu_sched final-avu
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; \
+	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; test "$$verdict" = "SIGNOFF PASS"
+
+signoff:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/steps.txt
+	@for step in signoff-layout $(addprefix signoff-,$(SIGNOFF_LEVELS)); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/signoff/steps.txt; \
+	  else echo "fail $$step" >> build/signoff/steps.txt; fi; \
+	done
+	@for step in $(OWN_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory SCAN_STAGE=6_final XCHECK_NETLIST=build/avu/6_final.v FLAT_FROM=signoff $$step; then \
+	    echo "pass $$step" >> build/signoff/steps.txt; \
+	  else echo "fail $$step" >> build/signoff/steps.txt; fi; \
+	done
+	@cat build/signoff/steps.txt
+	@! grep -q '^fail' build/signoff/steps.txt
