@@ -53,10 +53,10 @@ check-placed-avu_slice: build/avu_slice/3_gpl.def scripts/check_placed.tcl
 	LEVEL=avu_slice LEGALIZED=0 DEF=$< $(LAYOUT) scripts/check_placed.tcl > build/synth/avu_slice_check_placed.log 2>&1; \
 	  status=$$?; grep -E '^(pass|fail)' build/synth/avu_slice_check_placed.log; exit $$status
 
-# lock, design description, bench and mutants of the top
+# lock, design description, bench, mutants and, since RTL freeze, coverage of the top
 .PHONY: function-avu
 function-avu:
-	signoff run signoff/avu.toml --only lock,design,bench,mutants
+	signoff run signoff/avu.toml --only lock,design,bench,mutants,coverage
 
 # chains of the slice as CI places it, and the bad case
 .PHONY: scan-shift-ci
@@ -66,7 +66,7 @@ scan-shift-ci:
 # every step runs, so that one failure does not hide the next, and build/ci/steps.txt records each
 CI_STEPS = function-avu bench-mac1 synth-avu_slice synth-avu_sched synth-avu gpl-avu_slice \
   equiv-avu_slice-gpl early-avu_slice early-avu_sched early-avu check-floorplan check-placed-avu_slice \
-  scan-shift-ci xcheck
+  scan-shift-ci xcheck check-cells-bad check-ir-bad
 
 .PHONY: equiv-avu_slice-gpl ci
 equiv-avu_slice-gpl: build/synth/avu_slice_3_gpl.v build/avu_slice/synth.v
