@@ -4,9 +4,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# the chains shift with scan_en held at 1
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -37,6 +34,15 @@ set_input_delay {*}$apb_outside -max $budget [get_ports {scan_in[25]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[25]}]
 set_output_delay {*}$apb_outside -max $budget [get_ports {scan_out[25]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[25]}]
+
+# scan_en is held by the tester through the whole shift and reaches flops of both clocks, so it is timed
+# against each. A launch on one clock is never captured on the other, since the enable has no crossing.
+set_input_delay {*}$outside -max $budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # clk links
 set_input_delay {*}$outside -max $budget [get_ports {prob_valid prob_data* prob_scale* val_valid val_data* res_ready kvf_i_*}]

@@ -640,11 +640,11 @@ held stable by the four-phase handshake for at least two cycles of the receiving
 ``rst_n`` and ``presetn`` inputs are asynchronous and reach only their reset synchronizers, so
 their paths are bounded at 1,000 ps in the same way instead of being timed to a clock. Release
 is synchronous, and the testbench asserts in its reset runs that no ready output is high while
-its domain is in reset. In ``shift`` the partitions time ``scan_en`` as an input at the shift
-period, so their scan-enable trees are checked there. The top holds ``scan_en`` at 1 by case
-analysis in ``shift``, because its tree reaches both ``clk`` and ``pclk`` flops and the crossing
-bound between the clocks would apply to it, so the top's own part of the tree is not timed in
-either mode. This is listed as open in the README.
+its domain is in reset. In ``shift`` every level times ``scan_en`` as an input at the shift
+period, so the scan-enable trees are checked there. At the top the tree reaches both ``clk`` and
+``pclk`` flops, so ``scan_en`` is timed against each clock, and two false paths take out a launch
+on one clock captured on the other through ``scan_en``. The enable is held by the tester for the
+whole shift and has no crossing, so no such path exists in operation.
 
 Floorplan
 =========

@@ -42,9 +42,10 @@ proc swap_scan_flops {} {
   return $swapped
 }
 
+# the port behind a pin, through buffers and inverters; the top's scan-enable tree is about 40 buffers deep
 proc source_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
