@@ -1,6 +1,7 @@
 # the whole sign-off from a clean checkout: every level to GDS and views, the command at each level in turn,
 # then the project's own checks on the routed layouts. Every step runs, and build/signoff/steps.txt keeps
-# each verdict; only SIGNOFF PASS counts for a level.
+# each verdict; only SIGNOFF PASS counts for a level. Each run writes its figures to runs/signoff.csv,
+# which is committed with the run's record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LEVELS = avu_slice avu_sched avu
 OWN_CHECKS = check-routed scan-shift xcheck flat-timing flat-timing-bad check-clock check-clock-bad check-ir check-ir-bad
@@ -12,7 +13,7 @@ signoff-layout:
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
 	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; test "$$verdict" = "SIGNOFF PASS"
 
 signoff:

@@ -76,8 +76,11 @@ define_pdn_grid -name blocks -voltage_domains CORE -macro -instances {u_sched u_
 add_pdn_connect -grid blocks -layers {M5 M6}
 pdngen
 
-# pins: the through-bus by script, the rest by the placer within their groups
-place_through_bus_pins kvf_i kvf_o $THROUGH_BUS_LAYER $THROUGH_BUS_BAND $THROUGH_BUS_PITCH
+# pins: the through-bus by script, the rest by the placer within their groups. The bus keeps out of the
+# channel between the slice rows, where the operand bus and the slices' pins break its M6 tracks into
+# jogs on the lower layers and its last hop missed the slew limit.
+set row_channel [list [expr {$south_row + $slice_height}] $north_row]
+place_through_bus_pins kvf_i kvf_o $THROUGH_BUS_LAYER $THROUGH_BUS_BAND $THROUGH_BUS_PITCH [list $row_channel]
 set groups [lmap group $PIN_GROUPS {expr {[string match kvf* [lindex $group 0]] ? [continue] : $group}}]
 place_edge_pins $groups $IO_PLACER_H $IO_PLACER_V
 

@@ -1,7 +1,7 @@
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 set_max_fanout $MAX_FANOUT [current_design]
 
-# an input that reaches gates straight from the pin gets a buffer of its own; flops, buffers and
+# an input that reaches gates straight from the pin gets a buffer of its own; flop data pins, buffers and
 # inverters at the pin are left as they are
 set block [ord::get_db_block]
 set clock_ports {}
@@ -13,11 +13,18 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
     continue
   }
+  # a flop's reset pin counts as logic, so the asynchronous resets get their buffer too
   set gates 0
   foreach term [$net getITerms] {
-    if {![regexp {^(BUF|INV|HB|SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
-      incr gates
+    set master [[[$term getInst] getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      continue
     }
+    if {[regexp {^(SDF|DFF)} $master] && $pin in {D SI SE}} {
+      continue
+    }
+    incr gates
   }
   if {$gates == 0} {
     continue

@@ -54,8 +54,9 @@ proc flop_ahead {net} {
 }
 
 # puts the in and out pins of each bit at the same height on the west and east edges, on tracks
-# clear of the supply straps of the same layer, so that no pin is pushed out of bit order
-proc place_through_bus_pins {in_prefix out_prefix layer band pitch} {
+# clear of the supply straps of the same layer and of the keep-out bands {y0 y1} (um), so that no pin is
+# pushed out of bit order
+proc place_through_bus_pins {in_prefix out_prefix layer band pitch {keep_out {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [ord::get_die_area] x0 y0 x1 y1
@@ -69,6 +70,9 @@ proc place_through_bus_pins {in_prefix out_prefix layer band pitch} {
         }
       }
     }
+  }
+  foreach interval $keep_out {
+    lappend blocked [list [expr {[lindex $interval 0] - $track}] [expr {[lindex $interval 1] + $track}]]
   }
   set height [expr {$y1 - $y0}]
   set y [expr {floor(($y0 + [lindex $band 0] * $height) / $track) * $track + 0.016}]
