@@ -4,7 +4,7 @@
 # which is committed with the run's record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LEVELS = avu_slice avu_sched avu
-OWN_CHECKS = check-routed scan-shift xcheck flat-timing flat-timing-bad check-clock check-clock-bad check-ir check-ir-bad
+OWN_CHECKS = check-routed check-bumps check-bumps-bad scan-shift xcheck flat-timing flat-timing-bad check-clock check-clock-bad check-ir check-ir-bad
 
 .PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-layout:
@@ -32,3 +32,21 @@ signoff:
 	done
 	@cat build/signoff/steps.txt
 	@! grep -q '^fail' build/signoff/steps.txt
+
+# the top's bump pads for the IR check, written by their generator
+signoff/avu.power.toml: scripts/bump_sources.py
+	python3 $< > $@
+
+# every feed point on an M9 strap of its own net, and the case with the rails swapped must fail
+.PHONY: check-bumps check-bumps-bad
+check-bumps: build/avu/6_final.def
+	python3 scripts/bump_sources.py --check $<
+	python3 scripts/bump_sources.py | cmp -s - signoff/avu.power.toml || { echo "signoff/avu.power.toml is not its generator's output"; exit 1; }
+
+check-bumps-bad: tests/cases/bumps/swapped_rails.def scripts/bump_sources.py
+	@mkdir -p build/layout
+	@if python3 scripts/bump_sources.py --check $< > build/layout/check_bumps_bad.log 2>&1; then \
+	  echo "check-bumps passed the bad case $<"; exit 1; fi
+	@grep -q 'VDD point (11.25, 17.00) is on no M9 strap of VDD' build/layout/check_bumps_bad.log \
+	  || { echo "bad case: the missing VDD feed point was not found"; exit 1; }
+	@echo "check-bumps fails the bad case, as it must"

@@ -1,4 +1,4 @@
-include = "signoff/avu.limits.toml"
+include = ["signoff/avu.limits.toml", "signoff/avu.power.toml"]
 design = "design.json"
 
 [files]
