@@ -702,8 +702,8 @@ pairing and walker lie between the two banks. ``clk``,
 Sizes
 -----
 
-The sizes below are first estimates, to be replaced by measured cell area at RTL freeze. They
-use the macro outlines from the platform's LEF views (``fakeram_256x128`` 16.72 x 84.0 um,
+The sizes below are the plan's first estimates, which the fixed outlines in the next section
+replace. They use the macro outlines from the platform's LEF views (``fakeram_256x128`` 16.72 x 84.0 um,
 ``fakeregfile_128x64`` 8.36 x 33.6 um) and a mean placed-cell area of 0.14 um2, taps included.
 For scale, an ASAP7 inverter is 0.044 um2, a NAND2 0.058 um2, a flop (``DFFHQNx1``) 0.292 um2
 and its scan twin 0.365 um2. Utilization is placed cells (fill and decap aside), taps and
@@ -758,6 +758,46 @@ outlines are sized from the scan-swapped netlist plus the growth seen in the fir
 and the routed utilization must land within one point of 46% and 48% (review finding DR-9).
 The outlines are fixed at RTL freeze.
 
+Fixed outlines
+--------------
+
+RTL is frozen with the outlines below, which are rectangles measured on the routed layouts of
+the first full pass. The partition outlines come from the scan-swapped netlists and the growth
+seen from them to the routed database, the die from the partitions and the channels. Every
+core leaves half a row (0.27 um) at the south and north edges. A later RTL change needs a reason
+from a report, a review finding or a failing test, and continuous integration measures coverage
+from this point on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Routed utilization
+     - Placed cells, routed
+   * - ``avu_slice``
+     - 141.696 x 135.000
+     - 141.696 x 134.460
+     - 45.56% (target 46%)
+     - 18,102
+   * - ``avu_sched``
+     - 120.528 x 282.960
+     - 120.528 x 282.420
+     - 48.14% (target 48%)
+     - 29,549
+   * - ``avu``
+     - 450.576 x 305.640
+     - 450.576 x 305.100
+     - not a target
+     - 27,755 of its own
+
+The partitions sit at (11.664, 10.800) for ``u_sched``, (143.856, 158.760) and (297.216,
+158.760) for ``u_slice0`` and ``u_slice1``, and (143.856, 11.880) and (297.216, 11.880),
+mirrored about the x axis, for ``u_slice2`` and ``u_slice3``. Channels are 11.664 um wide
+between columns and 11.880 um high between rows. Placed cells exclude fill, decap and tap cells.
+
 Routing layers
 --------------
 
@@ -781,8 +821,11 @@ Power grid
 ----------
 
 Power is fed from M9 at points that model the chip's bumps. Each rail has its own bumps on a
-50 um grid, VDD and VSS offset by 25 um, which gives about 54 feed points per rail over the die.
-Each bump is modelled as a 16 um pad on the M9 straps beneath it.
+50 um grid, which gives 54 per rail over the die. The M9 straps are 2 um wide on a 12.5 um pitch,
+VSS at 5 + 12.5k um and VDD 6.25 um east of each, and M8 repeats them north to south. VDD bumps
+sit on every fourth VDD strap from x = 11.25 um and y = 25 um; VSS bumps sit 18.75 um east and
+25 um north of them, on a VSS strap. Each bump is modelled as a 16 um pad, that is, as feed
+points every 4 um along the M9 strap beneath it.
 
 The macros alone draw 102 mW at full rate (24 x 4 mW and 4 x 1.5 mW, Requirements, section
 Size), about 0.74 W/mm2 over the die. The eight probability-buffer macros draw 32 mW on

@@ -94,6 +94,20 @@ reason = "holding register of a counter read, loaded before the acknowledge rise
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*", "u_sched/scan_in*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement; the partitions' scan inputs are then fed by the top's own chain flops"
+
+# the chains that reach a partition straight from a port
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_sched.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data is taken only while scan_en is high, in mode shift, which times it against clk; in func every scan flop takes its functional input"
+
+# no register field is 32 bits wide
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data outside a register field is ignored, as the interface specifies, and the widest field (QBASE) has 12 bits"
