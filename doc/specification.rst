@@ -883,29 +883,29 @@ These are the project's own checks, beside those of the sign-off run.
      - sign-off timing
    * - flat timing
      - every level's netlist and parasitics timed together at SS and FF in both modes
-     - flat timing run
+     - ``make flat-timing``
    * - skew
      - at most 40 ps between registers that share a path, partition insertion delay matched
        to the top within 30 ps
-     - sign-off timing, flat timing run
+     - sign-off timing, ``make check-clock`` on the flat design
    * - cells
      - counted at the first synthesis, ``MAC_ROWS`` then set
      - synthesis report
    * - SLVT share
      - at most 25% of cells at every level
-     - project script
+     - synthesis report, ``make check-routed`` on the routed netlists
    * - utilization
      - slice 46%, ``u_sched`` 48%, routed figure within one point
-     - ``make check-floorplan``, full pass
+     - ``make check-routed``
    * - channels
      - at most 12 um
-     - ``make check-floorplan``
+     - ``make check-floorplan``, ``make check-routed``
    * - scan
      - chain counts and lengths, domains, chain ends, as in Scan
-     - ``make check-floorplan``, scan shift simulation
+     - ``make check-floorplan``, ``make scan-shift``
    * - reset state
      - no control output unknown after reset
-     - four-state simulation
+     - ``make xcheck``, a four-state simulation
    * - through-bus
      - exactly two cycles, unaffected by resets
      - every testbench run
@@ -922,6 +922,11 @@ These are the project's own checks, beside those of the sign-off run.
    * - IR drop
      - 0.5% in each partition and 2.5% in the top, on each rail, sum at most 3%
      - sign-off IR check, ``make check-ir``
+   * - supply feed points
+     - every bump point on an M9 strap of its own net
+     - ``make check-bumps``
 
-A check that cannot run counts as failed. Every figure that rests on the macros' typical-only
-views or on a partition abstract is an estimate until the flat timing run confirms it.
+A check that cannot run counts as failed, and each of the project's scripts has a bad case that it must
+fail. ``make signoff`` runs them all after the sign-off command at every level. Every figure that
+rests on the macros' typical-only views or on a partition abstract is an estimate until the flat
+timing run confirms it.
