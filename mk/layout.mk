@@ -12,7 +12,7 @@ BLOCK_VIEWS_avu = $(foreach block,avu_slice avu_sched, \
 .PRECIOUS: build/%/synth.v build/%/2_floorplan.odb build/%/2_floorplan.def build/%/3_gpl.odb build/%/3_gpl.def \
   build/%/3_place.odb build/%/3_place.def runs/%_place.png
 
-.PHONY: floorplan gpl place picture
+.PHONY: floorplan gpl place picture picture-overview picture-final
 floorplan: $(addprefix floorplan-,$(LAYOUT_LEVELS))
 gpl: $(addprefix gpl-,$(LAYOUT_LEVELS))
 place: $(addprefix place-,$(LAYOUT_LEVELS))
@@ -33,6 +33,9 @@ picture-%: runs/%_place.png
 picture-overview: runs/overview.png
 	@true
 
+picture-final: runs/avu_final.png
+	@true
+
 # each stage saves a database and a DEF, and a later stage starts from the one before it
 build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl \
     constraints/%.sdc constraints/%.drivers.sdc $(LAYOUT_LIBRARY) $$(BLOCK_VIEWS_$$*)
@@ -48,6 +51,11 @@ build/%/3_place.odb build/%/3_place.def: build/%/3_gpl.odb flow/%/place.tcl
 # the small picture at the head of the README: one slice, where the cells still show at this scale
 runs/overview.png: build/avu_slice/3_place.def flow/lib/picture.tcl
 	LEVEL=avu_slice PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 $(PICTURE) flow/lib/picture.tcl > build/avu_slice/logs/picture_overview.log 2>&1
+	@test -s $@
+
+# the routed top, with its signal wires and the partitions' outlines
+runs/avu_final.png: build/avu/6_final.def flow/lib/picture.tcl
+	LEVEL=avu PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_ROUTED=1 $(PICTURE) flow/lib/picture.tcl > build/avu/logs/picture_final.log 2>&1
 	@test -s $@
 
 runs/%_place.png: build/%/3_place.def flow/lib/picture.tcl
