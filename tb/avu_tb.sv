@@ -139,6 +139,8 @@ module avu_tb;
   int           value_sent = 0;
   int           result_count = 0;
   longint       group_done_cycle [$];
+  longint       prob_cycle [int];
+  longint       result_cycle [int];
 
   int           prob_idle_pct = 0;
   int           value_idle_pct = 0;
@@ -304,6 +306,7 @@ module avu_tb;
       if (!prob_real || !job_armed || job == null) begin
         fail("a probability beat was accepted outside a job");
       end else begin
+        prob_cycle[prob_sent] = cycle;
         prob_sent++;
       end
     end
@@ -423,6 +426,7 @@ module avu_tb;
                      group, row, 2 * pair, 2 * pair + 1, data, job.result[result_count],
                      job.accumulator[base], job.accumulator[base + 1], job.get_scale(group, row)));
     end
+    result_cycle[result_count] = cycle;
     result_count++;
     if (result_count % BEATS_PER_GROUP == 0) begin
       group_done_cycle.push_back(cycle);
@@ -1073,6 +1077,7 @@ module avu_tb;
   task automatic test_mirror();
     avu_job made;
     longint worst;
+    int     short_sizes[2] = '{8, 9};
     streams_at_full_rate();
     made = stim.new_job(make_settings(64, 1'b0, 0, 5));
     for (int g = 0; g < made.groups; g++) begin
@@ -1116,6 +1121,101 @@ module avu_tb;
     end
     stim.fill_group(made, 1);
     run_job(made, 100_000);
+
+    test_single_ready_pair();
+
+    // short mirrored masks, where each pair's walk is shorter than the drain of the rows it waits for
+    foreach (short_sizes[i]) begin
+      made = stim.new_job(make_settings(64, 1'b0, 0, 7));
+      for (int g = 0; g < made.groups; g++) begin
+        for (int k = 0; k < ROWS / 2; k++) begin
+          stim.wanted[k] = stim.mask_of_size(short_sizes[i]);
+          stim.wanted[ROWS - 1 - k] = stim.wanted[k];
+        end
+        stim.fill_group(made, g);
+      end
+      run_job(made, 400_000);
+      report_tile_rate(made, $sformatf("mirror%0d", short_sizes[i]));
+    end
+  endtask
+
+  // at the change to group 1 only pair 3 (3,15) has both rows drained. rows 0 to 3 have drained,
+  // rows 4 to 13 wait behind group 0's long pair (4,5), and rows 14 and 15 formed group 0's empty pair.
+  // pair 6 (6,8) has the lowest later row but a single tile, so taking it first would hold its fresh
+  // flush until rows 4 to 8 have drained. the walk of group 1 is measured at the probability port, where
+  // group 2 and then group 3 resume when the walker has issued the last tile of group 0 and of group 1
+  task automatic test_single_ready_pair();
+    avu_job      made;
+    int          plan_a [2][PAIRS];
+    int          plan_b [2][PAIRS];
+    int          plan_range [PAIRS];
+    logic [63:0] spread;
+    longint      walk;
+    longint      limit;
+    streams_at_full_rate();
+    made = stim.new_job(make_settings(64, 1'b0, 0, 3));
+    plan_a = '{'{0, 1, 2, 3, 4, 6, 12, 14}, '{0, 1, 2, 3, 4, 5, 6, 7}};
+    plan_b = '{'{8, 9, 10, 11, 5, 7, 13, 15}, '{13, 12, 11, 15, 10, 9, 8, 14}};
+
+    // group 0: pairs (0,8) (1,9) (2,10) (3,11) of 4 tiles, (4,5) of 52, (6,7) and (12,13) of one, (14,15) empty
+    stim.want_all('0);
+    for (int p = 0; p < 4; p++) begin
+      stim.wanted[p] = 64'hF << (2 * p);
+      stim.wanted[p + 8] = stim.wanted[p];
+    end
+    stim.wanted[4] = {2'b00, {52{1'b1}}, 10'h000};
+    stim.wanted[5] = stim.wanted[4];
+    stim.wanted[6] = 64'h1 << 62;
+    stim.wanted[7] = stim.wanted[6];
+    stim.wanted[12] = 64'h1 << 63;
+    stim.wanted[13] = stim.wanted[12];
+    stim.fill_group(made, 0);
+
+    // group 1: pairs (0,13) (1,12) (2,11) (3,15) (4,10) (5,9) (6,8) (7,14). pair 6 has tile 60 alone and
+    // the others ten-tile ranges, except pair 3, which has three tiles of each range and tiles 62 and 63
+    plan_range = '{0, 1, 2, 0, 3, 4, 0, 5};
+    spread = 64'h3 << 62;
+    for (int i = 0; i < 6; i++) begin
+      spread |= 64'h7 << (10 * i);
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [63:0] mask;
+      if (p == 3) begin
+        mask = spread;
+      end else if (p == 6) begin
+        mask = 64'h1 << 60;
+      end else begin
+        mask = 64'h3FF << (10 * plan_range[p]);
+      end
+      stim.wanted[plan_a[1][p]] = mask;
+      stim.wanted[plan_b[1][p]] = mask;
+    end
+    stim.fill_group(made, 1);
+
+    stim.fill_random(made, 2, 10);
+    stim.fill_random(made, 3, 10);
+    run_job(made, 100_000);
+
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (made.pair_row_a[g * PAIRS + p] != plan_a[g][p] || made.pair_row_b[g * PAIRS + p] != plan_b[g][p]) begin
+          fail($sformatf("single ready pair: group %0d pair %0d is (%0d,%0d), planned (%0d,%0d)", g, p,
+                         made.pair_row_a[g * PAIRS + p], made.pair_row_b[g * PAIRS + p], plan_a[g][p], plan_b[g][p]));
+        end
+      end
+    end
+
+    // beat 32 of each group, because the input buffers take the first few beats before the bank is free
+    if (!prob_cycle.exists(3 * ROWS * TILES + 32)) begin
+      fail("single ready pair: probability timing missing");
+      return;
+    end
+    walk = prob_cycle[3 * ROWS * TILES + 32] - prob_cycle[2 * ROWS * TILES + 32];
+    limit = made.group_tiles[1] * TILE_CYCLES + TILE_CYCLES;
+    $display("single ready pair: group 1 walked %0d cycles for %0d pair-tiles", walk, made.group_tiles[1]);
+    if (walk > limit) begin
+      fail($sformatf("single ready pair: group 1 took %0d cycles, bound %0d", walk, limit));
+    end
   endtask
 
   // rows 0 and 8 keep every tile, rows i and i+8 only tile i
@@ -1573,6 +1673,38 @@ module avu_tb;
     stim.want_all('0);
     stim.fill_group(made, 0);
     run_job(made, 100_000);
+
+    test_empty_first_pair();
+  endtask
+
+  // rows 0 and 1 form an empty pair in front of a long walk. they wait only for the row order, so their
+  // 64 result beats must leave within ZERO_ROWS_LIMIT cycles of the group's last probability beat,
+  // long before the other pairs have been walked
+  task automatic test_empty_first_pair();
+    localparam int ZERO_ROWS_LIMIT = 200;
+    localparam int ZERO_ROW_BEATS = 2 * (COLUMNS / 2);
+    avu_job made;
+    longint delay;
+    streams_at_full_rate();
+    made = stim.new_job(make_settings(100, 1'b0, 0, 0));
+    for (int r = 0; r < ROWS; r++) begin
+      stim.wanted[r] = (r < 2) ? 64'h0 : stim.random_mask(15);
+    end
+    stim.fill_group(made, 0);
+    run_job(made, 100_000);
+    if (made.pair_tiles[0] != 0 || made.group_tiles[0] < 4 * ZERO_ROWS_LIMIT / TILE_CYCLES) begin
+      fail($sformatf("empty first pair: pair 0 has %0d pair-tiles and the group %0d", made.pair_tiles[0], made.group_tiles[0]));
+    end
+    if (!result_cycle.exists(ZERO_ROW_BEATS - 1)) begin
+      fail("empty first pair: result timing missing");
+      return;
+    end
+    delay = result_cycle[ZERO_ROW_BEATS - 1] - prob_cycle[ROWS * TILES - 1];
+    $display("empty first pair: rows 0 and 1 done %0d cycles after the last probability beat, walk of %0d pair-tiles",
+             delay, made.group_tiles[0]);
+    if (delay > ZERO_ROWS_LIMIT) begin
+      fail($sformatf("empty first pair: rows 0 and 1 left %0d cycles after the last probability beat, bound %0d", delay, ZERO_ROWS_LIMIT));
+    end
   endtask
 
   task automatic test_edges();
@@ -1640,7 +1772,39 @@ module avu_tb;
     made.set_scale(1, 1, 32'h7F00_0000);
     run_job(made, 100_000);
 
+    test_scale_bits();
     test_pairing();
+  endtask
+
+  // every accumulator is 257 or -257 (255 + 2 on two keys of one tile), a tie between two bf16 values,
+  // and each scale holds at most one fraction bit, so a result rounds up exactly when that bit arrives.
+  // over 24 groups every row meets each fraction bit and a zero fraction. the first rows of a group are
+  // commanded from the walk-side table and the later ones from the drain-side table
+  task automatic test_scale_bits();
+    localparam int TIE_TILE = 37;
+    localparam int KEY_HIGH = TIE_TILE * TILE_KEYS + 3;
+    localparam int KEY_LOW = TIE_TILE * TILE_KEYS + 11;
+    localparam int FRACTION_CASES = 24;
+    avu_job made;
+    made = stim.new_job(make_settings(200, 1'b0, 0, FRACTION_CASES - 1));
+    for (int c = 0; c < COLUMNS; c++) begin
+      byte sign;
+      sign = stim.random.chance(50) ? 8'sd1 : -8'sd1;
+      made.set_value(KEY_HIGH, c, sign);
+      made.set_value(KEY_LOW, c, sign);
+    end
+    for (int g = 0; g < made.groups; g++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        int          bit_index;
+        logic [22:0] fraction;
+        made.set_probability(g, r, KEY_HIGH, 8'd255);
+        made.set_probability(g, r, KEY_LOW, 8'd2);
+        bit_index = (g + r) % FRACTION_CASES;
+        fraction = (bit_index < 23) ? 23'(1) << bit_index : '0;
+        made.set_scale(g, r, {stim.random.chance(50), 8'(stim.random.range(100, 140)), fraction});
+      end
+    end
+    run_job(made, 100_000);
   endtask
 
   // groups whose TILES tells the greedy pairing from a choice of the least overlap and from pairing in
