@@ -172,9 +172,11 @@ passes, and the results are recorded in ``runs/``.
      - Drain commands start during the walk, the fallback pair is the one whose later row
        drains first, and the overlap counts are kept during ingress so pairing ends 37 cycles
        after the last beat. The measured rate fell from 23.1 to 17.1 cycles per pair-tile
-       (16-tile masks: 18.6 to 16.0). The rest is a fresh-flush hold and stays open.
-     - scheduler harness figures in ``runs/``. Not yet a bench run: ``+test=mirror`` uses
-       32-tile masks.
+       (16-tile masks: 18.6 to 16.0). The pair choice then counts a row as busy only until its
+       drain command has left, so the walk keeps close to pair order and the group's own drain
+       runs during its walk: 16.36 cycles per pair-tile (9-tile masks 16.10).
+     - ``+test=mirror`` measures 8-tile and 9-tile mirrored masks against the bound of 16.5;
+       it fails on the RTL before the last change (16.86).
    * - R3-2
      - serious
      - A dense group is followed by a group of one pair-tile. The plan released that group's

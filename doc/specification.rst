@@ -170,8 +170,11 @@ tile it issues 16 operand beats, keys ``16t`` to ``16t+15`` in ascending order. 
 gets probability 0 for all 16 keys.
 
 When the walker chooses its next pair, which it does before the current pair's last tile
-ends, it takes the lowest-numbered remaining pair whose two rows
-are both drained of the previous group (their undrained flags, see Drain, are clear). If no
+ends, it takes the lowest-numbered remaining pair whose two rows have both had the drain
+command of the previous group issued (see Drain). A commanded row is read back within the few
+commands that the top queues, and the pair's fresh flush still waits until the row is drained,
+so the rule sets only the order. It keeps the walk close to pair order, which flushes the lower
+rows of a group early, so the group's own drain can run during its walk. If no
 remaining pair qualifies, it takes the remaining pair whose later row (the higher row number,
 since rows drain in row order) is lowest, and the lower pair number on a tie. That pair's rows
 are drained soonest, so its fresh flush is the least likely to wait.
@@ -392,18 +395,19 @@ group of a run.
 
 The mirrored pattern gives rows ``k`` and ``15-k`` the same 32-tile mask in two consecutive
 groups, so the pairs are (0,15) to (7,8) and each group walks 4,096 cycles. At the group
-change rows 7 to 15 are still undrained, so no pair of the next group qualifies and the walker
-takes pair 7 (7,8), whose later row drains first, and extends its first window. Its rows are
-drained well inside the pair's 512-cycle walk, and so are the later rows of the pairs that
-follow, so the walk goes on without a stall. The bound of 64 cycles is margin for the
-implementation.
+change rows 7 to 15 still wait for their drain commands, so no pair of the next group qualifies
+and the walker takes pair 7 (7,8), whose later row drains first, and extends its first window.
+Its rows are drained well inside the pair's 512-cycle walk, and so are the later rows of the
+pairs that follow, so the walk goes on without a stall. The bound of 64 cycles is margin for
+the implementation.
 
 Shorter mirrored masks are harder, because each pair's walk is shorter than the drain of the
-rows it waits for. With 8-tile masks (64 pair-tiles a group) the steady rate is 17.1 cycles per
-pair-tile, and with 16-tile masks 16.0. The 8-tile excess of about 70 cycles a group is mostly a
-fresh-flush hold of the first pair, whose later row the row-order drain reaches only after the
-pair's short walk. The 8-tile figure misses the bound of 16.5 and is listed as open in the
-README.
+rows it waits for. With 8-tile masks (64 pair-tiles a group) the walk settles into the pair
+order 7, 4, 0, 1, 2, 3, 5, 6. The drain of a group therefore runs through rows 0 to 5 during
+its walk and waits at row 6 until pair 6 (6,9), the last one walked, has flushed. The next
+group's first pair (7,8) then holds its fresh flush for about 17 cycles until row 8 is
+drained, and the operand pipeline refills in 6 more. A group takes 1,047 cycles, or 16.36
+cycles per pair-tile, and 16-tile masks run at 16.0. With ``MAC_ROWS`` = 1 both run at 32.0.
 
 A steady stream is also limited by ingress. Group ``g+2`` can enter only when the walker has
 issued the last tile of group ``g``, because it reuses that bank. With ``n`` pair-tiles per

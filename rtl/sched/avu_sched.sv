@@ -189,6 +189,7 @@ module avu_sched
   // walker
   logic            value_ready;
   logic [ROWS-1:0] undrained;
+  logic [ROWS-1:0] uncommanded;
   logic            flush_valid;
   logic [3:0]      flush_row_a;
   logic [3:0]      flush_row_b;
@@ -229,7 +230,7 @@ module avu_sched
     .port_bank(walk_port_bank),
     .port_row(walk_port_row),
     .port_mask(walk_port_mask),
-    .undrained(undrained),
+    .uncommanded(uncommanded),
     .flush_valid(flush_valid),
     .flush_row_a(flush_row_a),
     .flush_row_b(flush_row_b),
@@ -338,6 +339,7 @@ module avu_sched
     .flush_row_a(flush_row_a),
     .flush_row_b(flush_row_b),
     .undrained(undrained),
+    .uncommanded(uncommanded),
     .credit(dc_credit_q),
     .done(dc_done_q),
     .done_row(dc_done_row_q),

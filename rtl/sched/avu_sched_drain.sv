@@ -15,6 +15,7 @@ module avu_sched_drain
   input  logic [3:0]      flush_row_a,
   input  logic [3:0]      flush_row_b,
   output logic [ROWS-1:0] undrained,
+  output logic [ROWS-1:0] uncommanded,
 
   input  logic            credit,
   input  logic            done,
@@ -45,6 +46,8 @@ module avu_sched_drain
       row_ready[r] = flushed[r] && delay[r] == '0;
     end
   end
+
+  assign uncommanded = flushed;
 
   // command source
   // rows of the walked group are commanded straight from the walk-side table once every row of the

@@ -18,7 +18,7 @@ module avu_sched_walker
   output logic [3:0]       port_row,
   input  logic [TILES-1:0] port_mask,
 
-  input  logic [ROWS-1:0]  undrained,
+  input  logic [ROWS-1:0]  uncommanded,
   input  logic             flush_valid,
   input  logic [3:0]       flush_row_a,
   input  logic [3:0]       flush_row_b,
@@ -110,8 +110,9 @@ module avu_sched_walker
   assign available = nonempty & ~taken;
 
   // pair choice
-  // a row counts as busy while its previous group's data is undrained, or while a pair that holds it
-  // is still being walked, because that pair will set its flag at its last flush
+  // a row counts as busy until its previous group's drain command has left, or while a pair that holds
+  // it is still being walked. a commanded row is read back within the few commands the top queues, and
+  // the fresh flush still waits for its done, so the walk can keep to pair order and feed its own drain
   logic [ROWS-1:0]  pending;
   logic [ROWS-1:0]  busy;
   logic [PAIRS-1:0] rows_clear;
@@ -120,7 +121,7 @@ module avu_sched_walker
   logic [2:0]       earliest;
   logic [2:0]       choice;
 
-  assign busy = undrained | pending;
+  assign busy = uncommanded | pending;
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
