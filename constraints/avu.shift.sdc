@@ -35,14 +35,11 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[25]}]
 set_output_delay {*}$apb_outside -max $budget [get_ports {scan_out[25]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[25]}]
 
-# scan_en is held by the tester through the whole shift and reaches flops of both clocks, so it is timed
-# against each. A launch on one clock is never captured on the other, since the enable has no crossing.
+# scan_en is driven on clk and reaches the pclk flops too. The tester holds it through the whole shift,
+# so its path into the pclk domain is bounded by one shift period in place of the crossing bound below.
 set_input_delay {*}$outside -max $budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$apb_outside -max $budget -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # clk links
 set_input_delay {*}$outside -max $budget [get_ports {prob_valid prob_data* prob_scale* val_valid val_data* res_ready kvf_i_*}]
