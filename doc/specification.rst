@@ -645,10 +645,10 @@ held stable by the four-phase handshake for at least two cycles of the receiving
 their paths are bounded at 1,000 ps in the same way instead of being timed to a clock. Release
 is synchronous, and the testbench asserts in its reset runs that no ready output is high while
 its domain is in reset. In ``shift`` every level times ``scan_en`` as an input at the shift
-period, so the scan-enable trees are checked there. At the top the tree reaches both ``clk`` and
-``pclk`` flops, so ``scan_en`` is timed against each clock, and two false paths take out a launch
-on one clock captured on the other through ``scan_en``. The enable is held by the tester for the
-whole shift and has no crossing, so no such path exists in operation.
+period, so the scan-enable trees are checked there. At the top the tree also reaches the
+``pclk`` flops. ``scan_en`` is an input on ``clk``, and its paths into the ``pclk`` domain are
+bounded by one shift period (10,000 ps, clock latency ignored) in place of the crossing bound,
+because the tester holds it through the whole shift.
 
 Floorplan
 =========
