@@ -94,9 +94,9 @@ reason = "holding register of a counter read, loaded before the acknowledge rise
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*", "u_sched/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement; the partitions' scan inputs are then fed by the top's own chain flops"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
 
 # the chains that reach a partition straight from a port
 [[crossing]]
