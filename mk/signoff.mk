@@ -14,7 +14,7 @@ signoff-layout:
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
-	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; test "$$verdict" = "SIGNOFF PASS"
+	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
 
 signoff:
 	@mkdir -p build/signoff
