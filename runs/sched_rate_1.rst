@@ -63,3 +63,38 @@ short back-to-back groups, one MAC row (cycles)        1,082.8      1,024.0
 ``+test=backtoback``, two MAC rows (cycles/pair-tile)  16.226       16.044
 mirror, 8 tiles, two MAC rows (cycles/pair-tile)       17.20        17.08
 =====================================================  ===========  ===========
+
+Run 3: pair order
+-----------------
+
+With the bench's timing (a copy of the top's bench with mirrored masks of a chosen size, ten
+groups at full rate, groups 2 to 8 counted as the bench counts them), 8-tile masks ran at 16.86
+cycles per pair-tile, 1,079 cycles a group. A cycle trace showed each group losing 55 cycles: the
+first pair (7,8) held its fresh flush for 49 cycles until row 8 was drained, and the operand
+pipeline refilled in 6. Row 8 drained late because a pair counted as ready only when both its
+rows were drained, so the walker took the pairs in roughly descending order (7, 6, 4, 2, 0, 1, 3,
+5), the low rows flushed late, and the row-order drain backed up behind them.
+
+The pair choice now counts a row as busy only until its drain command has left. The fresh flush
+still waits for the row's done, so results are unchanged and only the order moves. The walk
+settles at 7, 4, 0, 1, 2, 3, 5, 6, and the first pair of the next group holds for about 17
+cycles.
+
+=========================  ===========  ===========  ===========  ===========
+Pattern                    2 rows,      2 rows,      1 row,       1 row,
+                           before       after        before       after
+=========================  ===========  ===========  ===========  ===========
+mirror, 8 tiles            16.859       16.359       32.000       32.000
+mirror, 9 tiles            16.542       16.097
+mirror, 16 tiles           16.000       16.000       32.000       32.000
+mirror, 32 tiles           16.000       16.000       32.000       32.000
+dense                      16.000       16.000       32.000       32.000
+=========================  ===========  ===========  ===========  ===========
+
+The bench's ``+test=mirror`` now measures the 8-tile and 9-tile patterns against 16.5 cycles per
+pair-tile (33 with one MAC row) and failed on the RTL before this change (``mirror8: 16.859
+cycles per pair-tile, bound 16.50``). On random masks and on pairs that share one mask the change
+was neutral or slightly better in most runs; two runs got slower, 16.030 to 16.102 at 10%
+density and 16.261 to 16.281 on shared 12-tile masks, both within the bound. A quick synthesis
+of the scheduler gave 25,529 cells against 25,049, and the routed scheduler setup +106.8 ps at
+SS against +93.4 ps (``make final-avu_sched``).
