@@ -12,3 +12,6 @@ SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
 
 # a netlist against the RTL in functional mode: $(PROVE) LEVEL NETLIST FOLDER
 PROVE = SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" THREADS=$(THREADS) tools/equiv/prove.sh
+
+# whether a proof ended on a difference at POINT: $(PROOF_FAILED_AT) FOLDER POINT
+PROOF_FAILED_AT = python3 tools/equiv/failed_at.py
