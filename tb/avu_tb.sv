@@ -1123,6 +1123,7 @@ module avu_tb;
     run_job(made, 100_000);
 
     test_single_ready_pair();
+    test_fallback_picks();
 
     // short mirrored masks, where each pair's walk is shorter than the drain of the rows it waits for
     foreach (short_sizes[i]) begin
@@ -1139,7 +1140,7 @@ module avu_tb;
     end
   endtask
 
-  // at the change to group 1 only pair 3 (3,15) has both rows drained. rows 0 to 3 have drained,
+  // at the change to group 1 only pair 3 (3,15) has both rows commanded. rows 0 to 3 have been commanded,
   // rows 4 to 13 wait behind group 0's long pair (4,5), and rows 14 and 15 formed group 0's empty pair.
   // pair 6 (6,8) has the lowest later row but a single tile, so taking it first would hold its fresh
   // flush until rows 4 to 8 have drained. the walk of group 1 is measured at the probability port, where
@@ -1215,6 +1216,45 @@ module avu_tb;
     $display("single ready pair: group 1 walked %0d cycles for %0d pair-tiles", walk, made.group_tiles[1]);
     if (walk > limit) begin
       fail($sformatf("single ready pair: group 1 took %0d cycles, bound %0d", walk, limit));
+    end
+  endtask
+
+  // group 1 starts while rows 7 to 15 still wait for their drain commands, so only pair 0 (0,1) is
+  // clear. the next two picks come before row 7 is commanded and fall back to pair 5 (6,7), then pair 3
+  // (4,8). pair 0 has been walked by then, so a fallback that lands on it walks it twice
+  task automatic test_fallback_picks();
+    avu_job made;
+    int     plan_a [PAIRS];
+    int     plan_b [PAIRS];
+    int     plan_first [PAIRS];
+    int     plan_size [PAIRS];
+    streams_at_full_rate();
+    made = stim.new_job(make_settings(64, 1'b0, 0, 1));
+    plan_a = '{0, 2, 3, 4, 5, 6, 9, 10};
+    plan_b = '{1, 15, 14, 8, 13, 7, 12, 11};
+    plan_first = '{0, 3, 8, 1, 13, 2, 18, 23};
+    plan_size = '{1, 5, 5, 2, 5, 1, 5, 5};
+
+    for (int k = 0; k < ROWS / 2; k++) begin
+      stim.wanted[k] = stim.mask_of_size(16);
+      stim.wanted[ROWS - 1 - k] = stim.wanted[k];
+    end
+    stim.fill_group(made, 0);
+
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [63:0] mask;
+      mask = ((64'h1 << plan_size[p]) - 1) << plan_first[p];
+      stim.wanted[plan_a[p]] = mask;
+      stim.wanted[plan_b[p]] = mask;
+    end
+    stim.fill_group(made, 1);
+    run_job(made, 20_000);
+
+    for (int p = 0; p < PAIRS; p++) begin
+      if (made.pair_row_a[PAIRS + p] != plan_a[p] || made.pair_row_b[PAIRS + p] != plan_b[p]) begin
+        fail($sformatf("fallback picks: group 1 pair %0d is (%0d,%0d), planned (%0d,%0d)", p,
+                       made.pair_row_a[PAIRS + p], made.pair_row_b[PAIRS + p], plan_a[p], plan_b[p]));
+      end
     end
   endtask
 
