@@ -766,7 +766,7 @@ Fixed outlines
 --------------
 
 RTL is frozen with the outlines below, which are rectangles measured on the routed layouts of
-the first full pass. The partition outlines come from the scan-swapped netlists and the growth
+the first full pass (cell counts from run release_3). The partition outlines come from the scan-swapped netlists and the growth
 seen from them to the routed database, the die from the partitions and the channels. Every
 core leaves half a row (0.27 um) at the south and north edges. A later RTL change needs a reason
 from a report, a review finding or a failing test, and continuous integration measures coverage
@@ -790,12 +790,12 @@ from this point on.
      - 120.528 x 282.960
      - 120.528 x 282.420
      - 48.14% (target 48%)
-     - 29,549
+     - 29,997
    * - ``avu``
      - 450.576 x 305.640
      - 450.576 x 305.100
      - not a target
-     - 27,755 of its own
+     - 28,776 of its own
 
 The partitions sit at (11.664, 10.800) for ``u_sched``, (143.856, 158.760) and (297.216,
 158.760) for ``u_slice0`` and ``u_slice1``, and (143.856, 11.880) and (297.216, 11.880),

@@ -54,3 +54,19 @@ mask-to-read bound among them) have no mutant coverage.
 
 The bench's twelve runs took 3.9 s one after another before and 4.2 s after, most of it in
 ``+test=edges``.
+
+Run 2: the walker's fallback choice
+-----------------------------------
+
+After the pair-order change (sched_rate_1, run 3) the scheduler's draw in run release_3 left two
+new survivors, 13 and 19, in the fallback choice (no pair clear: take the pair whose later row is
+lowest). No bench run still went through that choice with pair 3. ``+test=mirror`` now adds a
+two-group job whose second group forces two fallbacks before row 7 is commanded, first to pair 5
+with pair 3 free, then to pair 3; a wrong pick walks a pair twice, which the tile counter and the
+result checks fail on. With ``signoff run signoff/avu_sched.toml --only
+lock,design,bench,mutants``: 13 caught (``job stalled: 576 of 1024 result beats``), 19 caught
+(``TILES reads 158, expected 157``); the draw 28 of 30 and control 18 of 20. Mutant 30 still
+survives: it only makes the walk faster (8-tile mirrored groups 1,041 cycles against 1,047), which
+no bound rejects. The check's timing relies on the present walker and drain; if either changes,
+the mutant run must be repeated to see that the fallbacks still happen. The twelve runs took 4.5 s
+against 4.3 s.

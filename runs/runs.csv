@@ -16,3 +16,8 @@ avu_sched_5_route_2,avu_sched,6_final,121.4,0.0,7.0,0,0,16365,banks at the north
 slice_signoff_2,avu_slice,6_final,46.1,0.0,5.9,0,0,2689.6,"whole sign-off: SIGNOFF PASS, 28 checks"
 place_all_2,avu_sched,3_place,92.7,0.0,,,,,"commit c5fa64e; chains 1,313 flops over the limit"
 flat_timing_1,avu,6_final,38.9,0.0,5.3,,,,flat with every level's netlist and parasitics (top of 15:01); func and shift at SS and FF; crossing setup +169.9 and hold +46.8; insertion within 10.2 ps and skew 25.7 ps
+avu_sched_signoff_1,avu_sched,6_final,101.7,0.0,7.4,0,0,4991.6,"eight scan chains; runs 1 to 3: register file macro entry, assertions after reset, all twelve bench runs; 27 checks pass"
+release_1,avu,6_final,110.1,0.0,6.2,0,0,,"make signoff at b0cd1d6: partitions pass all but record; top fails structure, crossings, equiv, electrical (through-bus slew, reset port buffers)"
+release_2,avu,6_final,100.5,0.0,6.4,0,0,,"make signoff at 7b2d33c: partitions SIGNOFF PASS; top fails equiv and rtl (configuration) and constrained in shift; IR 1.72% at the bumps"
+sched_rate_3,avu_sched,6_final,106.8,0.0,8.4,0,0,,"pair choice counts a row busy until its drain command: mirrored 8-tile 16.86 to 16.36 cycles a pair-tile"
+release_3,avu,6_final,57.7,0.0,8.5,0,0,,"make signoff at 2c9864d: slice and scheduler SIGNOFF PASS; top SIGNOFF OPEN, equiv and rtl open as faults of the command; every own check passes but flat-timing-bad (since mended)"

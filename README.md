@@ -9,66 +9,77 @@ in ASAP7 for 1.0 GHz at the slow corner as a top level (`avu`) with two hardened
 scheduler `avu_sched` and the value slice `avu_slice`, which is placed four times. It holds 28
 SRAM macros.
 
-![One value slice after placement: four value memories at the far edge, the register file near the port edge (run place_all_2)](runs/overview.png)
+![The routed top: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_3)](runs/avu_final.png)
 
-**The design is not signed off.** The value slice passes its whole sign-off (SIGNOFF PASS,
-run avu_slice_signoff_1, run 2). The scheduler and the top are routed with no violation but
-have not had a whole sign-off run, and the top has no GDS yet.
+**The design is not signed off.** Both partitions pass their whole sign-off (SIGNOFF PASS, run
+release_3). The top passes every check of its whole run but equiv and rtl, which the sign-off
+command cannot take for the top's scan chains into the partitions; they stand open as faults of
+the command, with the project's own equivalence proof in their place. RTL is frozen, with the
+outlines given in the specification (section Floorplan, Fixed outlines).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Those marked
-*placed* are at detailed placement with ideal clocks; the rest are on the routed layout. Every
-timing figure that touches an SRAM rests on the macros' typical-only views with a 10% derate
-and is an estimate.
+Figures come from the runs named in the last column (records in `runs/`), on the routed layouts.
+Every timing figure that touches an SRAM rests on the macros' typical-only views with a 10%
+derate and is an estimate.
 
 | Target (Requirements) | Required | Measured | Run |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +46.1 signed off; scheduler +121.4 routed; top +81.2 routed with partition views; placed: slice +19.3, scheduler +92.7, top +59.6 | avu_slice_signoff_1, avu_sched_5_route_2, avu_route_1, place_all_2 |
-| hold at SS and FF, 8 ps | >= 0 ps | slice +5.9 (FF) signed off; scheduler +7.0, top +5.5 at FF routed | avu_slice_signoff_1, avu_sched_5_route_2, avu_route_1 |
-| modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | early sign-off passes sdc, constrained and exceptions at every level | CI |
-| utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.56% / 48.08% routed | avu_slice_signoff_1, avu_sched_5_route_2 |
-| top channels | at most 12 um | 11.664 um and 11.880 um | place_all_1 |
-| pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | check-floorplan passes at the slice and the top; the scheduler's chains hold 1,313 flops (open) | place_all_2 |
-| SLVT share | at most 25% of cells | slice 11.8%, scheduler 1.1%, top 1.2% (synthesis) | place_all_1 |
-| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.32%; scheduler, top and the sum not measured | avu_slice_signoff_1 |
+| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +46.1, scheduler +117.3, top +57.7 (partition views); flat +45.5 | release_3 |
+| hold at SS and FF, 8 ps | >= 0 ps | slice +5.9, scheduler +8.3, top +8.5 (worst of SS and FF); flat +5.9 at FF | release_3 |
+| modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes | release_3 |
+| utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.56% / 48.14% | release_3 |
+| top channels | at most 12 um | 11.664 um and 11.880 um | release_3 (check-routed) |
+| pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 1,200 flops (top), 985 (scheduler), 752 (slice) | release_3 (check-routed, scan-shift) |
+| SLVT share | at most 25% of cells | slice 6.7%, scheduler 2.8%, top 4.8% (routed) | release_3 (check-routed) |
+| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.32%, scheduler 0.15%, top 1.72% fed at the bumps; top and worst partition 2.04% (VDD), 1.95% (VSS) | release_3 (check-ir) |
+| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | +23.4 ps at SS, +16.7 ps at FF; partitions within 5.7 ps of the top's registers | release_3 (check-clock) |
 | dense group | 8,192 cycles (2 MAC rows) | 8,192; 16,384 with one MAC row | bench |
-| one pair-tile per 16 cycles | 16.5 cycles a pair-tile, groups of 64 or more | back-to-back 16.23, second review case 2 15.96, mirrored 32-tile stall 32 cycles (bound 64); mirrored 8-tile 17.2 (open) | bench, sched_rate_1 |
+| one pair-tile per 16 cycles | 16.5 cycles a pair-tile, groups of 64 or more | back-to-back 16.04, review case 2 16.0, mirrored 8-tile 16.36, 9-tile 16.10, 32-tile stall 32 cycles (bound 64) | bench |
 | through-bus | exactly two cycles | checked every cycle of every bench run | bench |
 | mask to first value read | at most 9 cycles | asserted in the RTL in every bench run (6 in the scheduler, 3 after it) | bench |
-| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | 15,064, 25,027, 14,347 | avu_slice_signoff_1, avu_sched_5_route_2, place_all_1 |
+| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,070, 25,521, 14,317; placed 18,102, 29,997, 28,776 (fill, decap and taps aside) | release_3 |
 
 ## Status
 
-Figures are from the runs named in the table; place_all_2 is commit c5fa64e, and each run record names its commit or stage.
+All figures above come from run release_3, a `make signoff` from a clean checkout of commit
+2c9864d; its record gives the figures of each level. Two bench checks for the walker's fallback
+choice were added after that run; the scheduler's bench and mutant checks alone were run on them
+(run bench_mutants_1), not a whole sign-off.
 
 Closed:
 
-- Specification, interface and review table in `doc/`, a bit-exact reference model, the full RTL
-  of every level, and a self-checking testbench of twelve runs that passes on the RTL with one
-  and with two MAC rows, in Verilator and four-state.
-- Constraints for both modes at every level, synthesis, floorplans designed from the data flow,
-  power grids, scan swap and stitching (every chain at most 1,200 flops, one clock a chain), and
-  placement of every level within the period at SS.
-- The value slice routed to GDS with its views, signed off (SIGNOFF PASS).
-- The scheduler routed to GDS with its views, and the top routed against the partitions' views.
-- CI: bench, mutants and design checks, the one-row bench, synthesis of every level, the slice
-  through global placement with equivalence, early sign-off of every level, the floorplan,
-  supply, scan-shift and reset checks.
+- Specification, interface and review table in `doc/`, a bit-exact reference model, the RTL of
+  every level, and a self-checking testbench of twelve runs that passes with one and with two
+  MAC rows, in Verilator and four-state. RTL freeze is declared in the specification.
+- Constraints for both modes at every level, synthesis, floorplans, power grids (the top's fed at
+  its bumps), scan swap and stitching, clock trees, routing, GDS and the partitions' hand-off
+  views (LEF, and Liberty for each corner from a session of its own).
+- Whole sign-off: SIGNOFF PASS for `avu_slice` and `avu_sched`; every check of the top but equiv
+  and rtl.
+- Own checks, each with a bad case that it fails: routed utilization, channels, layers, chains and
+  SLVT share; scan shift through every chain; the four-state reset check; flat timing at SS and
+  FF in both modes; clock skew and insertion; the IR sum; the bump feed points; the top's
+  equivalence in place of the command's.
+- `make signoff`, and CI with coverage of the top from RTL freeze on.
 
-Open (each with its row in `signoff/pending` where it is a sign-off item):
+Open (each with its row in `signoff/pending`):
 
-- Whole sign-off of the scheduler and the top, the top's GDS, flat timing across the levels, the
-  IR-drop sum of partition and top, the skew and utilization scripts, and `make signoff`.
-- The scheduler's six scan chains hold 1,313 flops each since the overlap counts were added
-  (limit 1,200); the chain count must grow (`sched_scan_chains`).
-- Mirrored 8-tile masks run at 17.1 cycles a pair-tile against the specification's 16.5
-  (`rate_mirror_8tile`).
-- The top's own part of the scan-enable tree is timed in neither mode (`top_scan_en_tree`).
-- The locked planned cell counts are twice the requirements' estimates (`cells_limit`).
-- Two mutants survive (a pairing read port overwritten before use, and single windows per pair);
-  neither is visible at the ports, and both are within the bars.
-- RTL freeze has not been declared.
+- `avu:equiv` and `avu:rtl`: the command's `[[inserted]]` names top-level ports only, so the 18
+  partition scan inputs that the top's chain flops drive fail as macro inputs. `make
+  equiv-avu-final` proves the top's final netlist equal to the RTL with those inputs tied back to
+  their ports.
+- `cells_limit`: the locked planned cell counts are twice the requirements' estimates.
+- Eight mutants survive, each argued invisible at the ports in run bench_mutants_1 (within the
+  bars).
+- Weaknesses seen and not mended: in the flat run the top's port budgets count from a register
+  near the mean clock arrival of all levels, which can lie in `u_sched`; the flat run's bad case
+  fails only on the sign-off run's netlists, as `make signoff` runs it, and passes on the flow's
+  own; the top's scan-enable tree is a chain of about 40 buffers, timed in shift only; the top's
+  own equivalence proof runs without the checker's clock and reset rule, so glitches and
+  crossings rest on the sign-off crossings check; the mutant runs have no assertions, so the
+  9-cycle mask-to-read rule has no mutant coverage; the sign-off command's SS and FF parasitics
+  are one extraction.
 
 ## Building and testing
 
@@ -81,12 +92,16 @@ are used as installed on the ASAP7 design machine.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci`, then a `passed, failed` line |
-| `make ci` | bench, mutants and design checks through sign-off, the one-row bench, synthesis of every level, the slice through global placement, equivalence of that netlist with the RTL, early sign-off of every level, the floorplan, supply, scan-shift and reset checks |
+| `make ci` | bench, mutants, coverage and design checks through sign-off, the one-row bench, synthesis of every level, the slice through global placement, equivalence of that netlist with the RTL, early sign-off of every level, the floorplan, supply, scan-shift and reset checks, and the bad cases of the cell and IR-sum checks |
 | `make bench`, `make bench-mac1`, `make bench-fourstate` | the twelve testbench runs with two MAC rows, with one, and four-state |
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis, then floorplan, global and detailed placement of `avu_slice`, `avu_sched` or `avu` |
 | `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, GDS and hand-off views of a partition |
 | `make scan-shift`, `make xcheck` | scan shift through every chain, and the four-state reset check |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of a placed level |
+| `make check-floorplan`, `make check-routed` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers of a placed or routed level, and the SLVT share of the routed netlists |
+| `make flat-timing`, `make check-clock` | every level's routed netlist and parasitics timed together at SS and FF in both modes; skew and partition insertion on the flat design |
+| `make check-ir`, `make check-bumps` | the top's and the worst partition's IR drop summed on each rail; the bump feed points on their straps |
+| `make equiv-avu-final` | the top's final netlist proved equal to the RTL, with the partitions as boxes and their scan inputs tied back to the ports |
+| `make signoff` | every level rebuilt to GDS and views, the sign-off command at each level with `--record`, then all the checks above and their bad cases |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of a level (after `make final-LEVEL`) |
 
 `build/` holds every result and is never committed. Each stage saves a database and a DEF, and
