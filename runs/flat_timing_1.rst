@@ -11,7 +11,7 @@ that share a timed path is 25.7 ps.
 Inputs
 ------
 
-The layouts are those of the lead's rebuild of every level, made in the working tree while the
+The layouts are those of a rebuild of every level, made in the working tree while the
 changes of commit 94a27e5 (eight scheduler chains, 26 top scan ports) were not yet committed,
 and the top rebuilt once more after that commit with a changed ``flow/lib/scan.tcl`` that was
 still uncommitted. The scripts ran at commit 2b4eacd, one session for each mode and corner at 4
