@@ -89,3 +89,9 @@ max = 16384
 figure = "bench_mac_rows"
 min = 1
 max = 2
+
+# outline fixed at RTL freeze: 450.576 x 305.640 um, the partitions with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+min = 137440
+max = 137990

@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 120.528 x 282.960 um, from 48% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34035
+max = 34175

@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 141.696 x 135.000 um, from 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 19090
+max = 19170
