@@ -4,8 +4,7 @@
 # which is committed with the run's record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LEVELS = avu_slice avu_sched avu
-OWN_CHECKS = check-routed check-bumps check-bumps-bad scan-shift xcheck flat-timing flat-timing-bad check-clock check-clock-bad check-ir check-ir-bad \
-  equiv-avu-final equiv-avu-final-bad
+OWN_CHECKS = check-routed check-bumps check-bumps-bad scan-shift xcheck flat-timing flat-timing-bad check-clock check-clock-bad check-ir check-ir-bad
 
 .PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-layout:

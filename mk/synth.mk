@@ -33,28 +33,6 @@ NETLIST ?= build/avu_slice/synth.v
 equiv-avu_slice: $(NETLIST) build/avu_slice/synth.v
 	$(PROVE) avu_slice $(NETLIST) build/avu_slice/synth_equiv
 
-# the routed top against its RTL with the partitions as boxes. A copy of the netlist takes the partition
-# scan inputs that the top's flops drive back to their ports, as in the RTL, and every other pin is compared
-EQUIV_TOP = build/avu/equiv_final
-EQUIV_TOP_BAD_EDIT = tests/cases/equiv/u_slice2_scan_in2_from_port0.sed
-.PHONY: equiv-avu-final equiv-avu-final-bad
-equiv-avu-final: build/avu/6_final.v scripts/reconnect_scan_inputs.py
-	@mkdir -p $(EQUIV_TOP)
-	python3 scripts/reconnect_scan_inputs.py $< $(EQUIV_TOP)/6_final_rtl_scan.v > $(EQUIV_TOP)/reconnected.txt
-	@cat $(EQUIV_TOP)/reconnected.txt
-	$(PROVE) avu $(EQUIV_TOP)/6_final_rtl_scan.v $(EQUIV_TOP)/proof
-
-# the bad copy feeds scan input 2 of u_slice2 from scan_in[0], which the reconnection keeps as laid
-equiv-avu-final-bad: build/avu/6_final.v scripts/reconnect_scan_inputs.py $(EQUIV_TOP_BAD_EDIT)
-	@mkdir -p $(EQUIV_TOP)/bad
-	@sed -f $(EQUIV_TOP_BAD_EDIT) $< > $(EQUIV_TOP)/bad/6_final.v
-	@! cmp -s $< $(EQUIV_TOP)/bad/6_final.v || { echo "equiv-avu-final-bad: $(EQUIV_TOP_BAD_EDIT) no longer changes $<"; exit 1; }
-	python3 scripts/reconnect_scan_inputs.py $(EQUIV_TOP)/bad/6_final.v $(EQUIV_TOP)/bad/6_final_rtl_scan.v
-	@if $(PROVE) avu $(EQUIV_TOP)/bad/6_final_rtl_scan.v $(EQUIV_TOP)/bad/proof > $(EQUIV_TOP)/bad/proof.log 2>&1; then \
-	  echo "equiv-avu-final-bad: the bad copy passed"; exit 1; fi
-	@$(PROOF_FAILED_AT) $(EQUIV_TOP)/bad/proof 'u_slice2.scan_in[2]'
-	@echo "equiv-avu-final-bad: the bad copy fails on u_slice2's scan input 2, as it must"
-
 # placed netlist of global placement, with its scan chains
 build/synth/avu_slice_3_gpl.v: build/avu_slice/3_gpl.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)

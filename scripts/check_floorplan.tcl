@@ -407,6 +407,7 @@ foreach chain $SCAN_CHAINS {
   set in_block 0
   set passed {}
   lassign [previous_flop [$bterm getNet]] kind item
+  set last_kind $kind
   while {$kind in {flop block}} {
     if {$kind eq "block"} {
       set inst [$item getInst]
@@ -445,7 +446,7 @@ foreach chain $SCAN_CHAINS {
   if {[llength $members] > 0 && $clocks ne [list $clock]} {
     lappend domain_faults "$scan_out on {$clocks}, expected $clock"
   }
-  if {[llength $passed] == 0 && [llength $members] > 0 && [string match $SCAN_NO_END_PATTERN [[lindex $members 0] getName]]} {
+  if {$last_kind eq "flop" && [string match $SCAN_NO_END_PATTERN [[lindex $members 0] getName]]} {
     lappend end_faults "$scan_out ends on [[lindex $members 0] getName]"
   }
 }

@@ -4,6 +4,7 @@ source flow/lib/stage.tcl
 source flow/lib/corners.tcl
 source flow/avu/corners.tcl
 source flow/lib/spares.tcl
+source flow/lib/scan.tcl
 
 # tree of SLVT buffers, as in the partitions, so that the top's insertion delay comes near theirs
 set CLOCK_BUFFERS {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -39,7 +40,8 @@ foreach site $LATE_CHANGE_SITES {
   pad_late_change_sites $site 2
 }
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $HOLD_MARGIN
+delay_enable_root $SCAN_ENABLE HB4xp67_ASAP7_75t_R $HOLD_MARGIN
+repair_hold $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -12,7 +12,9 @@ if {$::env(STAGE) eq "gpl"} {
   global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
   set lengths [feed_lengths $SCAN_FEEDS $BLOCK_ROOT $PARTITION_STAGE]
-  stitch_joined_chains $SCAN_CHAINS $SCAN_FEEDS $lengths $SCAN_ENABLE $SCAN_MAX_LENGTH $SCAN_NO_END_PATTERN BUFx2_ASAP7_75t_R
+  stitch_joined_chains $SCAN_CHAINS $SCAN_FEEDS $lengths $SCAN_ENABLE $SCAN_MAX_LENGTH $SCAN_RESERVE $SCAN_NO_END_PATTERN \
+    BUFx2_ASAP7_75t_R
+  build_enable_tree $SCAN_ENABLE $ENABLE_LEAF_SIZE $ENABLE_BRANCH_SIZE BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
   foreach site $LATE_CHANGE_SITES {
     add_spare_cells $site $SPARE_CELLS
   }

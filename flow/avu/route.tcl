@@ -7,7 +7,8 @@ source flow/avu/corners.tcl
 # routing and repair on its wires
 set MIN_CLOCK_LAYER M4
 set SETUP_MARGIN 10
-set HOLD_MARGIN 5
+# the input flops' hold paths read about 7 ps worse once routed and extracted than on global routes
+set HOLD_MARGIN 10
 set ROUTING_ADJUSTMENT 0.08
 set FILL_CELLS {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
@@ -28,7 +29,8 @@ report_corners 5_1_grt_before_repair
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_hold $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -68,8 +68,9 @@ set REGIONS {
   cross {u_operand.* u_drain.* cross_rst_n*}
 }
 
-# chains 0 to 23 enter the partitions behind top flops (scan_in[4s+k] feeds chain k of u_slice<s>, scan_in[16+k]
-# chain k of u_sched); chain 24 holds the remaining clk flops and chain 25 the pclk flops
+# chains 0 to 23 start in the partitions as in the RTL (scan_in[4s+k] feeds chain k of u_slice<s>, scan_in[16+k]
+# chain k of u_sched) and take top flops behind the partition's scan output; chain 24 holds the remaining clk
+# flops and chain 25 the pclk flops
 set SCAN_CHAINS {}
 set SCAN_FEEDS [dict create]
 for {set chain 0} {$chain < 24} {incr chain} {
@@ -84,7 +85,16 @@ lappend SCAN_CHAINS {scan_in[24] scan_out[24] clk} {scan_in[25] scan_out[25] pcl
 set PARTITION_STAGE 3_place
 set SCAN_ENABLE scan_en
 set SCAN_MAX_LENGTH 1200
+
+# room left in each joined chain for flops that a late change adds to a partition
+set SCAN_RESERVE 4
 set SCAN_NO_END_PATTERN *sync*stage1*
+set ENABLE_LEAF_SIZE 24
+set ENABLE_BRANCH_SIZE 8
+
+# delay cells for hold repair at the ports, where the budget counts from the reference register's early clock
+# arrival and the input flop captures at its late one
+set HOLD_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # the value-ready logic and the counters at the channel cross change after netlist freeze
 set LATE_CHANGE_SITES {

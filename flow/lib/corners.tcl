@@ -80,3 +80,15 @@ proc report_corners {stage} {
     tee -file $report -append -quiet $command
   }
 }
+
+# hold repair, with the delay cells of HOLD_CELLS allowed where a level names them
+proc repair_hold {margin} {
+  global HOLD_CELLS
+  if {![info exists HOLD_CELLS]} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  unset_dont_use $HOLD_CELLS
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $HOLD_CELLS
+}

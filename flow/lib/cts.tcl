@@ -46,7 +46,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+if {[info exists HOLD_CELLS]} {
+  repair_timing -setup -setup_margin $SETUP_MARGIN
+  repair_hold $HOLD_MARGIN
+} else {
+  repair_timing -setup -hold -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+}
 detailed_placement
 check_placement -verbose
 connect_supplies

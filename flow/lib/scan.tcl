@@ -42,7 +42,7 @@ proc swap_scan_flops {} {
   return $swapped
 }
 
-# the port behind a pin, through buffers and inverters; the top's scan-enable tree is about 40 buffers deep
+# the port behind a pin, through buffers, inverters and delay cells
 proc source_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -163,6 +163,32 @@ proc remove_dangling_ties {} {
     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
       odb::dbInst_destroy $inst
       incr removed
+    }
+  }
+  return $removed
+}
+
+# buffers and inverters left driving nothing once the chains are rewired, such as those that timing-driven
+# placement put between a partition's scan output and its port; spare cells stay
+proc remove_dead_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match spare* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
     }
   }
   return $removed
@@ -358,10 +384,11 @@ proc port_centre {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# at the top, a chain whose scan input feeds a block (feeds: scan_in[k] -> {instance pin}) takes top flops in
-# front of the block's own chain, as many as keep the whole chain within max_length, and the other chains end
-# at their scan output. Each flop joins the nearest chain end (block pin or scan output) that still has room.
-proc stitch_joined_chains {chains feeds lengths enable_port max_length no_end_pattern buffer_master} {
+# at the top, a chain whose scan input feeds a block (feeds: scan_in[k] -> {instance pin}) keeps the port on the
+# block's scan input, as in the RTL, and takes top flops behind the block's scan output, as many as keep the whole
+# chain within max_length less a reserve for late changes in the block; the other chains hold top flops only. Each flop joins the nearest chain start (block
+# scan output or scan input port) that still has room.
+proc stitch_joined_chains {chains feeds lengths enable_port max_length reserve no_end_pattern buffer_master} {
   set block [ord::get_db_block]
   set by_clock [dict create]
   foreach inst [scan_flops] {
@@ -377,17 +404,18 @@ proc stitch_joined_chains {chains feeds lengths enable_port max_length no_end_pa
       error "scan: [llength [dict get $by_clock $source]] flops on clock '$source' have no chain"
     }
 
-    # chain ends and the room left on each
-    set ends {}
+    # chain starts and the room left on each
+    set starts {}
     set room {}
     foreach chain $domain_chains {
       lassign $chain scan_in scan_out
       if {[dict exists $feeds $scan_in]} {
         lassign [dict get $feeds $scan_in] inst_name pin_name
-        lappend ends [iterm_centre [[$block findInst $inst_name] findITerm $pin_name]]
-        lappend room [expr {$max_length - [dict get $lengths $scan_in]}]
+        set exit_pin [string map {scan_in scan_out} $pin_name]
+        lappend starts [iterm_centre [[$block findInst $inst_name] findITerm $exit_pin]]
+        lappend room [expr {$max_length - $reserve - [dict get $lengths $scan_in]}]
       } else {
-        lappend ends [port_centre $scan_out]
+        lappend starts [port_centre $scan_in]
         lappend room $max_length
       }
     }
@@ -398,9 +426,9 @@ proc stitch_joined_chains {chains feeds lengths enable_port max_length no_end_pa
     foreach inst $flops {
       lassign [$inst getLocation] x y
       set chain_index 0
-      foreach end $ends {
-        lassign $end ex ey
-        lappend pairs [list [expr {abs($x - $ex) + abs($y - $ey)}] $index $chain_index]
+      foreach start $starts {
+        lassign $start sx sy
+        lappend pairs [list [expr {abs($x - $sx) + abs($y - $sy)}] $index $chain_index]
         incr chain_index
       }
       incr index
@@ -420,30 +448,39 @@ proc stitch_joined_chains {chains feeds lengths enable_port max_length no_end_pa
       error "scan: [expr {[llength $flops] - [dict size $assigned]}] flops on '$source' find no room on a chain"
     }
 
-    foreach chain $domain_chains end $ends chain_members $members {
+    foreach chain $domain_chains start $starts chain_members $members {
       lassign $chain scan_in scan_out
       set joined [dict exists $feeds $scan_in]
+      set block_length [expr {$joined ? [dict get $lengths $scan_in] : 0}]
       if {[llength $chain_members] == 0} {
         if {!$joined} {
           error "scan: chain $scan_out is left without flops"
         }
-        lappend report [list $scan_in $scan_out $source 0 [dict get $lengths $scan_in]]
+        lappend report [list $scan_in $scan_out $source 0 $block_length]
         continue
       }
 
-      # the chain runs from its scan input to its end, and a top-only chain must not end on a synchronizer's first stage
+      # the top flops run from the chain's start towards its scan output, and never end on a synchronizer's
+      # first stage
       set ordered [serpentine_order $chain_members $band]
-      lassign $end ex ey
+      lassign $start sx sy
       lassign [[lindex $ordered 0] getLocation] x0 y0
       lassign [[lindex $ordered end] getLocation] x1 y1
-      if {abs($x0 - $ex) + abs($y0 - $ey) < abs($x1 - $ex) + abs($y1 - $ey)} {
+      if {abs($x0 - $sx) + abs($y0 - $sy) > abs($x1 - $sx) + abs($y1 - $sy)} {
         set ordered [lreverse $ordered]
       }
-      if {!$joined} {
-        set ordered [end_off_pattern $ordered $no_end_pattern]
-      }
+      set ordered [end_off_pattern $ordered $no_end_pattern]
 
-      set previous [port_net $scan_in]
+      # the block's scan output leaves the port net, which the last top flop drives instead
+      if {$joined} {
+        lassign [dict get $feeds $scan_in] inst_name pin_name
+        set exit_pin [[$block findInst $inst_name] findITerm [string map {scan_in scan_out} $pin_name]]
+        $exit_pin disconnect
+        set previous [odb::dbNet_create $block "${inst_name}_[regsub -all {\W} [[$exit_pin getMTerm] getName] _]"]
+        $exit_pin connect $previous
+      } else {
+        set previous [port_net $scan_in]
+      }
       foreach inst $ordered {
         [$inst findITerm SI] connect $previous
         [$inst findITerm SE] connect $enable_net
@@ -453,27 +490,110 @@ proc stitch_joined_chains {chains feeds lengths enable_port max_length no_end_pa
           [$inst findITerm QN] connect $previous
         }
       }
-      if {$joined} {
-        lassign [dict get $feeds $scan_in] inst_name pin_name
-        set pin [[$block findInst $inst_name] findITerm $pin_name]
-        $pin disconnect
-        $pin connect $previous
-        lappend report [list $scan_in $scan_out $source [llength $ordered] [dict get $lengths $scan_in]]
-      } else {
-        set buffer [drive_scan_out $scan_out $previous $buffer_master]
-        lassign [[lindex $ordered end] getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend report [list $scan_in $scan_out $source [llength $ordered] 0]
-      }
+      set buffer [drive_scan_out $scan_out $previous $buffer_master]
+      lassign [[lindex $ordered end] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend report [list $scan_in $scan_out $source [llength $ordered] $block_length]
     }
   }
 
   set removed [remove_dangling_ties]
+  puts "scan: [remove_dead_buffers] buffers left without loads removed"
   foreach chain $report {
     lassign $chain scan_in scan_out source length block_length
     puts "scan: $scan_in -> $scan_out on $source, $length flops at the top and $block_length in the block, [expr {$length + $block_length}] in all"
   }
   puts "scan: $removed unused tie cells removed"
   return $report
+}
+
+# splits items ({x y object}) in two along the wider side until each group holds at most size items
+proc split_by_location {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# The scan enable reaches every scan flop, clock gate and partition. It is built as a placed tree: leaf
+# buffers at the centre of at most leaf_size pins, and upper levels of at most branch_size buffers, up to
+# one root at the port. Any shift-mode hold delay goes in front of the root later, so that the tree
+# itself stays a plain fanout tree.
+proc build_enable_tree {enable_port leaf_size branch_size leaf_master branch_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port_net [port_net $enable_port]
+  set items {}
+  foreach term [$port_net getITerms] {
+    lassign [iterm_centre $term] x y
+    lappend items [list $x $y $term]
+  }
+  set level 0
+  set size $leaf_size
+  set master [$db findMaster $leaf_master]
+  while {1} {
+    set groups [split_by_location $items $size]
+    set parents {}
+    set index 0
+    foreach group $groups {
+      set name "scan_enable_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm Y] connect $net
+      set sx 0
+      set sy 0
+      foreach item $group {
+        lassign $item x y term
+        $term disconnect
+        $term connect $net
+        incr sx $x
+        incr sy $y
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      lappend parents [list $cx $cy [$buffer findITerm A]]
+      incr index
+    }
+    puts "scan: enable tree level $level, [llength $groups] buffers over [llength $items] pins"
+    if {[llength $groups] == 1} {
+      [lindex $parents 0 2] connect $port_net
+      break
+    }
+    set items $parents
+    set size $branch_size
+    set master [$db findMaster $branch_master]
+    incr level
+  }
+  return [expr {$level + 1}]
+}
+
+# the shift-mode hold delay of the enable, as delay cells between the port and the tree's root
+proc delay_enable_root {enable_port delay_master margin} {
+  set added 0
+  while {$added < 8} {
+    set path [lindex [find_timing_paths -path_delay min -from [get_ports $enable_port] -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "scan: no timed path from $enable_port"
+    }
+    set slack [get_property $path slack]
+    puts "scan: enable hold slack [format %.1f $slack] with $added delay cells at the root"
+    if {$slack >= $margin} {
+      break
+    }
+    set net [[[ord::get_db_block] findBTerm $enable_port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $delay_master -buffer_name scan_enable_delay -net_name scan_enable_delay_net
+    estimate_parasitics -placement
+    incr added
+  }
+  return $added
 }
