@@ -44,10 +44,8 @@ $(addprefix check-clock-,$(FLAT_CORNERS)): check-clock-%: $(FLAT_SCRIPT)
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_session,func,$*,clock,clock_$*)
 
-# Each bad case must fail on the fault that was put into it, with the design read in whole. The top's port
-# budgets count from a register near the mean of all levels, which may lie in u_sched, so the late scheduler
-# tree may also fail port paths, and whether its hold misses fall at the scheduler's pins or inside it
-# depends on the layout.
+# Each bad case must fail on the fault that was put into it, with the design read in whole. The late
+# scheduler tree must fail hold, at the scheduler's pins or inside it.
 FLAT_BAD_DIR = tests/cases/flat_timing
 FLAT_BAD_SDC = $(FLAT_BAD_DIR)/late_sched_tree.sdc
 CLOCK_BAD_SDC = $(FLAT_BAD_DIR)/late_slice_tree.sdc

@@ -145,10 +145,45 @@ result [expr {$read && [llength $loaded] + $partial <= $MAX_UNANNOTATED}] annota
  (limit $MAX_UNANNOTATED together),\
  $dangling outputs without loads [lrange $loaded 0 4]"
 
+proc owner {name} {
+  global partitions
+  set head [lindex [split $name /] 0]
+  return [expr {[dict exists $partitions $head] ? $head : "top"}]
+}
+
+# The top's sign-off run takes the partitions as macros, so its port budgets count from the mean arrival at
+# the top's own registers. Read flat, the helper would count the partitions' registers as well, and its
+# reference register could lie in u_sched; its sinks are therefore cut back to the top's registers.
+rename source tcl_source
+proc source {args} {
+  set result [uplevel 1 [list tcl_source {*}$args]]
+  if {[lindex $args end] eq "/opt/signoff/sdc.tcl"} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+      error "the port budget helper has no sinks procedure to restrict"
+    }
+    rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+    proc ::clock_arrival::sinks {clock} {
+      set found {}
+      dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+        dict for {pin time} $pins {
+          if {[owner [get_full_name $pin]] eq "top"} {
+            dict set found $corner $pin $time
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return $result
+}
+
 # constraints of the mode on the propagated tree
 set ::clock_tree_built 1
 foreach file $sdc_files {
   read_sdc $file
+}
+foreach clock [all_clocks] {
+  puts [format "  port budgets of %s from %.1f ps, the mean at the top's registers" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
 }
 
 # both memories have a typical view only, so they carry twice the derate of the cells
@@ -191,11 +226,6 @@ result [expr {[llength $unclocked] == 0}] clocked \
 
 close [open $report w]
 
-proc owner {name} {
-  global partitions
-  set head [lindex [split $name /] 0]
-  return [expr {[dict exists $partitions $head] ? $head : "top"}]
-}
 
 if {"timing" in $checks} {
   # worst slack, total negative slack and violating endpoints, and the worst by the level of the endpoint
