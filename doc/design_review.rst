@@ -224,3 +224,164 @@ passes, and the results are recorded in ``runs/``.
      - The counters were said to sit at the operand register, which is inside ``u_sched``.
      - They sit at the distribution register at the channel cross.
      - ``+test=apb`` (counter reads)
+
+Late changes
+============
+
+The two late changes (Specification, section Late changes) were reviewed in the same way before
+their RTL was written, by a reviewer who had no part in them and was given only the
+requirements, the specification and the interface document. That reading gave the cases R4-1 to
+R4-15. With no RTL to run, every case was worked from the text on two timing assumptions. The
+top's row count follows ``vw_valid`` by one cycle and is registered again at the ``u_sched``
+pin, so ``tile_present`` rises in cycle C+3 for a write in cycle C, and the first operand beat
+leaves ``u_sched`` four cycles after an advance. The cases that held are not listed. They
+covered the stall term, a write and a read on one macro, slow and stopped values, result
+back-pressure during a stall, a ``clk`` reset during the load, later groups and a second job,
+and the count with its handshake.
+
+The rows name the runs of the ECO revision's testbench and the ECO layout run eco_1 with its
+sign-off. None of them has run yet, and a finding counts as closed when its check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 31 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R4-1
+     - high
+     - A new flop without a spare flop was to take the clock leaf of the nearest flop at its
+       site. In
+       ``u_sched`` that is a mask-buffer flop, gated and clocked only while ingress writes. The
+       values stop after 200 rows, group 0 stalls before tile 12, group 1 is loaded and group 2
+       waits for group 0's last tile, so both gates are off and ``tile_present`` is frozen. At 0
+       the walk never goes on, and at 1 (from tile 11) tile 12 is advanced before rows 200 to
+       207 are written.
+     - A new flop takes the leaf of the nearest flop with the same clock origin (the clock port,
+       or the gate that gates it in the RTL), never a leaf behind another gate. The spare cells
+       are combinational only, so every new flop is a new cell.
+     - ``+test=value_stall`` on the ECO netlists in the sign-off of run eco_1
+   * - R4-2
+     - medium
+     - The interface implied 16 cycles of ``val_ready`` low per tile. With ``MAC_ROWS`` = 2 and
+       16 groups whose rows survive only in tiles 0 to 9, each group walks 1,280 cycles of macro
+       0 without a gap. A load that stands at row 160 or 200 when the walk starts (rows from
+       cycle 1,050, or a stop of 1,000 cycles after row 200) keeps ``val_ready`` low for about
+       20,300 cycles, about 327,000 with ``LAST_GROUP`` = 255. Nothing is lost and nothing
+       deadlocks.
+     - Interface, section Values, states the bound: ``val_ready`` can stay low until the walk
+       stops reading the macro being loaded, at the latest until the end of the job's walk. The
+       bound is part of the pending confirmation of key-order delivery.
+     - ``+test=value_stall``
+   * - R4-3
+     - medium
+     - The 9-cycle bound had three start points. Counted from the write of the tile's last row
+       it never holds. Counted from the first cycle with the mask loaded and ``tile_present`` at
+       1, it accepts a read at M+10 for a mask loaded in cycle M, because ``tile_present`` then
+       still describes the previous pair. On the raw signal a stale 1 (index 0 of an empty mask,
+       ``vw_rows`` at 720) fires the assertion when the new pair's first tile is 50 and the
+       walker correctly stalls.
+     - One start point, the later of the mask load and the cycle in which the search compare
+       for the tile first succeeds (C+2 for a write in C), with 6 cycles to the ``u_sched``
+       output and 9 to the read. It equals the base revision's when the rows are ahead.
+       ``tile_present`` is 0 when the search finds no tile.
+     - mask-to-read assertion in ``avu_sched``, ``+test=early_issue``, ``+test=value_stall``
+   * - R4-4
+     - medium
+     - The move limits of 240, 180 and 110 cells were 1% of the requirements' estimates. 1% of
+       the placed counts is 181, 300 and 288, so a slice was allowed more than its 1%.
+     - The limits are 1% of the placed cells of the routed base in section Levels and names:
+       181 in a slice, 300 in ``u_sched`` and 288 in the top. Neither change touches the slice.
+     - run eco_1, cells moved at each changed level
+   * - R4-5
+     - medium
+     - The ``u_sched`` chains (at most 985 flops) had room in the partition, but at the top a
+       joined chain held up to 215 + 985 = 1,200 flops, and ``tile_present`` would have made it
+       1,201. A ``u_sched`` flop has no other chain to go to.
+     - The top fills a joined chain to at most 1,196 flops, which leaves four for a late change
+       in the partition. ``tile_present`` joins ``u_sched`` chain 0, the 32 new top ``clk``
+       flops join chain 24 and the new ``pclk`` flop joins chain 25. Section Scan now also
+       places the top flops behind the partition's scan output, as stitched.
+     - ``make check-floorplan`` and ``make scan-shift`` on run eco_1, its sign-off
+   * - R4-6
+     - medium
+     - The new path from the ``u_sched`` pins ``op_valid`` and ``op_key[9:8]`` (about (132.2,
+       152.8) um) to the north strip (y = 293.76 um) runs about 153 um to the strip's west end
+       and about 305 um to the middle of the value register, through a 2-bit compare and the
+       next-state logic of the hold flag, ``vw_valid`` and ``val_ready``. A top path at a
+       partition pin is allowed about 250 um of buffered wire and no logic, and a second
+       register is impossible because the hold is decided one cycle ahead.
+     - None beyond naming the path in the specification. The ECO placement puts the hold logic
+       next to the value-ingress flops, and the path stays a physical risk.
+     - sign-off timing and flat timing of run eco_1, with the path's slack recorded
+   * - R4-7
+     - medium
+     - The start-up workload left open what the value sender does once ``val_ready`` falls. A
+       fixed schedule (row i from cycle 4i, backlog allowed) gives a gain of 1,008 cycles, and
+       a sender that offers the next row 4 cycles after each transfer gives 417.
+     - Row i is offered from cycle max(4i, T + 1), T being the transfer of row i-1, and
+       ``val_valid`` is held until the row transfers.
+     - ``+test=early_issue``
+   * - R4-8
+     - low
+     - The rate of a walk that has caught up with the load was said to be set by the value
+       link. With rows at full rate, reads and writes of the macro being loaded take turns at
+       32 cycles per tile, so both links run at half rate until the block is loaded. After a
+       stop at row 200 the rows are complete at cycle 2,849 instead of 2,024, though pair 0
+       still ends earlier than in the base revision (2,852 against 3,035).
+     - The specification states the half rate (sections Rates and Late changes).
+     - ``+test=value_stall``
+   * - R4-9
+     - low
+     - The end of a job was given once as the 1,024th row taken (interface, section Job
+       sequence, and the checks) and once as the count of rows written. They differ by a held
+       row.
+     - Rows written everywhere, that is ``vw_rows`` = 1024.
+     - ``+test=value_stall`` (a job whose results end before its rows)
+   * - R4-10
+     - low
+     - The specification said that a group's last beat and its group-end marker leave the
+       distribution register together, while ``op_group_end`` may come with or after the last
+       beat. The count was right all the same.
+     - Reworded. The marker comes with the last beat or later, and before the next group's
+       first tile end.
+     - ``+test=skipped``, ``+test=empty``
+   * - R4-11
+     - low
+     - The handshake's 2-bit opcode left out the bit that tells ``START`` from a counter read.
+     - The whole opcode is described, with the read bit, the ``GROUPS_DONE`` select and the new
+       ``SKIPPED`` select.
+     - ``+test=apb``, ``+test=skipped``
+   * - R4-12
+     - low
+     - The free space for the first change was sized for twice its first estimate (10 cells in
+       the top). The change now needs about 565 cells in the top, 560 of them in the north
+       strip (about 295 x 11.6 um).
+     - The specification gives the new counts. The free area of the north strip next to the
+       value register is measured on the routed base before the change is placed, and any cell
+       moved counts against the top's 288.
+     - run eco_1 (free area and cells moved), its sign-off
+   * - R4-13
+     - low
+     - Firmware was to tell the revisions apart by probing ``0x024``, but while ``CLK_RESET``
+       is 1 the ECO revision also answers ``PSLVERR`` with read data 0.
+     - ``ID`` reads ``0x41565502`` in the ECO revision (revision field 2) and ``0x41565501`` in
+       the base revision.
+     - ``+test=apb``
+   * - R4-14
+     - low
+     - The checks of the ECO revision left ``SKIPPED`` out of the reset tests.
+     - ``SKIPPED`` is read across a ``clk`` reset and a ``pclk`` reset, and in the first cycle
+       after each reset ends.
+     - ``+test=eco_reset``
+   * - R4-15
+     - low
+     - The hold of a value write relies on a write and an operand beat that leave the top in one
+       cycle reaching the macros in one cycle, which the pipeline table did not show.
+     - The slice's value write issue is in the pipeline table, in step with the value read
+       issue.
+     - write-read assertion of the slice in ``+test=early_issue``, ``+test=value_stall`` and
+       ``+test=random``

@@ -66,9 +66,10 @@ only while a job is active, beats are still expected, and the ingress buffer has
 before ``START``, after the job's last beat, and while the clk domain is in reset.
 
 Ingress may run up to two groups ahead of the walk. The third group's beats wait until the
-first group's last tile has been issued, and no tile is issued before all value rows are
-loaded. A sender must therefore deliver the value rows without waiting for probability beats
-to be taken.
+first group's last tile has been issued. In the base revision no tile is issued before all
+value rows are loaded, and in the ECO revision no tile is issued before its own 16 value rows
+are loaded (Specification, section Late changes). In both revisions a sender must therefore
+deliver the value rows without waiting for probability beats to be taken or for results.
 
 Values
 ------
@@ -76,6 +77,19 @@ Values
 A job takes exactly 1,024 value rows, keys 0 to 1023 in order, at up to one row per cycle.
 ``val_ready`` is high while a job is active and fewer than 1,024 rows have been taken, and low
 while the clk domain is in reset.
+
+In the ECO revision ``val_ready`` is also low while a taken row waits in the top. A row waits
+while operand beats that read its value macro (keys with the same bits 9:8) leave for the
+slices, and it is written in the first cycle without such a beat. With ``MAC_ROWS`` = 1 the
+beats leave at most every second cycle, so a row waits at most one cycle. With ``MAC_ROWS`` = 2
+the beats of consecutive tiles, pairs and groups can leave without a gap, so ``val_ready`` can
+stay low until the walk stops reading the macro being loaded, at the latest until the end of
+the job's walk. ``val_ready`` still comes from a flop and never depends on ``val_valid`` in the
+same cycle. No row is lost or reordered.
+
+The first late change is pending confirmation of key-order delivery of the value rows
+(Requirements, section ECOs after netlist freeze). The bound on ``val_ready`` above is part of
+what that confirmation must accept.
 
 Results
 -------
@@ -99,7 +113,9 @@ Job sequence
 Software writes the configuration registers while the unit is idle and then writes 1 to
 ``CTRL.START``. From then on the unit takes the value rows and the probability beats and
 returns the results. ``STATUS.BUSY`` reads 0 again once the job's last result beat has been
-taken and the status has crossed to ``pclk``.
+taken and the status has crossed to ``pclk``. In the ECO revision the job's 1,024th value row
+must also have been written to the slices (``vw_rows`` = 1024), because the last result beat
+can then come first. A row held in the top counts only once it is written.
 
 APB
 ===
@@ -110,9 +126,9 @@ access cycle in which ``apb_pready`` is high, and ``apb_pslverr`` and ``apb_prda
 only then. The slave acts on an access only in the cycle in which it completes. Accesses
 complete in their first access cycle, with these exceptions:
 
-* A counter read (``TILES``, ``GROUPS_DONE``) holds ``apb_pready`` low until the counter has
-  come back through the handshake and the handshake has closed (request and acknowledge both
-  low again), which takes a few wait states.
+* A counter read (``TILES``, ``GROUPS_DONE``, and ``SKIPPED`` in the ECO revision) holds
+  ``apb_pready`` low until the counter has come back through the handshake and the handshake
+  has closed (request and acknowledge both low again), which takes a few wait states.
 * ``apb_pready`` is low while ``pclk`` logic is in reset (see Resets).
 
 Register map
@@ -132,15 +148,21 @@ Offset  Name             Access  Reset           Fields
 0x014   ``LAST_GROUP``   RW      0x00000000      [7:0] index of the job's last group (groups = value + 1)
 0x018   ``TILES``        R       0x00000000      [31:0] surviving pair-tiles issued since the last ``START``
 0x01C   ``GROUPS_DONE``  R       0x00000000      [15:0] groups whose walk has ended since the last ``START``
-0x020   ``ID``           R       0x41565501      [31:0] constant
+0x020   ``ID``           R       0x41565501      [31:0] constant, 0x41565502 in the ECO revision
+0x024   ``SKIPPED``      R       0x00000000      [15:0] pair-tiles skipped in the last group whose walk has ended (ECO revision)
 ======  ===============  ======  ==============  ==================================================
 
-Offset 0x024 is kept free for the second late change and is unmapped in the base revision.
+``SKIPPED`` exists in the ECO revision only. In the base revision offset 0x024 is unmapped and
+gets the response of an unmapped address. Bits 31:8 of ``ID`` hold ``AVU`` in ASCII and bits
+7:0 the revision, 0x01 in the base revision and 0x02 in the ECO revision. Firmware tells the
+revisions apart by ``ID``. A probe of 0x024 does not serve, because while ``CLK_RESET`` is 1 the
+ECO revision also answers it with ``PSLVERR`` and read data 0.
 
 ``STATUS.BUSY`` is the ``pclk`` side's busy state. It is 1 while the handshake request is high,
 while the synchronized acknowledge is high, or while the synchronized ``clk`` busy is high.
 The ``clk`` busy rises when the ``clk`` side starts a job and falls when the job's last result
-beat has been taken. ``BUSY`` therefore reads 1 from the cycle after a ``START`` write
+beat has been taken, in the ECO revision only once the top's count of value rows written has
+also reached 1,024. ``BUSY`` therefore reads 1 from the cycle after a ``START`` write
 completes. A counter read completes only once its handshake has closed, so it leaves no busy
 state behind. ``STATUS.CLK_RESET`` is 1 while the ``clk`` domain
 is in reset. It follows the reset within three ``pclk`` cycles at each edge. After power-up,
@@ -156,6 +178,17 @@ control logic through one register. The request itself takes more than two ``clk
 cross, so a read during a job still returns a value that lies between the counts at the start
 and at the end of the access.
 
+``SKIPPED`` holds, for the last group whose group-end marker has passed the distribution
+register, 512 less the group's pair-tiles walked, that is the pair-tiles in which neither row
+of the pair survives. It is 512 for a group with no surviving tile and 0 for a fully dense
+group, so bits 15:10 are always 0 and the count never saturates. It reads 0 from the start of a
+job until the job's first group end, holds its value after the job, and clears when the clk
+domain is reset. A read returns the count as it stood two ``clk`` cycles before a ``clk`` edge
+between the request and the acknowledge, like the other counters. A group end in that time
+gives either the count of the group before or that of the new group. Each group end replaces
+the count, so a group's count can be read only until the next group ends. The definition and
+its reasons are in the Specification, section Late changes.
+
 The configuration registers read back what was last written. Because writes are refused while
 busy, they hold the configuration of the running job, except after a ``pclk`` reset during a
 job, which returns them to their reset values while the job goes on with the captured ones.
@@ -167,16 +200,17 @@ Error responses
 Access                                                           Result
 ===============================================================  ==============================================
 read or write of an unmapped address                             ``PSLVERR``, read data 0, write ignored
-write of ``STATUS``, ``TILES``, ``GROUPS_DONE`` or ``ID``        ``PSLVERR``, no effect
+write of ``STATUS``, ``ID`` or a counter                          ``PSLVERR``, no effect
 write of ``THRESH``, ``CAUSAL``, ``QBASE``, ``LAST_GROUP``       ``PSLVERR`` while busy, register unchanged
 write of ``CTRL`` with bit 0 = 1                                 ``PSLVERR`` while busy, no job started
 write of ``CTRL`` with bit 0 = 1 while ``CLK_RESET`` is 1        ``PSLVERR`` at once, no job started
 write of ``CTRL`` with bit 0 = 0                                 accepted, no effect, also while busy
-read of ``TILES`` or ``GROUPS_DONE`` while ``CLK_RESET`` is 1    ``PSLVERR`` at once, read data 0
+read of a counter while ``CLK_RESET`` is 1                       ``PSLVERR`` at once, read data 0
 read of ``CTRL``                                                 read data 0, no error
 ===============================================================  ==============================================
 
-In an error response the read data is 0. A read without error returns the register. ``STATUS``
+The counters are ``TILES``, ``GROUPS_DONE`` and, in the ECO revision, ``SKIPPED``. In an error
+response the read data is 0. A read without error returns the register. ``STATUS``
 and the configuration registers are read at once at any time.
 
 Clock-domain crossing
@@ -189,7 +223,8 @@ configuration and starts the job, or captures the selected counter into a holdin
 and then raises the acknowledge. The ``pclk`` side drops the request when it sees the
 acknowledge, and for a read it takes the holding register into ``apb_prdata`` and completes.
 The ``clk`` side drops the acknowledge when it sees the request low. ``START`` completes on the
-bus at once, while the handshake goes on behind it.
+bus at once, while the handshake goes on behind it. In the ECO revision the opcode selects one
+of three counters, and ``SKIPPED`` crosses in the same way, with no synchronizer added.
 
 Where requests meet
 ===================
@@ -201,9 +236,15 @@ Where requests meet
    * - Requests
      - Outcome
    * - value write and value read in one cycle
-     - They cannot meet in the base revision, because tiles issue only after all 1,024 rows
-       are loaded and no write follows in the job. A write and a read in one cycle would target
-       different macros, and the slice asserts this.
+     - They never meet on one macro, and the slice asserts this. In the base revision tiles
+       issue only after all 1,024 rows are loaded, so no write follows a read in the job. In the
+       ECO revision the read goes first. The top never sends a ``vw_`` write in the cycle in
+       which it sends an operand beat with the same ``op_key[9:8]``, and the write waits in the
+       top with ``val_ready`` low until no beat of its macro is sent.
+   * - write of a tile's last value row and the walker's advance of that tile (ECO revision)
+     - The write comes first. The advance comes at least three cycles after the write leaves
+       the top, and the tile's first read reaches the value store at least ten cycles after
+       the write.
    * - read-modify-write and drain on the register-file read port
      - The read-modify-write goes first. The drain read waits in the slice's queue, and reads
        return in request order.
@@ -229,6 +270,12 @@ Where requests meet
    * - counter read and counter increment at one edge
      - The order is free. The value lies between the counts at the start and the end of the
        access.
+   * - ``SKIPPED`` read and a group end at one edge (ECO revision)
+     - The order is free. The read returns the count of the group before or that of the group
+       just ended.
+   * - last result beat and last value rows (ECO revision)
+     - Either may come first. The job ends when the last result beat has been taken and the
+       last value row has been written to the slices.
    * - counter read while the ``START`` handshake closes
      - The read waits for the handshake and then runs its own.
 
@@ -252,7 +299,8 @@ every register copy in the partitions before it ends. The APB master drops ``apb
      - both
    * - probabilities, values
      - Nothing is accepted during the reset. After it, ready stays low until the next job
-       starts.
+       starts. In the ECO revision a value row taken but still held in the top is lost with
+       the job, and the next job loads its rows from key 0.
      - Unaffected, the running job goes on.
      - As ``clk`` alone.
    * - results
@@ -262,8 +310,8 @@ every register copy in the partitions before it ends. The APB master drops ``apb
      - Unaffected, the job finishes with its captured configuration.
      - As ``clk`` alone.
    * - APB
-     - Accesses go on. ``CLK_RESET`` reads 1, and ``START`` and counter reads get
-       ``PSLVERR``.
+     - Accesses go on. ``CLK_RESET`` reads 1, and ``START`` and counter reads (``SKIPPED``
+       included) get ``PSLVERR``.
      - No access completes. An access open when ``presetn`` falls never completes.
        Registers return to their reset values.
      - No access completes, then as ``clk`` alone.
@@ -298,9 +346,9 @@ After a reset ends:
 Partition ports
 ===============
 
-Every partition input is registered at its pin inside the partition, and every output comes
-straight from a flop. The ports of each group below share a prefix: ``op_`` operand bus,
-``vw_`` value write, ``dr_`` drain read, ``dc_`` drain command, ``pi_`` probability ingress,
+The partition ports are the same in both revisions. Every partition input is registered at its
+pin inside the partition, and every output comes straight from a flop. The ports of each group
+below share a prefix: ``op_`` operand bus, ``vw_`` value write, ``dr_`` drain read, ``dc_`` drain command, ``pi_`` probability ingress,
 ``cfg_`` configuration. Each partition also has ``clk``, ``rst_n`` (synchronous, already
 synchronized by the top), ``scan_en``, ``scan_in`` and ``scan_out``.
 
@@ -332,8 +380,9 @@ Port            Dir  Width  Meaning
 ==============  ===  =====  ======================================================================
 
 The top sends ``vw_`` writes with one shared key to all four slices, slice ``s`` taking
-``val_data[128s+127:128s]``. Operand beats come at most every cycle with ``MAC_ROWS`` = 2 and at
-most every second cycle with ``MAC_ROWS`` = 1. At most ``RETURN_SLOTS`` drain reads are
+``val_data[128s+127:128s]``. A write never reaches a slice in the cycle of an operand beat with
+the same ``op_key[9:8]`` (see Where requests meet). Operand beats come at most every cycle with
+``MAC_ROWS`` = 2 and at most every second cycle with ``MAC_ROWS`` = 1. At most ``RETURN_SLOTS`` drain reads are
 outstanding towards a slice. The slice queues them in arrival order and serves one per cycle
 in which the read-modify-write engine does not need the read port. A returned word is valid for
 one cycle with ``dr_rvalid``.
@@ -355,7 +404,7 @@ Port                Dir  Width  Meaning
 ``pi_data``         in   128    probabilities of the beat
 ``pi_scale``        in   32     scale of the beat
 ``pi_credit``       out  1      one-cycle pulse, one beat has left the input FIFO
-``vw_rows``         in   11     value rows loaded in this job, 0 to 1024
+``vw_rows``         in   11     value rows written to the slices in this job, 0 to 1024
 ``op_valid``        out  1      operand beat
 ``op_key``          out  10     as at the slice
 ``op_prob_a``       out  8      as at the slice
@@ -378,7 +427,9 @@ Port                Dir  Width  Meaning
 Configuration. ``cfg_thresh``, ``cfg_causal``, ``cfg_qbase`` and ``cfg_last_group`` are valid in
 the cycle of ``cfg_start`` and stay stable until the next one. ``vw_rows`` counts the ``vw_`` writes the
 top has sent in the job, and the top clears it at ``START``. In the base
-revision ``u_sched`` issues no tile before ``vw_rows`` is 1024.
+revision ``u_sched`` issues no tile before ``vw_rows`` is 1024. In the ECO revision it advances
+to tile ``t`` only once ``vw_rows`` is at least 16t + 16, and a row held in the top is counted
+only when it is written.
 
 Probability ingress. After each reset the top holds ``PI_CREDITS`` credits, spends one per
 ``pi_valid`` beat and regains one per ``pi_credit`` pulse. The FIFO in ``u_sched`` holds
@@ -386,8 +437,10 @@ Probability ingress. After each reset the top holds ``PI_CREDITS`` credits, spen
 
 Operand bus. The beat fields are valid with ``op_valid``. ``op_flush`` and ``op_fresh`` appear
 only on beats, and ``op_fresh`` only together with ``op_flush``. ``op_group_end`` stays in the
-top, where it and ``op_valid`` feed ``GROUPS_DONE`` and ``TILES``. The rest of the bus passes
-the distribution register and reaches all four slices one cycle later.
+top, where it and ``op_valid`` feed ``GROUPS_DONE`` and ``TILES``, and in the ECO revision also
+``SKIPPED``. The rest of the bus passes the distribution register and reaches all four slices
+one cycle later. In the ECO revision the top's value-ready logic also reads ``op_valid`` and
+``op_key[9:8]`` at the ``u_sched`` outputs.
 
 Drain commands. After each reset ``u_sched`` holds ``DC_CREDITS`` credits, spends one per
 ``dc_valid`` and regains one per ``dc_credit``, which the top pulses when it takes a command

@@ -26,27 +26,32 @@ their RTL, with no parameter override.
      - Instances
      - Folder
      - Contents
-     - Cells (estimate)
+     - Cells (synthesized / placed)
    * - ``avu``
      - top
      - ``rtl/top/``
      - APB registers, clock-domain crossing, ingress, operand distribution, drain, BF16
        scaling, through-bus
-     - 11,000
+     - 14,317 / 28,776
    * - ``avu_sched``
      - ``u_sched``
      - ``rtl/sched/``
      - bitmap builder, pairing, tile walker, probability buffer, row-scale tables, drain
        sequencing
-     - 18,000
+     - 25,521 / 29,997
    * - ``avu_slice``
      - ``u_slice0`` to ``u_slice3``
      - ``rtl/slice/``
      - value store, MAC array, local accumulators, read-modify-write engine, drain port
-     - 24,000 each
+     - 15,070 / 18,102 each
 
-Slice ``s`` owns head-dimension columns 16s to 16s+15. The cell estimates come from
-Requirements, section Size, and add up to 125,000 placed cells, 53,000 of them unique. The
+Slice ``s`` owns head-dimension columns 16s to 16s+15. The planned sizes are the counts
+measured in run release_3, synthesized and placed (fill, decap and tap cells aside). The
+requirements' estimates (Requirements, section Size) were 24,000 cells a slice, 18,000 for the
+scheduler and 11,000 for the top, 125,000 placed in all. With ``MAC_ROWS`` at 2, the top of its
+accepted range, the slice stays below its estimate and the scheduler above it, so the function
+is kept and the sizes follow the measurement: 54,908 unique cells synthesized and 131,181
+placed. The top's placed count includes its clock tree, scan and repair buffers. The
 shared wrappers (``avu_sync2``, ``avu_reset_sync``, ``avu_clock_gate``, ``avu_sram_256x128``,
 ``avu_rf_128x64``) are in ``rtl/common/``, and the package ``avu_pkg`` holds the sizes below.
 
@@ -91,10 +96,9 @@ shared wrappers (``avu_sync2``, ``avu_reset_sync``, ``avu_clock_gate``, ``avu_sr
      - 4, 8, 26
      - scan chains declared at each level
 
-``MAC_ROWS`` is planned at 2. The first synthesis of the slice counts its cells, and
-``MAC_ROWS`` is then fixed at the value that comes nearest the slice estimate of 24,000 cells
-(Requirements, section Function, which accepts 1 or 2). Every rate in this document scales with
-it.
+``MAC_ROWS`` is 2. The first synthesis of the slice counted its cells, and ``MAC_ROWS`` was
+then fixed at the value that comes nearest the slice estimate of 24,000 cells (Requirements,
+section Function, which accepts 1 or 2). Every rate in this document scales with it.
 
 Function
 ========
@@ -107,11 +111,13 @@ A job starts with an APB write of 1 to ``CTRL.START``. The configuration (``THRE
 stays fixed for the job. The unit then accepts exactly 1,024 value rows, for keys 0 to 1023 in
 order, and (``LAST_GROUP`` + 1) x 1,024 probability beats, and returns (``LAST_GROUP`` + 1) x 512
 result beats. The job ends when its last result beat has been taken, and ``STATUS.BUSY`` then
-clears.
+clears. In the ECO revision the job also waits until its 1,024th value row has been written to the
+slices (see Late changes).
 
 The value rows and the probability beats arrive on independent links. Probability beats are
 accepted from the start of the job, but in the base revision no tile is issued before all 1,024
-value rows are loaded.
+value rows are loaded. In the ECO revision a tile is issued as soon as its own 16 value rows are
+loaded (see Late changes).
 
 Probabilities and values
 ------------------------
@@ -320,6 +326,12 @@ perform 128 MACs per cycle. With ``MAC_ROWS`` = 1 each value word is held for tw
      - ``avu_slice``
      - 1
      - macro ``op_key[9:8]``, address ``op_key[7:0]``
+   * - value write issue
+     - ``avu_slice``
+     - 1
+     - after the slice pin register, like the read issue, macro ``vw_key[9:8]``, address
+       ``vw_key[7:0]``. A write and an operand beat that leave the top in one cycle reach the
+       macros in one cycle.
    * - read data and 4-to-1 select
      - ``avu_slice``
      - 1
@@ -357,7 +369,9 @@ A pair's mask reaches its first value read in at most 9 cycles (Requirements, se
 risks). The count starts in the cycle the mask is loaded into the walker. The walker, the bank
 read and the operand register take at most 6 cycles to the first operand beat at the
 ``u_sched`` output, and ``u_sched`` asserts this bound. The distribution register, the slice
-pin register and the value read issue add 3.
+pin register and the value read issue add 3. In the ECO revision the count starts at the later
+of the mask load and the first cycle in which the walker's search finds the pair's first tile
+with its value rows written (see Late changes, Mask to first value read).
 
 The slice must finish the write-back of all 16 words of a window within ``DRAIN_DELAY``
 cycles of the window's flush beat leaving ``u_sched``, counting the top's distribution
@@ -365,7 +379,7 @@ register. The slice asserts that a drain read never meets a pending write-back o
 word.
 
 The walker's advance path keeps at least 80 ps of setup slack at the slow corner, because the
-first late change adds a stall term to it.
+first late change adds a stall term to it as one more input of the advance enable.
 
 Rates
 =====
@@ -426,6 +440,17 @@ eight selection steps of two cycles remain after the last beat. ``L`` is 37 cycl
 The drain needs 512 cycles per group at one result beat per cycle, so it is never the limit for
 groups of 32 or more pair-tiles.
 
+The rates above hold for both revisions. They assume that every value row is loaded before the
+walk needs it. This is true in every group when the value rows arrive at one per cycle
+from the start of the job, because the first group's first operand beat can leave ``u_sched`` no
+earlier than 1,024 + ``L`` = 1,061 cycles after the start. In the ECO revision a walk that
+catches up with the value load waits tile by tile. From then on, with ``MAC_ROWS`` = 2, the 16
+beats of a tile and the 16 rows of the next tile take turns on the macro being loaded, so the
+walk takes 32 cycles per tile and the value link runs at half rate until the block is loaded,
+even when rows are offered in every cycle. With ``MAC_ROWS`` = 1 the walk takes 32 cycles per
+tile in any case, and the rows are written between its beats at the same half rate (see Late
+changes).
+
 Memories
 ========
 
@@ -464,8 +489,10 @@ table per bank and the drain-side table in ``u_sched`` (16 scales each, the drai
 with a zero flag per row), the 16 undrained flags, the return buffer in the top (8 x 64 bits,
 up to four writes a cycle) and the slices' shadow chains (16 stages of two 26-bit sums).
 
-In the base revision the value store is written and read in one cycle only on different
-macros, because tiles issue only after the whole block is loaded. The slice asserts it.
+The value store is written and read in one cycle only on different macros, and the slice
+asserts it. In the base revision this holds because tiles issue only after the whole block is
+loaded. In the ECO revision the top holds back a value write that would meet a read of its macro
+(see Late changes, Early tile issue).
 
 Clocks, resets and modes
 ========================
@@ -513,7 +540,8 @@ Reset of one domain
 -------------------
 
 A reset of ``clk`` alone ends the job. The clk logic returns to idle, the counters clear, and
-results not yet taken are lost. The APB registers keep their values. While the ``clk`` domain
+results not yet taken are lost. In the ECO revision this includes the skipped-tile count and a
+value row held in the top. The APB registers keep their values. While the ``clk`` domain
 is in reset, ``STATUS.CLK_RESET`` reads 1 and ``START`` and counter reads are refused. After
 its reset the ``clk`` side copies the handshake request into its acknowledge without acting,
 until it has once seen the request low, so a ``START`` cut by the reset never starts a job.
@@ -544,17 +572,24 @@ global placement. The rules are:
 * A chain never mixes ``clk`` and ``pclk`` flops.
 * A chain never ends on a synchronizer's first stage. The reset synchronizers are not scanned.
 * Each slice has ``SCAN_SLICE`` = 4 chains and ``u_sched`` has ``SCAN_SCHED`` = 8, since its 7,877
-  flops fill six chains to 1,313 flops each.
+  flops fill six chains to 1,313 flops each. With eight its chains hold 984 or 985 flops
+  (5 x 985 + 3 x 984).
 * At the top (``SCAN_TOP`` = 26), ``scan_in[4s+k]`` and ``scan_out[4s+k]`` carry chain ``k`` of
-  ``u_slice<s>``, bits 16 to 23 carry the chains of ``u_sched``, bit 24 is the top's own ``clk``
-  chain and bit 25 its ``pclk`` chain.
+  ``u_slice<s>``, ``scan_in[16+k]`` and ``scan_out[16+k]`` carry chain ``k`` of ``u_sched``, bit 24
+  is the top's own ``clk`` chain and bit 25 its ``pclk`` chain.
 
-The top has more ``clk`` flops than one chain may hold (the through-bus alone has 1,072). Its
-``clk`` flops are stitched by location in front of the partition chains on bits 0 to 23, as far
-as each joined chain stays within 1,200 flops, and chain 24 takes the rest. ``scan_en`` and the
-clock gates' test enables are driven through a buffer tree. In the RTL the partitions tie ``scan_out``
-to 0 and leave ``scan_in`` unread, and the top wires the partition chains to its own ports and
-ties bits 24 and 25 of its ``scan_out`` to 0.
+The top has more ``clk`` flops than one chain may hold (the through-bus alone has 1,072). On bits
+0 to 23 a joined chain starts at the top's ``scan_in`` port, which drives the partition's scan
+input as in the RTL, passes through the partition's chain and continues from the partition's
+scan output through top ``clk`` flops, stitched by location, to ``scan_out``. The top adds flops
+to a joined chain only while it holds at most 1,196 flops, which leaves room for four flops that
+a late change adds to the partition's chain, and chain 24 takes the rest. In the ECO revision
+``tile_present`` joins ``u_sched`` chain 0 (bit 16), and the new top flops join chains 24 and 25
+(see Late changes, Sites, cells and flops).
+
+``scan_en`` and the clock gates' test enables are driven through a buffer tree. In the RTL the
+partitions tie ``scan_out`` to 0 and leave ``scan_in`` unread, and the top wires the partition
+chains to its own ports and ties bits 24 and 25 of its ``scan_out`` to 0.
 
 Timing constraints
 ==================
@@ -845,27 +880,382 @@ Late changes
 
 Two changes are applied after netlist freeze, as scripts on the routed databases
 (Requirements, section ECOs after netlist freeze). Clock trees and existing placement are
-frozen, at most 1% of a partition's cells may move (about 240 in a slice, 180 in ``u_sched``
-and 110 in the top), and new flops join existing clock leaves and scan chains. The base and
-the changed revision are both signed off and handed over.
+frozen, and new flops join existing clock leaves and scan chains. At most 1% of a level's cells
+may move, counted from the placed cells of the routed base in the table of section Levels and
+names: 181 of 18,102 in a slice, 300 of 29,997 in ``u_sched`` and 288 of 28,776 in the top.
+Neither change touches the slice.
 
-1. A tile is issued as soon as its own 16 value rows are loaded, rather than after the whole
-   block. This adds a stall term to the walker's advance and changes the start condition in
-   ``u_sched``. In the top, the value-ready logic compares the macro of a pending value write
-   with that of the operand in the distribution register, because a write and a read may then
-   meet on one macro.
-2. A 16-bit count of skipped pair-tiles per group becomes readable over APB. It is counted in
-   the top from the tile and group-end markers of the operand bus (``op_group_end`` comes for
-   every group, review finding DR-6), and touches only the top. APB offset ``0x024`` is kept
-   free for it.
+The base revision is the frozen RTL and the layouts built from it. The ECO revision carries
+both changes. Its RTL is the base RTL with a patch applied to a copy, so that the base still
+rebuilds unchanged, and the netlist change of each changed level is a script on that level's
+routed database, proved equivalent to the patched RTL. Each revision has its own sign-off
+configuration with the same limits, and both are signed off and handed over. A statement in
+this document or in the Interface document that names no revision holds for both.
 
-Each level therefore keeps free placement space and spare cells next to these sites from its
-first floorplan. The sites are the walker and start logic in ``u_sched``, and the value-ready
-logic and the APB and counter logic in the top. The spare cells include flops, so that new flops can take a
-clock leaf and a chain position near the site. As first estimates, the first change needs about
-60 cells in ``u_sched`` (a compare of ``vw_rows`` with the tile's last key and a stall gate) and
-10 in the top, and the second about 130 cells in the top, 32 of them flops (the counter and its
-copy per group). Each site keeps free space and spare cells for twice its estimate.
+Only ``u_sched`` and the top change. ``avu_slice`` is the same in both revisions. No partition
+port and no top port changes. The first change uses the existing ``vw_rows`` input of
+``u_sched`` and taps the operand bus in the top, and the second counts from the operand bus
+inside the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Change
+     - Base revision
+     - ECO revision
+   * - 1
+     - No group is walked before ``vw_rows`` is 1024.
+     - Tile ``t`` is advanced once ``vw_rows`` is at least 16t + 16. The top holds back a value
+       write that would meet a read of its macro. A job ends only when its value rows are
+       complete.
+   * - 2
+     - APB offset ``0x024`` is unmapped. ``ID`` reads ``0x41565501``.
+     - ``SKIPPED`` at ``0x024`` holds the count of skipped pair-tiles of the last group. ``ID``
+       reads ``0x41565502``.
+
+Early tile issue
+----------------
+
+In the ECO revision the walker advances to tile ``t`` of a pair only when the value rows of keys
+16t to 16t+15 have been written to the slices. Rows are written in key order, so the condition
+is ``vw_rows`` >= 16t + 16, that is ``vw_rows[10:4]`` > t. The row counter of the value ingress
+in the top drives ``vw_rows``, and ``u_sched`` compares its pin-registered copy. ``vw_rows``
+counts the rows that the top has written to the slices (``vw_valid``), not the rows taken at the
+port, so a row held in the top (see below) is not yet counted. The rule applies to every tile of
+every pair in every group, the first tile of a pair included. A group no longer waits for
+``vw_rows`` = 1024 before its walk starts, so it is walked as soon as it is paired, and the
+compare that formed that condition is removed.
+
+The stall term is one new flop in the walker, ``tile_present``. In every cycle it is loaded
+from the same search result that loads ``next_index`` (the union or the remaining mask),
+compared with the pin-registered row count, so it always describes the tile that
+``next_index`` holds. When the search finds no tile, ``tile_present`` is loaded with 0, whatever
+index the encoder returns. The advance enable becomes the AND of ``pair_open``, ``advance_ok``
+and ``tile_present``. The compare sits on the search path, which has a whole cycle, and the advance
+path gains only a third input of its AND gate, within the 80 ps kept for it (section Pipeline).
+Find-next and advance therefore stay at one cycle each. The row count only grows during a job,
+so a count that is one cycle old can delay an advance by a cycle but never lets a tile pass
+early. ``tile_present`` has a synchronous reset to 0. A pair load is not stalled. The pair is
+loaded as in the base revision, and only its advances wait.
+
+When the write of the tile's last row leaves the top in cycle C (``vw_valid``), the top's row
+count includes it in cycle C+1 and the ``u_sched`` pin register in cycle C+2. The search
+compare for the tile therefore first succeeds in cycle C+2, ``tile_present`` is 1 in cycle C+3,
+and the advance can come in that cycle. The first read of the tile then reaches the value store
+at least ten cycles after the write, so a read never finds a row that has not been written.
+
+During a stall the walker holds its pair, its remaining mask, its tile count and
+``next_index``. The rest of the unit behaves as follows:
+
+* Pair change. While a pair is open no next pair is chosen, as in the base revision. When a
+  pair's last tile has been advanced, the next pair is chosen and loaded as in the base
+  revision, and only its first advance waits for rows. When the rows are ahead of the walk,
+  ``tile_present`` is already 1 and every advance comes in the same cycle as in the base
+  revision, so pairs change without a bubble.
+* Operand pipeline. It is not held. A tile that has been advanced is read and issued in full,
+  and the pipeline then runs empty. A stall falls only between two tiles, never within one.
+* Accumulation windows. A stall does not close a window. A window may span the stall, and the
+  slices' local sums wait. Flush beats only move further apart, so the flush spacing and the
+  shadow-chain rule still hold, and the rule for fresh flushes is unchanged.
+* Drain. It is not held. Drain commands, drain reads and result beats go on as far as flushed
+  rows and ``res_ready`` allow.
+* Probability ingress. It runs up to two groups ahead of the walk, as in the base revision.
+
+Value write and operand read on one macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision a tile can be read while later rows are still being written, so a read and
+a write can target one value macro in one cycle. The macros are single-port and the slice does
+not change, so the two must never meet there. The read goes first, and the write waits in the
+top. A write (``vw_valid``) and an operand beat (the distribution register) that leave the top
+in one cycle reach the macros in one cycle (section Pipeline, value write issue), so the top
+can decide this exactly.
+
+The value-ready logic in the north strip decides one cycle ahead. In cycle C the row to be
+written in cycle C+1 is the row taken at the port in cycle C or the row already held, and its
+key is the row count plus ``vw_valid`` (``taken`` in ``avu_value_ingress``). If ``op_valid`` is
+1 at the ``u_sched`` outputs in cycle C and ``op_key[9:8]`` equals bits 9:8 of that key, the
+row is held. In cycle C+1 ``vw_valid`` is then 0, the north register keeps the row, and
+``val_ready`` is 0. The test is repeated in every cycle, and the row is written in the first
+cycle for which it fails. The test uses the operand that enters the distribution register
+rather than the one in it, one cycle ahead of the cycle in which both leave the top, so that
+the hold flag, ``vw_valid`` and ``val_ready`` all come from flops.
+
+In the ECO revision ``val_ready`` is 1 in cycle C+1 exactly when the job is active, fewer than
+1,024 rows have been taken at the port by the end of cycle C, and no row is held in cycle C+1.
+A held row counts as taken.
+
+The value link slows only while the walk reads the macro that is being loaded. With
+``MAC_ROWS`` = 1 a held write takes the cycle between two beats. With ``MAC_ROWS`` = 2 the 16
+beats of a tile leave in 16 consecutive cycles, and the tiles of a pair, the pairs and the
+groups follow each other without a gap, so a write to the macro being read waits as long as the
+walk keeps reading that macro. That can last until the job's walk ends, for example when every
+group keeps only tiles of that macro whose rows are already loaded, and the value link then
+carries no row for that time (Interface, section Values). When a walk has caught up with the
+load, reads of a tile and writes of the next tile's rows take turns on that macro, and both the
+walk and the value link run at half rate until the block is loaded (section Rates). A write
+waits only while beats of its macro flow, and an advanced tile never waits for a write, so the
+two never wait for each other.
+
+Slow values, stops and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the value rows arrive more slowly than the walk uses them, the walker stalls before each
+tile whose rows are missing, and the walk of the first group follows the value link.
+Probability ingress still runs up to two groups ahead. Then ``prob_ready`` falls until the
+walker has issued the first group's last tile, so the probability link slows as well.
+
+When the value rows stop in mid-block, the walker stops before the first tile whose rows are
+missing and waits without a limit. Nothing is lost, and the job goes on when the rows come.
+Rows whose pairs have flushed are drained, and because drain commands keep row order, results
+leave only up to the first row whose pair is not complete. As in the base revision, a value
+sender must not wait for probability beats to be taken, nor for results.
+
+Result back-pressure acts on the drain only, as in the base revision. A walker that stalls on
+rows and a drain that waits for ``res_ready`` wait independently. A pair whose fresh flush is
+held for an undrained row waits for the drain, which waits for ``res_ready``. Neither the
+value link nor the stall term depends on results, so no result is lost or reordered and the
+unit cannot deadlock.
+
+A ``clk`` reset during the load ends the job, as in the base revision. The row count, the hold
+flag and ``tile_present`` clear, and a row taken at the port but not yet written is lost with
+the rest of the job. ``val_ready`` falls at the instant ``rst_n`` falls and stays low until the
+next ``START``. The next job loads its rows from key 0 again.
+
+The stall rule is the same in every group and acts only while rows are missing. Normally that
+is in the first group only, because the rows arrive during its ingress and walk, and later
+groups find all rows loaded. A later group stalls only when its walk reaches a tile whose rows
+are still missing. This can happen when the value link is slow and the first group keeps none
+of the last tiles.
+
+End of a job
+~~~~~~~~~~~~
+
+The requirements do not say what happens when the results are complete before the block is.
+In the ECO revision a job can return its last result beat before its last value rows arrive,
+when no group keeps a tile among the missing keys. Those rows would otherwise be taken by the
+next job. The job therefore ends, and ``STATUS.BUSY`` clears, only when its last result beat
+has been taken and the top's count of rows written to the slices (``vw_rows``) has reached
+1,024. A row held in the top counts only once it is written. The top keeps one flop that
+records the last result beat until the count is complete. When the rows are complete first,
+the job ends with its last result beat, as in the base revision.
+
+Mask to first value read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision the 9-cycle bound of section Pipeline counts from the later of two cycles,
+the cycle in which the pair's mask is loaded into the walker and the cycle in which the search
+compare for the pair's first tile first succeeds (C+2 for a write of the tile's last row in
+cycle C). The first operand beat leaves ``u_sched`` within 6 cycles of that cycle, and the
+value read follows 3 cycles later. When the rows are ahead, the compare succeeds in the load
+cycle, so the count starts at the mask load, as in the base revision. A later tile of a pair
+whose advance was held back by ``tile_present`` alone meets the same bound, counted from the
+cycle in which the search compare for that tile first succeeds.
+
+The count never starts from ``tile_present`` itself. In the load cycle the flop still holds the
+result of the previous cycle's search, which described the previous pair, so a bound counted
+from it would either accept a read one cycle late or fire on a stale 1 while the walker
+correctly stalls. ``u_sched`` asserts the bound in this form in the ECO revision.
+
+Start-up gain
+~~~~~~~~~~~~~
+
+The gain is the number of ``clk`` cycles from the first cycle in which ``prob_ready`` is high
+to the cycle in which the first result beat is taken, on the same workload in both revisions.
+The workload is one group (``LAST_GROUP`` = 0, ``THRESH`` = 0, ``CAUSAL`` = 0) with every
+probability nonzero, so all 512 pair-tiles are walked. Cycle 0 is the first cycle in which
+``prob_ready`` is high. Probability beats are offered in every cycle, and ``res_ready`` is
+always 1. Value row ``i`` is offered from cycle max(4i, T + 1), where T is the cycle in which
+row ``i-1`` transferred, and ``val_valid`` stays high until the row transfers. Rows that
+``val_ready`` holds back are therefore sent in consecutive cycles once it rises. The testbench
+run ``+test=early_issue`` prints the figure as ``FIGURE startup_cycles`` with ``FIGURE mac_rows``.
+Both figures are measured by the testbench run ``early_issue``, one on each revision, and are
+not yet recorded. The same run with value rows offered in every cycle must give the same figure
+in both revisions, because all rows are then loaded before the walk begins.
+
+Skipped pair-tile count
+-----------------------
+
+A pair-tile is one tile of one pair, so a group has 8 x 64 = 512 of them. A pair-tile is
+skipped when neither row of the pair survives in that tile, that is when the tile is not in the
+pair's union mask and is never read. The count of a group is 512 less the pair-tiles walked in
+it. A walked tile in which one row gets probability 0 counts as walked, because its value rows
+are read. The requirements do not define the count further. This definition is the one that
+the top can form from the operand bus, and it gives the value reads saved, which is what
+firmware would want. A group with no surviving tile gives 512, and a fully dense group gives 0.
+At the end of a job of one group, ``TILES`` + ``SKIPPED`` = 512.
+
+The count is kept at the distribution register in the top, beside ``TILES`` and
+``GROUPS_DONE``. A 10-bit down-counter is set to 512 when a job starts and after every
+group-end marker, and is decremented at every tile end that ``TILES`` counts (every 16th
+operand beat). At a group-end marker its value, less one when a tile ends in the same cycle, is
+copied into a 10-bit register for the group. A group's marker leaves the distribution register
+with the group's last beat or after it (``op_group_end``), and the next group's first tile end
+comes after the marker, so every tile end is counted in its own group. The copy reaches the
+control logic through one more register, like the other counts.
+
+``SKIPPED`` (APB offset ``0x024``) returns the copy in bits 15:0. A group's count is at most 512,
+so bits 15:10 are always 0 and the count can never reach 0xFFFF. No saturation or wrap logic is
+built. The register reads 0 after a ``clk`` reset and from the start of a job until the job's
+first group end. After the job it holds the last group's count until the next ``START`` or
+``clk`` reset.
+
+A read returns the count of the last group whose group-end marker left the distribution
+register at least two cycles before the ``clk`` edge at which the read is captured. While the
+walk of group ``g`` overlaps the drain of group ``g-1`` and the ingress of group ``g+1``, that
+is the last group whose walk has ended, group ``GROUPS_DONE`` - 1. A group's count is replaced
+at the next group end, so firmware that wants every group must read it once per group.
+``GROUPS_DONE`` and ``SKIPPED`` are read by separate accesses, and a group may end between them.
+
+``SKIPPED`` is read-only, and a write gets ``PSLVERR`` and has no effect, like the other
+read-only registers. A read is a counter read like ``TILES`` and ``GROUPS_DONE``, with the same
+wait states and the same outcome in the resets (Interface, sections APB and Resets). While
+``STATUS.CLK_RESET`` is 1 a read gets ``PSLVERR`` at once with read data 0. A read open when a
+``clk`` reset begins ends with ``PSLVERR`` and read data 0, or without error with the count
+captured before the reset or 0. During a ``pclk`` reset no access completes. The count is in
+the ``clk`` domain, so a ``pclk`` reset does not change it, and the first read after that reset
+returns it.
+
+The count crosses to ``pclk`` through the existing four-phase handshake. The ``pclk`` side holds
+the opcode stable with the request. In the base revision it has two bits, one that tells a
+counter read from ``START`` and one that selects ``GROUPS_DONE`` rather than ``TILES``. The ECO
+revision adds a third bit, from one new flop, that selects ``SKIPPED``. A read sets at most one
+of the two select bits, and ``TILES`` is read with both at 0. On the rising edge of the
+synchronized request the ``clk`` side captures the selected count into the 32-bit holding
+register, which stays stable until the ``pclk`` side has taken it after the acknowledge. No
+synchronizer is added. The new opcode flop is a crossing held stable by the handshake and is
+covered by the bound on every path between ``clk`` and ``pclk`` (section Timing constraints,
+Exceptions).
+
+Sites, cells and flops
+----------------------
+
+Each changed level keeps spare cells and free placement space next to the sites of the late
+changes from its first floorplan, and placement pads the cells of every site by two sites on
+either side. The spare cells are combinational only, four each of NAND2, NOR2, INV, BUF, AO22
+and OAI21 and two of XOR2 at every site, with their inputs tied low. There are no spare flops,
+so every new flop is a new cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 44 12 12
+
+   * - Change
+     - Site
+     - Logic
+     - Cells
+     - Flops
+   * - 1
+     - ``u_sched`` walker and start logic
+     - 7-bit compare on the search result, ``tile_present``, third input of the advance enable,
+       start without ``vw_rows`` = 1024
+     - 25
+     - 1
+   * - 1
+     - top value-ready logic, north strip
+     - compare of two macro bits, hold flag, ``vw_valid`` and ``val_ready`` terms, a select on
+       each of the 512 north-register flops and the buffers of its enable
+     - 560
+     - 1
+   * - 1
+     - top control logic, west strip
+     - job end after the last result beat and the 1,024th row written
+     - 5
+     - 1
+   * - 2
+     - top counter logic, channel cross
+     - 10-bit down-counter and its 10-bit copy per group
+     - 45
+     - 20
+   * - 2
+     - top APB and control logic, west strip
+     - register copy of the count, third input of the counter select, decode of ``0x024``,
+       opcode flop, revision field of ``ID``
+     - 45
+     - 11
+
+The cell counts are estimates of the added cells, buffers included. They replace the first
+estimates (about 60 cells in ``u_sched`` and 10 in the top for the first change, and 130 in the
+top for the second). The first change needs far more cells in the top than first estimated,
+because a held row must stay in the north register, which is loaded in every cycle in the base
+revision. Each of its 512 flops therefore gains a select that feeds its output back, driven
+from the hold flag through a buffer tree of about 35 cells. In all the changes add about 680
+cells, 655 of them in the top, and 34 flops.
+
+The free space at the sites was planned for twice the first estimates, which is 20 cells in the
+top for the first change, so it cannot hold the 560 cells of the north strip. They are placed in
+the free area of the north strip (about 295 x 11.6 um above the north slices) next to the value
+register. That area is measured on the routed base before the change is placed and recorded
+with run eco_1. Any existing cell that must move to make room counts against the top's limit of
+288 cells.
+
+All new flops are scan flops on ``clk``, except the opcode flop, which is on ``pclk``, and the
+RTL gates none of them. A new flop is connected to the clock leaf of the nearest existing flop
+with the same clock origin, that is the clock port, or the same clock gate for a register that
+the RTL gates. It never takes a leaf behind another gate. No clock buffer is added, and the
+trees stay as built. In ``u_sched`` the walker lies beside the mask buffers, whose 2,048 flops
+are clocked through ``avu_clock_gate`` only while ingress writes them. On one of their leaves
+``tile_present`` would stop updating while no group is in ingress, and the walk would either
+never go on or advance a tile before its rows are written (review case R4-1).
+
+Each new flop is inserted in a chain of its own clock next to the nearest flop of that chain.
+``tile_present`` joins ``u_sched`` chain 0, which then holds at most 986 flops in the partition
+and at most 1,197 in the joined chain on bit 16 (section Scan). The 32 new ``clk`` flops of the
+top join the top's own ``clk`` chain (``scan_out[24]``), and the opcode flop joins its ``pclk``
+chain (``scan_out[25]``). No joined chain gains a top flop, and no chain gains a flop of the
+other clock.
+
+The new top path from the ``u_sched`` outputs ``op_valid`` and ``op_key[9:8]`` to the hold flag
+and the ``vw_valid`` and ``val_ready`` flops in the north strip starts at a partition output,
+so it must meet the 550 ps of section Partition port budgets. The ``u_sched`` pins sit at about
+(132.2, 152.8) um and the north strip starts at y = 293.76 um, so the path runs about 150 um to
+the west end of the strip and about 300 um to the middle of the value register, with the 2-bit
+compare and the next-state logic of the hold flag, ``vw_valid`` and ``val_ready`` on it. That is
+beyond the 250 um of buffered wire without logic that the budget allows, and the path cannot be
+registered again, because the hold is decided one cycle ahead. The ECO placement puts the hold
+logic next to the value-ingress flops. The path stays a physical risk until run eco_1 has
+measured its slack. The select in front of each north-register flop adds one cell to the values
+input path, which must still fit its 450 ps share. No timing exception is added.
+
+Checks of the ECO revision
+--------------------------
+
+The ECO revision is checked with the same testbench and model, built from the patched RTL, in
+every run with both values of ``MAC_ROWS``. The model gives each group's count as 512 less the
+group's pair-tiles. The checks added for the ECO revision are:
+
+* An assertion in ``u_sched`` that no tile ``t`` is advanced while the registered ``vw_rows``
+  is below 16t + 16, and the mask-to-read bound in the form above.
+* The slice's assertion that a write and a read never meet on one macro, which stands in both
+  revisions, and an assertion in the top that a held row is never overwritten and that
+  ``val_ready`` is low while a row is held.
+* ``+test=early_issue``, the start-up figure on the workload above, and value rows offered in
+  every cycle, every second and every fourth cycle and in bursts, with every result checked.
+* ``+test=value_stall``, in which the value rows stop for at least 1,000 cycles at a tile
+  boundary and in mid-tile, in the first group and in a later group, with ``res_ready`` low
+  during the stall. One stop comes after row 200 while group 1 is loaded and group 2 waits, so
+  that both mask-buffer clock gates are off during the stall. In one job only tiles 0 to 9
+  survive in each of 16 groups, so that ``val_ready`` stays low for most of the walk. In one job
+  the last tiles never survive, so that its results end before its value rows, and
+  ``STATUS.BUSY`` stays 1 until the 1,024th row has been written. This run is also part of the
+  netlist runs of the ECO revision's sign-off, because a new flop on a wrong clock leaf shows
+  only in the netlist.
+* ``+test=eco_reset``, a ``clk`` reset during the load after some hundreds of rows and one while
+  a row is held, each followed by a full job. ``SKIPPED`` is read while ``CLK_RESET`` is 1,
+  across a ``clk`` reset and a ``pclk`` reset, and in the first cycle after each reset ends.
+* ``+test=skipped``, ``SKIPPED`` read after every group end against the model on dense, empty,
+  mirrored and random groups. ``SKIPPED`` is also read after a group end in ``+test=apb``, as
+  512 for an empty group in ``+test=empty``, as 0 for a dense group in ``+test=workload``, and
+  after the last group of every job.
+* ``ID`` read as ``0x41565502`` in ``+test=apb``.
+
+The ECO layout run eco_1 reports the cells moved at each changed level against the limits
+above. Its sign-off, with ``make check-floorplan`` and ``make scan-shift`` on its layouts,
+checks the chains and the timing of the new top path.
+
+``+test=random`` offers value rows with idle cycles, so in the ECO revision its value writes
+can meet reads of their macro.
 
 Checks and budgets
 ==================
@@ -914,8 +1304,14 @@ These are the project's own checks, beside those of the sign-off run.
      - exactly two cycles, unaffected by resets
      - every testbench run
    * - mask to first value read
-     - at most 9 cycles (6 to the ``u_sched`` output)
+     - at most 9 cycles (6 to the ``u_sched`` output), in the ECO revision counted from the
+       later of the mask load and the first successful search compare for the tile (see Late
+       changes)
      - assertion in ``avu_sched``
+   * - ECO revision, start-up gain
+     - cycles from the first ``prob_ready`` to the first result beat, both revisions, printed
+       as ``FIGURE startup_cycles``
+     - testbench ``+test=early_issue``
    * - dense rate
      - 8,192 cycles per group (16,384 with ``MAC_ROWS`` = 1), printed as
        ``FIGURE dense_group_cycles`` with ``FIGURE mac_rows``
