@@ -294,7 +294,8 @@ sign-off. None of them has run yet, and a finding counts as closed when its chec
      - The move limits of 240, 180 and 110 cells were 1% of the requirements' estimates. 1% of
        the placed counts is 181, 300 and 288, so a slice was allowed more than its 1%.
      - The limits are 1% of the placed cells of the routed base in section Levels and names:
-       181 in a slice, 300 in ``u_sched`` and 288 in the top. Neither change touches the slice.
+       181 in a slice, 300 in ``u_sched`` and 256 in the top (run release_4). Neither change
+       touches the slice.
      - run eco_1, cells moved at each changed level
    * - R4-5
      - medium
@@ -362,7 +363,7 @@ sign-off. None of them has run yet, and a finding counts as closed when its chec
        strip (about 295 x 11.6 um).
      - The specification gives the new counts. The free area of the north strip next to the
        value register is measured on the routed base before the change is placed, and any cell
-       moved counts against the top's 288.
+       moved counts against the top's 256.
      - run eco_1 (free area and cells moved), its sign-off
    * - R4-13
      - low

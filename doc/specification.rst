@@ -32,7 +32,7 @@ their RTL, with no parameter override.
      - ``rtl/top/``
      - APB registers, clock-domain crossing, ingress, operand distribution, drain, BF16
        scaling, through-bus
-     - 14,317 / 28,776
+     - 14,317 / 25,628
    * - ``avu_sched``
      - ``u_sched``
      - ``rtl/sched/``
@@ -46,11 +46,11 @@ their RTL, with no parameter override.
      - 15,070 / 18,102 each
 
 Slice ``s`` owns head-dimension columns 16s to 16s+15. The planned sizes are the counts
-measured in run release_3, synthesized and placed (fill, decap and tap cells aside). The
+measured in run release_4, synthesized and placed (fill, decap and tap cells aside). The
 requirements' estimates (Requirements, section Size) were 24,000 cells a slice, 18,000 for the
 scheduler and 11,000 for the top, 125,000 placed in all. With ``MAC_ROWS`` at 2, the top of its
 accepted range, the slice stays below its estimate and the scheduler above it, so the function
-is kept and the sizes follow the measurement: 54,908 unique cells synthesized and 131,181
+is kept and the sizes follow the measurement: 54,908 unique cells synthesized and 128,033
 placed. The top's placed count includes its clock tree, scan and repair buffers. The
 shared wrappers (``avu_sync2``, ``avu_reset_sync``, ``avu_clock_gate``, ``avu_sram_256x128``,
 ``avu_rf_128x64``) are in ``rtl/common/``, and the package ``avu_pkg`` holds the sizes below.
@@ -882,7 +882,7 @@ Two changes are applied after netlist freeze, as scripts on the routed databases
 (Requirements, section ECOs after netlist freeze). Clock trees and existing placement are
 frozen, and new flops join existing clock leaves and scan chains. At most 1% of a level's cells
 may move, counted from the placed cells of the routed base in the table of section Levels and
-names: 181 of 18,102 in a slice, 300 of 29,997 in ``u_sched`` and 288 of 28,776 in the top.
+names: 181 of 18,102 in a slice, 300 of 29,997 in ``u_sched`` and 256 of 25,628 in the top.
 Neither change touches the slice.
 
 The base revision is the frozen RTL and the layouts built from it. The ECO revision carries
@@ -1188,7 +1188,7 @@ top for the first change, so it cannot hold the 560 cells of the north strip. Th
 the free area of the north strip (about 295 x 11.6 um above the north slices) next to the value
 register. That area is measured on the routed base before the change is placed and recorded
 with run eco_1. Any existing cell that must move to make room counts against the top's limit of
-288 cells.
+256 cells.
 
 All new flops are scan flops on ``clk``, except the opcode flop, which is on ``pclk``, and the
 RTL gates none of them. A new flop is connected to the clock leaf of the nearest existing flop

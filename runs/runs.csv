@@ -21,3 +21,5 @@ release_1,avu,6_final,110.1,0.0,6.2,0,0,,"make signoff at b0cd1d6: partitions pa
 release_2,avu,6_final,100.5,0.0,6.4,0,0,,"make signoff at 7b2d33c: partitions SIGNOFF PASS; top fails equiv and rtl (configuration) and constrained in shift; IR 1.72% at the bumps"
 sched_rate_3,avu_sched,6_final,106.8,0.0,8.4,0,0,,"pair choice counts a row busy until its drain command: mirrored 8-tile 16.86 to 16.36 cycles a pair-tile"
 release_3,avu,6_final,57.7,0.0,8.5,0,0,,"make signoff at 2c9864d: slice and scheduler SIGNOFF PASS; top SIGNOFF OPEN, equiv and rtl open as faults of the command; every own check passes but flat-timing-bad (since mended)"
+top_hold_1,avu,4_1_tree,31.5,0.0,6.2,,,,"hold need at the input flops by cause; delay cells for hold: 4,608 cells to 2,098 on one tree database"
+release_4,avu,6_final,103.3,0.0,5.8,0,0,,"make signoff at d24cb46: SIGNOFF PASS at all three levels, every own check passes; top 25,628 placed cells, 2,857 hold cells"

@@ -9,20 +9,20 @@ avu,bench_mirror9_cycles_per_tile,16.097
 avu,bench_mirror_group_cycles,4096
 avu,bench_mirror_stall_cycles,32
 avu,bench_short_group_cycles,1024
-avu,cell_area_um2,4088.19
+avu,cell_area_um2,3817.7
 avu,core_area_um2,137471
 avu,dense_throughput_cycles,16384
 avu,die_area_um2,137714
 avu,excepted_endpoints,702
 avu,exceptions,17
-avu,hold_slack_ns,0.008509
+avu,hold_slack_ns,0.005841
 avu,max_delays_ns,11
 avu,period_ns,1
-avu,power_mw,271.885
-avu,setup_slack_ns,0.057718
+avu,power_mw,270.398
+avu,setup_slack_ns,0.103329
 avu,synth_cells,14317
 avu,timed_endpoints,23332
-avu,wire_length_um,603313
+avu,wire_length_um,601532
 avu_sched,bench_backpressure_beats,1536
 avu_sched,bench_backtoback_cycles_per_tile,16.044
 avu_sched,bench_case2_cycles_per_tile,16

@@ -9,13 +9,13 @@ in ASAP7 for 1.0 GHz at the slow corner as a top level (`avu`) with two hardened
 scheduler `avu_sched` and the value slice `avu_slice`, which is placed four times. It holds 28
 SRAM macros.
 
-![The routed top: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_3)](runs/avu_final.png)
+![The routed top: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_4)](runs/avu_final.png)
 
-**The design is not signed off.** Both partitions pass their whole sign-off (SIGNOFF PASS, run
-release_3). The top passes every check of its whole run but equiv and rtl, which the sign-off
-command cannot take for the top's scan chains into the partitions; they stand open as faults of
-the command, with the project's own equivalence proof in their place. RTL is frozen, with the
-outlines given in the specification (section Floorplan, Fixed outlines).
+**The base revision is signed off:** one `make signoff` from a clean checkout of commit d24cb46
+(run release_4) gave SIGNOFF PASS at `avu_slice`, `avu_sched` and `avu`, and every project check
+passed. The ECO revision, which carries the two late changes of the requirements, is specified
+and reviewed; its RTL, testbench and layout scripts are not finished and it is not signed off.
+RTL is frozen, with the outlines given in the specification (section Floorplan, Fixed outlines).
 
 ## Targets and results
 
@@ -25,27 +25,28 @@ derate and is an estimate.
 
 | Target (Requirements) | Required | Measured | Run |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +46.1, scheduler +117.3, top +57.7 (partition views); flat +45.5 | release_3 |
-| hold at SS and FF, 8 ps | >= 0 ps | slice +5.9, scheduler +8.3, top +8.5 (worst of SS and FF); flat +5.9 at FF | release_3 |
-| modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes | release_3 |
-| utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.56% / 48.14% | release_3 |
-| top channels | at most 12 um | 11.664 um and 11.880 um | release_3 (check-routed) |
-| pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 1,200 flops (top), 985 (scheduler), 752 (slice) | release_3 (check-routed, scan-shift) |
-| SLVT share | at most 25% of cells | slice 6.7%, scheduler 2.8%, top 4.8% (routed) | release_3 (check-routed) |
-| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.32%, scheduler 0.15%, top 1.72% fed at the bumps; top and worst partition 2.04% (VDD), 1.95% (VSS) | release_3 (check-ir) |
-| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | +23.4 ps at SS, +16.7 ps at FF; partitions within 5.7 ps of the top's registers | release_3 (check-clock) |
-| dense group | 8,192 cycles (2 MAC rows) | 8,192; 16,384 with one MAC row | bench |
-| one pair-tile per 16 cycles | 16.5 cycles a pair-tile, groups of 64 or more | back-to-back 16.04, review case 2 16.0, mirrored 8-tile 16.36, 9-tile 16.10, 32-tile stall 32 cycles (bound 64) | bench |
+| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +46.1, scheduler +117.3, top +103.3 (partition views); flat +45.5 | release_4 |
+| hold at SS and FF, 8 ps | >= 0 ps | slice +5.9, scheduler +8.3, top +5.8 (worst of SS and FF); flat +5.9 at FF | release_4 |
+| modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes | release_4 |
+| utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.56% / 48.14% | release_4 |
+| outlines fixed at RTL freeze | within 0.2% | 19,129 / 34,105 / 137,714 um2 (goals pass) | release_4 |
+| top channels | at most 12 um | 11.664 um and 11.880 um | release_4 (check-routed) |
+| pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 1,196 flops (top), 985 (scheduler), 752 (slice) | release_4 (check-routed, scan-shift) |
+| SLVT share | at most 25% of cells | slice 6.7%, scheduler 2.8%, top 6.6% (routed) | release_4 (check-routed) |
+| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.32%, scheduler 0.15%, top 1.71% fed at the bumps; top and worst partition 2.04% (VDD), 1.95% (VSS) | release_4 (check-ir) |
+| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 18.5 ps at SS, 20.1 ps at FF; partitions within 7.3 ps of the top's registers | release_4 (check-clock) |
+| dense group | 8,192 cycles (2 MAC rows) | 8,192; 16,384 with one MAC row | release_4 (bench) |
+| one pair-tile per 16 cycles | 16.5 cycles a pair-tile, groups of 64 or more | back-to-back 16.04, review case 2 16.0, mirrored 8-tile 16.36, 9-tile 16.10, 32-tile stall 32 cycles (bound 64) | release_4 (bench) |
 | through-bus | exactly two cycles | checked every cycle of every bench run | bench |
-| mask to first value read | at most 9 cycles | asserted in the RTL in every bench run (6 in the scheduler, 3 after it) | bench |
-| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,070, 25,521, 14,317; placed 18,102, 29,997, 28,776 (fill, decap and taps aside) | release_3 |
+| mask to first value read | at most 9 cycles | asserted in the RTL in every bench run (6 in the scheduler, 3 after it); the bench cannot observe it (run bench_mutants_2) | bench |
+| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,070, 25,521, 14,317; placed 18,102, 29,997, 25,628 (fill, decap and taps aside); the specification's planned sizes follow these | release_4 |
+| ECO revision | both late changes, signed off | specified and reviewed; not built | open |
 
 ## Status
 
-All figures above come from run release_3, a `make signoff` from a clean checkout of commit
-2c9864d; its record gives the figures of each level. Two bench checks for the walker's fallback
-choice were added after that run; the scheduler's bench and mutant checks alone were run on them
-(run bench_mutants_1), not a whole sign-off.
+All figures above come from run release_4, a `make signoff` from a clean checkout of commit
+d24cb46; its record gives the figures of each level, and the records top_scan_order_1,
+top_hold_1 and flat_timing_2 give the changes behind it.
 
 Closed:
 
@@ -53,33 +54,32 @@ Closed:
   every level, and a self-checking testbench of twelve runs that passes with one and with two
   MAC rows, in Verilator and four-state. RTL freeze is declared in the specification.
 - Constraints for both modes at every level, synthesis, floorplans, power grids (the top's fed at
-  its bumps), scan swap and stitching, clock trees, routing, GDS and the partitions' hand-off
-  views (LEF, and Liberty for each corner from a session of its own).
-- Whole sign-off: SIGNOFF PASS for `avu_slice` and `avu_sched`; every check of the top but equiv
-  and rtl.
+  its bumps), scan swap and stitching (the top's chains keep every partition input on its RTL
+  driver), a placed scan-enable tree, clock trees, hold repair with delay cells where the port
+  budgets need a delay, routing, GDS and the partitions' views (LEF, and Liberty for each corner
+  from a session of its own).
+- Whole sign-off of the base revision: SIGNOFF PASS at all three levels, with nothing pending.
 - Own checks, each with a bad case that it fails: routed utilization, channels, layers, chains and
   SLVT share; scan shift through every chain; the four-state reset check; flat timing at SS and
-  FF in both modes; clock skew and insertion; the IR sum; the bump feed points; the top's
-  equivalence in place of the command's.
+  FF in both modes, with the top's port budgets counted from its own registers; clock skew and
+  insertion; the IR sum; the bump feed points.
 - `make signoff`, and CI with coverage of the top from RTL freeze on.
+- The ECO revision's specification (early tile issue, and the skipped pair-tile count `SKIPPED`
+  at APB 0x024), read by an independent review whose fifteen findings are in the review table
+  with their fixes.
 
-Open (each with its row in `signoff/pending`):
+Open:
 
-- `avu:equiv` and `avu:rtl`: the command's `[[inserted]]` names top-level ports only, so the 18
-  partition scan inputs that the top's chain flops drive fail as macro inputs. `make
-  equiv-avu-final` proves the top's final netlist equal to the RTL with those inputs tied back to
-  their ports.
-- `cells_limit`: the locked planned cell counts are twice the requirements' estimates.
-- Eight mutants survive, each argued invisible at the ports in run bench_mutants_1 (within the
-  bars).
-- Weaknesses seen and not mended: in the flat run the top's port budgets count from a register
-  near the mean clock arrival of all levels, which can lie in `u_sched`; the flat run's bad case
-  fails only on the sign-off run's netlists, as `make signoff` runs it, and passes on the flow's
-  own; the top's scan-enable tree is a chain of about 40 buffers, timed in shift only; the top's
-  own equivalence proof runs without the checker's clock and reset rule, so glitches and
-  crossings rest on the sign-off crossings check; the mutant runs have no assertions, so the
-  9-cycle mask-to-read rule has no mutant coverage; the sign-off command's SS and FF parasitics
-  are one extraction.
+- The ECO revision: its RTL, model and testbench patches (`eco/`), its layout stages on the
+  routed base databases, its sign-off configurations, the hand-off views of both revisions
+  (`make handoff`) and the integration notes are not finished.
+- Eight mutants survive within the bars (slice 6, 106, 107; scheduler 27, 30, 99, 105; top 96), each
+  argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). The 9-cycle
+  mask-to-read rule is checked only by an assertion in `avu_sched`, which the mutant runs leave
+  out; its start is not visible at any port.
+- Weaknesses seen and not mended: the sign-off command's SS and FF parasitics are one extraction;
+  about 3,400 of the top's cells are buffers on nets into and over the partitions, which carry
+  the partitions' slew limits.
 
 ## Building and testing
 
@@ -100,7 +100,6 @@ are used as installed on the ASAP7 design machine.
 | `make check-floorplan`, `make check-routed` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers of a placed or routed level, and the SLVT share of the routed netlists |
 | `make flat-timing`, `make check-clock` | every level's routed netlist and parasitics timed together at SS and FF in both modes; skew and partition insertion on the flat design |
 | `make check-ir`, `make check-bumps` | the top's and the worst partition's IR drop summed on each rail; the bump feed points on their straps |
-| `make equiv-avu-final` | the top's final netlist proved equal to the RTL, with the partitions as boxes and their scan inputs tied back to the ports |
 | `make signoff` | every level rebuilt to GDS and views, the sign-off command at each level with `--record`, then all the checks above and their bad cases |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of a level (after `make final-LEVEL`) |
 
