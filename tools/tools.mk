@@ -3,7 +3,7 @@
 THREADS ?= 4
 
 SYNTHESIS = gatesyn
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck
 
