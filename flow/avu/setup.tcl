@@ -2,6 +2,7 @@ set DESIGN_NAME avu
 set BUILD_DIR build/avu
 set SYNTH_NETLIST $BUILD_DIR/synth.v
 set SDC_FILES {constraints/avu.sdc constraints/avu.drivers.sdc}
+set ABSTRACT_SDC constraints/avu.sdc
 foreach name {BUILD_DIR SYNTH_NETLIST SDC_FILES} {
   if {[info exists ::env($name)]} {
     set $name $::env($name)

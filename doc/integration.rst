@@ -1,0 +1,186 @@
+Schongau-AVU integration notes
+==============================
+
+Schongau-AVU is handed over as the top level ``avu`` with two hardened partitions,
+``avu_sched`` and ``avu_slice``, the slice placed four times. Each level comes as GDS, a LEF
+abstract, Liberty at SS, TT and FF, the routed Verilog netlist, SPEF and the constraints of the
+modes ``func`` and ``shift`` (``make handoff``, one folder for each revision and level). The
+figures below come from run release_4 of the base revision unless a revision is named. Every
+figure that rests on the memories' typical-only views (with a 10% derate) or on a partition's
+abstract is an estimate; the flat timing run of the same build confirms the timing ones.
+
+Placement and pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 18 38
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Outline (um)
+   * - ``u_sched``
+     - (11.664, 10.800)
+     - R0
+     - 120.528 x 282.960
+   * - ``u_slice0``
+     - (143.856, 158.760)
+     - R0
+     - 141.696 x 135.000
+   * - ``u_slice1``
+     - (297.216, 158.760)
+     - R0
+     - 141.696 x 135.000
+   * - ``u_slice2``
+     - (143.856, 11.880)
+     - MX
+     - 141.696 x 135.000
+   * - ``u_slice3``
+     - (297.216, 11.880)
+     - MX
+     - 141.696 x 135.000
+
+The die is 450.576 x 305.640 um. Channels are 11.664 um between columns and 11.880 um between
+rows. The partitions route signals on M1 to M5, with their pins on M4 and M5, and their supply
+pins on M5. Every slice signal pin is on the south edge of its outline, so the mirrored south
+slices face theirs onto the channel between the rows. ``u_sched`` has ``clk``, ``rst_n``, scan,
+``cfg_`` and ``pi_`` on its west edge and ``op_``, ``dc_`` and ``vw_rows`` on its east edge at
+the height of that channel. The top routes signals on M2 to M7 (the through-bus on M6 over the
+partitions, the value lanes on M7 over the north slices) and keeps M8 and M9 for power. Its
+ports are on M4 and M5: ``prob_``, ``apb_``, ``kvf_i_``, the clocks, resets and scan on the west
+edge, ``val_`` on the north, ``res_`` on the south and ``kvf_o_`` on the east.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to it. Each partition has its own
+tree from its ``clk`` pin, built with SLVT buffers, and its views give that insertion delay. The
+top builds its tree to the partitions' clock pins and its own flops and balances it against the
+views, so the partitions' registers lie within 30 ps of the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (SS)
+     - Value
+     - Where
+   * - insertion delay of ``avu_slice``, ``avu_sched``
+     - 194.1 ps, 211.8 ps
+     - their sign-off runs
+   * - mean ``clk`` latency at the top's registers
+     - 407.1 ps
+     - top sign-off run
+   * - partitions' registers against the top's
+     - 5.2 to 7.3 ps early (SS), 0.9 to 5.4 ps early (FF)
+     - flat run (``make check-clock``)
+   * - skew between registers on one path
+     - 18.5 ps (SS), 20.1 ps (FF), limit 40 ps
+     - flat run
+
+Port budgets
+------------
+
+The top's port budgets count from the mean clock arrival at its own registers (the sign-off
+helper ``at_mean_arrival``), with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each
+output. The minimum delay is 0 ps on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - probabilities (``prob_``)
+     - 400
+     - 400 (``prob_ready``)
+   * - values (``val_``)
+     - 550
+     - 550 (``val_ready``)
+   * - results (``res_``)
+     - 500 (``res_ready``)
+     - 500
+   * - through-bus (``kvf_i_``, ``kvf_o_``)
+     - 450
+     - 450
+   * - APB, on ``pclk``
+     - 4,000
+     - 4,000
+   * - scan, in ``func``
+     - 400 (hold only)
+     - 400 (hold only)
+
+In ``shift`` every port has 4,000 ps on a 10 ns period. The partitions give 550 ps of each
+period to the outside and 450 ps inside, with the same driver and load. The written SDC of each
+mode in the hand-off folders has the reference register of each budget resolved on the routed
+tree. The through-bus is two register stages on ``clk`` with no logic and no reset.
+
+Supplies and IR drop
+--------------------
+
+The top is fed from M9 at points that model the bumps: each rail has its own bumps on a 50 um
+grid (54 per rail), modelled as 16 um pads over 2 um M9 straps on a 12.5 um pitch, with M8
+repeating them. M6 and M7 straps reach the partitions' M5 supply pins. The static drop limit of
+3% a rail is shared out: 0.5% in each partition and 2.5% in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Worst drop (run release_4)
+     - Power at TT
+   * - ``avu_slice``
+     - 0.32%
+     - 45.8 mW
+   * - ``avu_sched``
+     - 0.15%
+     - 63.9 mW
+   * - ``avu`` (bumps to partition pins and its cells)
+     - 1.71%
+     - 270.4 mW in all
+   * - top and worst partition, summed
+     - 2.04% (VDD), 1.95% (VSS)
+     - 
+
+The memories' power (4 mW per 256x128 and 1.5 mW per 128x64 at full rate) comes from the
+requirements, not from a characterized view, so the drop figures are estimates.
+
+Scan
+----
+
+The top has 26 chains on ``scan_in[25:0]`` and ``scan_out[25:0]`` with one ``scan_en``. Bits 0
+to 15 carry the four chains of each slice (``4s+k`` for chain ``k`` of ``u_slice<s>``), bits 16
+to 23 the eight chains of ``u_sched``. Each of these starts at the top's ``scan_in`` port, which
+drives the partition's scan input as in the RTL, passes the partition's chain and continues
+through top flops to ``scan_out``; bit 24 holds the remaining top ``clk`` flops and bit 25 the
+``pclk`` flops. The longest chain holds 1,196 flops (limit 1,200). Chains are made of
+``SDFH`` flops, which have only ``QN``, so data is inverted at each flop. ``scan_en`` reaches the
+flops through a placed buffer tree of four levels and also drives the clock gates' test enables.
+In ``func`` it must be held at 0.
+
+Resets
+------
+
+``rst_n`` (``clk``) and ``presetn`` (``pclk``) are active low and asserted asynchronously. Each
+passes a two-flop synchronizer in its own domain; all other flops reset synchronously. ``rst_n``
+must stay low for at least four ``clk`` cycles with the clock running. While a domain is in
+reset, no port behind it accepts a transfer: ``prob_ready``, ``val_ready`` and ``res_valid`` are
+low, and ``apb_pready`` is low during a ``pclk`` reset. A ``clk`` reset alone ends the job; a
+``pclk`` reset alone returns the APB registers to their reset values and lets a running job
+finish. The through-bus is unaffected by either. The Interface document, section Resets, gives
+the outcome at each port.
+
+Revisions
+---------
+
+The base revision is the frozen RTL. The ECO revision carries the two late changes of the
+specification (section Late changes): a tile is issued as soon as its own 16 value rows are
+written, and a 16-bit count of skipped pair-tiles is readable at APB offset ``0x024``. Only
+``avu_sched`` and the top change; ``avu_slice`` is the same in both. No port of any level
+changes. In the ECO revision ``val_ready`` can stay low while the walk reads the macro being
+loaded (Interface, section Values), ``ID`` reads 0x41565502 instead of 0x41565501, and the
+partitions' clock trees, pins and outlines are those of the base revision. The ECO revision's
+figures come from its own sign-off run.

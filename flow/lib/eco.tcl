@@ -1,0 +1,303 @@
+# the cell that drives a net, or the input port on it
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+# the scan source behind a net, through buffers, delay cells and inverters: {flop NAME parity},
+# {block INSTANCE PIN parity} or {port NAME parity}
+proc scan_source {net} {
+  set parity 0
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "eco: net [$net getName] has no driver"
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [list port [$driver getName] $parity]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      return [list flop [$inst getName] $parity]
+    }
+    if {[$master isBlock]} {
+      return [list block [$inst getName] [[$driver getMTerm] getName] $parity]
+    }
+    if {[string match INV* [$master getName]]} {
+      set parity [expr {!$parity}]
+    } elseif {![regexp {^(BUF|HB)} [$master getName]]} {
+      error "eco: scan path passes [$inst getName] ([$master getName])"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco: scan path too deep"
+}
+
+# Writes the routed scan structure: what drives each scan flop's SI, each block's scan input and each scan
+# output port. A netlist that is to take the routed design's place gets the same structure from it.
+proc write_scan_structure {file_name} {
+  set block [ord::get_db_block]
+  set records {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      lappend records [list [list pin [$inst getName] SI] [scan_source [[$inst findITerm SI] getNet]]]
+    } elseif {[$master isBlock]} {
+      foreach term [$inst getITerms] {
+        set pin [[$term getMTerm] getName]
+        if {[string match scan_in* $pin] && [$term getNet] ne "NULL"} {
+          lappend records [list [list pin [$inst getName] $pin] [scan_source [$term getNet]]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend records [list [list port [$bterm getName]] [scan_source [$bterm getNet]]]
+    }
+  }
+  set file [open $file_name w]
+  foreach record $records {
+    puts $file $record
+  }
+  close $file
+  puts "eco: [llength $records] scan connections written to $file_name"
+}
+
+# the net of a scan source in the present design, with an inverter where the routed design had an odd count
+proc source_net {source buffer_master inverter_master} {
+  set block [ord::get_db_block]
+  set parity [lindex $source end]
+  switch [lindex $source 0] {
+    flop {
+      set inst [$block findInst [lindex $source 1]]
+      if {$inst eq "NULL"} {
+        error "eco: scan source [lindex $source 1] is not in the netlist"
+      }
+      set term [$inst findITerm QN]
+      if {[$term getNet] eq "NULL"} {
+        $term connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      }
+      set net [$term getNet]
+    }
+    block {
+      set term [[$block findInst [lindex $source 1]] findITerm [lindex $source 2]]
+      set net [$term getNet]
+    }
+    port {
+      set net [port_net [lindex $source 1]]
+    }
+  }
+  if {$parity} {
+    set name "eco_scan_inv[llength [$block getInsts]]"
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_master] $name]
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inverter findITerm Y] connect $net
+  }
+  return $net
+}
+
+# Gives a synthesized netlist the scan structure of the routed design: flops swapped, enables on the scan
+# enable port, and every chain link as written by write_scan_structure. Flops that the routed design lacks
+# join the chain that ends at new_flop_port of their clock, just ahead of that port.
+proc apply_scan_structure {file_name enable_port new_flop_ports buffer_master inverter_master} {
+  set block [ord::get_db_block]
+  swap_scan_flops
+  set enable_net [port_net $enable_port]
+  foreach inst [scan_flops] {
+    [$inst findITerm SE] connect $enable_net
+  }
+
+  # block scan outputs leave the port nets that the RTL gives them
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set pin [[$term getMTerm] getName]
+      if {[string match scan_out* $pin] && [$term getNet] ne "NULL" && [llength [[$term getNet] getBTerms]]} {
+        $term disconnect
+        $term connect [odb::dbNet_create $block "[$inst getName]_[regsub -all {\W} $pin _]"]
+      }
+    }
+  }
+
+  set file [open $file_name]
+  set records [split [string trim [read $file]] \n]
+  close $file
+  set known [dict create]
+  set port_sources [dict create]
+  foreach record $records {
+    lassign $record sink source
+    if {[lindex $sink 0] eq "port"} {
+      dict set port_sources [lindex $sink 1] $source
+      continue
+    }
+    set inst [$block findInst [lindex $sink 1]]
+    if {$inst eq "NULL"} {
+      error "eco: [lindex $sink 1] of the routed design is not in the netlist"
+    }
+    dict set known [lindex $sink 1] 1
+    set term [$inst findITerm [lindex $sink 2]]
+    $term disconnect
+    $term connect [source_net $source $buffer_master $inverter_master]
+  }
+
+  # new flops, by clock, in front of the chosen outputs
+  set added [dict create]
+  foreach inst [scan_flops] {
+    if {![dict exists $known [$inst getName]]} {
+      dict lappend added [source_port [$inst findITerm CLK]] $inst
+    }
+  }
+  dict for {clock flops} $added {
+    if {![dict exists $new_flop_ports $clock]} {
+      error "eco: [llength $flops] new flops on clock '$clock' have no chain"
+    }
+    set port [dict get $new_flop_ports $clock]
+    set previous [source_net [dict get $port_sources $port] $buffer_master $inverter_master]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+      [$inst findITerm SI] disconnect
+      [$inst findITerm SI] connect $previous
+      set previous [source_net [list flop [$inst getName] 0] $buffer_master $inverter_master]
+    }
+    dict set port_sources $port [list flop [[lindex $flops end] getName] 0]
+    puts "eco: [llength $flops] new flops on '$clock' join the chain of $port"
+  }
+
+  dict for {port source} $port_sources {
+    drive_scan_out $port [source_net $source $buffer_master $inverter_master] $buffer_master
+  }
+  remove_dangling_ties
+  puts "eco: [dict size $known] scan connections taken from the routed design"
+}
+
+# placement of every cell but fill, to count what an edit moved
+proc placement_snapshot {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc moved_cells {places} {
+  set moved {}
+  dict for {name place} $places {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [concat [$inst getLocation] [$inst getOrient]] ne $place} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
+# the first cell ahead of a clock pin that is no buffer or inverter: the port, or a clock gate's output
+proc clock_origin {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# a new register takes the clock leaf of the nearest old register behind the same clock origin
+proc join_clock_leaves {old_names} {
+  set block [ord::get_db_block]
+  set old_flops [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $old_names [$inst getName]]} {
+      dict lappend old_flops [clock_origin [$inst findITerm CLK]] $inst
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $old_names [$inst getName]]} {
+      continue
+    }
+    set origin [clock_origin [$inst findITerm CLK]]
+    if {![dict exists $old_flops $origin]} {
+      error "eco: new register [$inst getName] has no old register behind clock origin '$origin'"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach other [dict get $old_flops $origin] {
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $leaf
+    puts "eco: [$inst getName] joins clock leaf [$leaf getName] of [$best getName], [expr {$best_distance / 1000.0}] um away"
+    incr joined
+  }
+  return $joined
+}
+
+# a new cell whose master a spare cell nearby has takes that spare's place and the spare is taken out
+proc use_spare_cells {old_names reach} {
+  set block [ord::get_db_block]
+  set spares [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare\d+_\d+_} [$inst getName]]} {
+      dict lappend spares [[$inst getMaster] getName] $inst
+    }
+  }
+  set used 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $old_names [$inst getName]] || ![dict exists $spares $master]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach spare [dict get $spares $master] {
+      lassign [$spare getLocation] sx sy
+      if {abs($x - $sx) + abs($y - $sy) <= $reach} {
+        set best $spare
+        break
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $best]
+    $inst setLocation {*}[$best getLocation]
+    $inst setOrient [$best getOrient]
+    unset_dont_touch [get_cells [$best getName]]
+    odb::dbInst_destroy $best
+    incr used
+  }
+  remove_dangling_ties
+  return $used
+}

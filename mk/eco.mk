@@ -1,0 +1,85 @@
+# The ECO revision: the frozen RTL and testbench with the patches of eco/, applied to a copy, synthesized, and
+# laid onto the base revision's routed databases. The copy's build/ is build/eco, where the slice, which
+# neither change touches, stands as the base revision's.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_LEVELS = avu_sched avu
+ECO_COPIED = rtl tb models constraints tools
+
+.PHONY: eco-src eco-synth eco-layout eco-views bench-eco equiv-eco $(addprefix equiv-eco-,$(ECO_LEVELS))
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS) tools/synth.tcl $(wildcard constraints/*.sdc)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	ln -sfn .. $(ECO_SRC)/build
+	ln -sfn ../avu_slice $(ECO_DIR)/avu_slice
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# the testbench of the ECO revision, with the runs of its design file
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("designs/avu_eco.json"))["bench"]["plusargs"]))')
+ECO_BENCH_DIR = $(ECO_DIR)/tb
+
+$(ECO_BENCH_DIR)/avu_tb: $(ECO_SRC)/.patched
+	@mkdir -p $(@D)
+	cd $(ECO_SRC) && verilator $(BENCH_VERILATOR_FLAGS) -j $(BENCH_THREADS) -Mdir ../tb/obj -o ../avu_tb \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > ../tb/build.log 2>&1 || { grep -m5 -A3 %Error ../tb/build.log; exit 1; }
+
+bench-eco: BENCH_RUNS = $(ECO_BENCH_RUNS)
+bench-eco: $(ECO_BENCH_DIR)/avu_tb
+	$(call bench_runs,$<,$(<D))
+
+# synthesis of the changed levels, in the copy
+eco-synth: $(addprefix $(ECO_DIR)/,$(addsuffix /synth.v,$(ECO_LEVELS)))
+
+$(ECO_DIR)/%/synth.v: $(ECO_SRC)/.patched
+	@mkdir -p $(@D)
+	cd $(ECO_SRC) && $(SYNTHESIZE) $* build/$* $(SYNTH_THREADS) > build/$*/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E '^(cells|registers|worst slack)' $(@D)/synth_results.txt
+
+# the changed netlist takes the base revision's scan chains, then the routed base database takes the netlist
+ECO_LIBRARY = flow/lib/eco.tcl flow/lib/eco_stage.tcl flow/lib/scan.tcl tools/layout_hooks.tcl
+
+$(ECO_DIR)/%/base_scan.txt: build/%/6_final.odb flow/%/eco.tcl $(ECO_LIBRARY)
+	@mkdir -p $(@D)/logs
+	STAGE=map BUILD_DIR=$(@D) $(LAYOUT) flow/$*/eco.tcl > $(@D)/logs/eco_map.log 2>&1 || { tail -n 30 $(@D)/logs/eco_map.log; exit 1; }
+
+$(ECO_DIR)/%/eco_netlist.v: $(ECO_DIR)/%/synth.v $(ECO_DIR)/%/base_scan.txt
+	STAGE=netlist BUILD_DIR=$(@D) $(LAYOUT) flow/$*/eco.tcl > $(@D)/logs/eco_netlist.log 2>&1 || { tail -n 30 $(@D)/logs/eco_netlist.log; exit 1; }
+
+$(ECO_DIR)/%/5_route.odb: $(ECO_DIR)/%/eco_netlist.v
+	STAGE=route BUILD_DIR=$(@D) $(LAYOUT) flow/$*/eco.tcl > $(@D)/logs/5_route.log 2>&1 || { tail -n 30 $(@D)/logs/5_route.log; exit 1; }
+	@grep '^eco:' $(@D)/logs/5_route.log
+
+$(ECO_DIR)/%/6_final.odb: $(ECO_DIR)/%/5_route.odb flow/%/final.tcl flow/lib/final.tcl
+	BUILD_DIR=$(@D) $(LAYOUT) flow/$*/final.tcl > $(@D)/logs/6_final.log 2>&1 || { tail -n 30 $(@D)/logs/6_final.log; exit 1; }
+
+$(ECO_DIR)/%/6_final.gds: $(ECO_DIR)/%/6_final.odb flow/lib/merge_gds.py
+	klayout -zz -r flow/lib/merge_gds.py -rd lyt=$(ASAP7)/KLayout/asap7.lyt -rd def_file=$(@D)/6_final.def -rd gds=$@ \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='(fakeram|fakeregfile).*' > $(@D)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(@D)/logs/6_gds.log; rm -f $@; exit 1; }
+
+# the ECO top is timed and merged with the ECO scheduler's views and GDS, and the slice's of the base revision
+$(ECO_DIR)/avu/5_route.odb $(ECO_DIR)/avu/6_final.odb: export BLOCK_ROOT = $(ECO_DIR)
+$(ECO_DIR)/avu/5_route.odb: $(ECO_DIR)/avu_sched/abstract/avu_sched_FF.lib $(ECO_DIR)/avu_sched/abstract/avu_sched_TT.lib
+$(ECO_DIR)/avu/6_final.gds: $(ECO_DIR)/avu_sched/6_final.gds build/avu_slice/6_final.gds
+$(ECO_DIR)/avu/6_final.gds: GDS_LEFS += build/avu_slice/abstract/avu_slice.lef $(ECO_DIR)/avu_sched/abstract/avu_sched.lef
+$(ECO_DIR)/avu/6_final.gds: GDS_CELLS += build/avu_slice/6_final.gds $(ECO_DIR)/avu_sched/6_final.gds
+
+# views of the ECO scheduler, one corner a session
+$(ECO_DIR)/avu_sched/abstract/avu_sched_SS.lib: $(ECO_DIR)/avu_sched/6_final.odb flow/lib/abstract.tcl
+	BUILD_DIR=$(ECO_DIR)/avu_sched LEVEL=avu_sched STAGE=6_final CORNER=SS $(LAYOUT) flow/lib/abstract.tcl > $(ECO_DIR)/avu_sched/logs/abstract_SS.log 2>&1 || { tail -n 30 $(ECO_DIR)/avu_sched/logs/abstract_SS.log; exit 1; }
+$(ECO_DIR)/avu_sched/abstract/avu_sched_FF.lib $(ECO_DIR)/avu_sched/abstract/avu_sched_TT.lib: $(ECO_DIR)/avu_sched/abstract/avu_sched_%.lib: $(ECO_DIR)/avu_sched/abstract/avu_sched_SS.lib
+	BUILD_DIR=$(ECO_DIR)/avu_sched LEVEL=avu_sched STAGE=6_final CORNER=$* $(LAYOUT) flow/lib/abstract.tcl > $(ECO_DIR)/avu_sched/logs/abstract_$*.log 2>&1 || { tail -n 30 $(ECO_DIR)/avu_sched/logs/abstract_$*.log; exit 1; }
+
+eco-views: $(ECO_DIR)/avu_sched/abstract/avu_sched_FF.lib $(ECO_DIR)/avu_sched/abstract/avu_sched_TT.lib
+eco-layout: $(ECO_DIR)/avu_sched/6_final.gds eco-views $(ECO_DIR)/avu/6_final.gds
+	@cat $(ECO_DIR)/avu_sched/reports/eco_cells.rpt $(ECO_DIR)/avu/reports/eco_cells.rpt | grep -v '^moved'
+
+# each routed ECO netlist against the synthesized changed RTL's source, in the copy
+equiv-eco: $(addprefix equiv-eco-,$(ECO_LEVELS))
+$(addprefix equiv-eco-,$(ECO_LEVELS)): equiv-eco-%: $(ECO_DIR)/%/6_final.odb
+	cd $(ECO_SRC) && $(PROVE) $* build/$*/6_final.v build/$*/equiv_final

@@ -1,0 +1,46 @@
+# hand-off views of each revision and level, one folder each: GDS, LEF, Liberty and SPEF at SS, TT and FF,
+# the routed netlist and the constraints of each mode
+HANDOFF_DIR = build/handoff
+HANDOFF_LEVELS = avu_slice avu_sched avu
+HANDOFF_CORNERS = SS TT FF
+handoff_source = $(if $(filter eco,$(1)),$(if $(filter avu_slice,$(2)),build/avu_slice,$(ECO_DIR)/$(2)),build/$(2))
+handoff_blocks = $(if $(filter eco,$(1)),$(ECO_DIR),build)
+
+.PHONY: handoff
+handoff: $(foreach revision,base eco,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/.done))
+
+# the top's own views, one corner a session, like the partitions'
+define top_view_rule
+$(1)/abstract/avu_$(2).lib: $(1)/6_final.odb flow/lib/abstract.tcl
+	@mkdir -p $(1)/abstract
+	BLOCK_ROOT=$(3) BUILD_DIR=$(1) LEVEL=avu STAGE=6_final CORNER=$(2) $$(LAYOUT) flow/lib/abstract.tcl > $(1)/logs/abstract_$(2).log 2>&1 || { tail -n 30 $(1)/logs/abstract_$(2).log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,build/avu,$(corner),build)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(ECO_DIR)/avu,$(corner),$(ECO_DIR))))
+build/avu/abstract/avu.lef: build/avu/abstract/avu_SS.lib
+$(ECO_DIR)/avu/abstract/avu.lef: $(ECO_DIR)/avu/abstract/avu_SS.lib
+$(ECO_DIR)/avu_sched/abstract/avu_sched.lef: $(ECO_DIR)/avu_sched/abstract/avu_sched_SS.lib
+
+define handoff_rule
+$(HANDOFF_DIR)/$(1)/$(2)/.done: $(call handoff_source,$(1),$(2))/6_final.gds \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_source,$(1),$(2))/abstract/$(2)_$(corner).lib) flow/lib/mode_sdc.tcl
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	cp $(call handoff_source,$(1),$(2))/6_final.gds $$(@D)/$(2).gds
+	cp $(call handoff_source,$(1),$(2))/6_final.v $$(@D)/$(2).v
+	cp $(call handoff_source,$(1),$(2))/abstract/$(2).lef $$(@D)/$(2).lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(call handoff_source,$(1),$(2))/abstract/$(2)_$$$$corner.lib $$(@D)/$(2)_$$$$corner.lib; \
+	  cp $(call handoff_source,$(1),$(2))/abstract/$(2)_$$$$corner.spef $$(@D)/$(2)_$$$$corner.spef; \
+	done
+	for mode in func shift; do \
+	  files="constraints/$(2).sdc constraints/$(2).drivers.sdc"; \
+	  if [ $$$$mode = shift ]; then files="constraints/$(2).shift.sdc constraints/$(2).drivers.sdc"; fi; \
+	  BLOCK_ROOT=$(call handoff_blocks,$(1)) BUILD_DIR=$(call handoff_source,$(1),$(2)) LEVEL=$(2) MODE_SDC="$$$$files" \
+	    OUT=$$(@D)/$(2)_$$$$mode.sdc $$(LAYOUT) flow/lib/mode_sdc.tcl > $$(@D)/sdc_$$$$mode.log 2>&1 \
+	    || { tail -n 20 $$(@D)/sdc_$$$$mode.log; exit 1; }; \
+	done
+	rm -f $$(@D)/sdc_*.log
+	touch $$@
+endef
+$(foreach revision,base eco,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(revision),$(level)))))
