@@ -36,17 +36,17 @@
     "instance": "dut.u_sched",
     "plusargs": [
       "+test=workload",
-      "+test=mirror",
-      "+test=case2",
-      "+test=backtoback",
-      "+test=backpressure",
-      "+test=clk_reset",
-      "+test=pclk_reset",
+      "+test=mirror +then=case2",
+      "+test=backtoback +then=backpressure",
+      "+test=clk_reset +then=pclk_reset",
       "+test=apb",
-      "+test=empty",
-      "+test=edges",
+      "+test=empty +then=edges",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=early_issue",
+      "+test=value_stall",
+      "+test=eco_reset",
+      "+test=skipped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -284,9 +284,10 @@ sign-off. None of them has run yet, and a finding counts as closed when its chec
        still describes the previous pair. On the raw signal a stale 1 (index 0 of an empty mask,
        ``vw_rows`` at 720) fires the assertion when the new pair's first tile is 50 and the
        walker correctly stalls.
-     - One start point, the later of the mask load and the cycle in which the search compare
-       for the tile first succeeds (C+2 for a write in C), with 6 cycles to the ``u_sched``
-       output and 9 to the read. It equals the base revision's when the rows are ahead.
+     - One start point, the later of the mask load and the cycle after the one in which the
+       search compare for the tile first succeeds (C+3 for a write in C), with 6 cycles to the
+       ``u_sched`` output and 9 to the read. Counted from the compare's own cycle, as first
+       written, the RTL needs 7 and 10, because the advance uses the registered result.
        ``tile_present`` is 0 when the search finds no tile.
      - mask-to-read assertion in ``avu_sched``, ``+test=early_issue``, ``+test=value_stall``
    * - R4-4

@@ -370,7 +370,7 @@ risks). The count starts in the cycle the mask is loaded into the walker. The wa
 read and the operand register take at most 6 cycles to the first operand beat at the
 ``u_sched`` output, and ``u_sched`` asserts this bound. The distribution register, the slice
 pin register and the value read issue add 3. In the ECO revision the count starts at the later
-of the mask load and the first cycle in which the walker's search finds the pair's first tile
+of the mask load and the cycle after the walker's search first finds the pair's first tile
 with its value rows written (see Late changes, Mask to first value read).
 
 The slice must finish the write-back of all 16 words of a window within ``DRAIN_DELAY``
@@ -1045,13 +1045,16 @@ Mask to first value read
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the ECO revision the 9-cycle bound of section Pipeline counts from the later of two cycles,
-the cycle in which the pair's mask is loaded into the walker and the cycle in which the search
-compare for the pair's first tile first succeeds (C+2 for a write of the tile's last row in
-cycle C). The first operand beat leaves ``u_sched`` within 6 cycles of that cycle, and the
-value read follows 3 cycles later. When the rows are ahead, the compare succeeds in the load
-cycle, so the count starts at the mask load, as in the base revision. A later tile of a pair
-whose advance was held back by ``tile_present`` alone meets the same bound, counted from the
-cycle in which the search compare for that tile first succeeds.
+the cycle in which the pair's mask is loaded into the walker and the cycle after the one in
+which the search compare for the pair's first tile first succeeds (C+3 for a write of the
+tile's last row in cycle C, the first cycle in which the advance can use the compare). The first
+operand beat leaves ``u_sched`` within 6 cycles of that cycle, and the value read follows 3
+cycles later. The compare's own cycle cannot start the count, because the advance needs the
+registered result one cycle later and the walker, bank read and operand register then take the
+base revision's 6 cycles. When the rows are ahead, the count starts one cycle after the mask
+load at the latest, so the bound is at most one cycle looser than the base revision's. A later
+tile of a pair whose advance was held back by ``tile_present`` alone meets the same bound,
+counted from the cycle after the one in which the search compare for that tile first succeeds.
 
 The count never starts from ``tile_present`` itself. In the load cycle the flop still holds the
 result of the previous cycle's search, which described the previous pair, so a bound counted
@@ -1154,10 +1157,10 @@ so every new flop is a new cell.
      - 1
    * - 1
      - top value-ready logic, north strip
-     - compare of two macro bits, hold flag, ``vw_valid`` and ``val_ready`` terms, a select on
-       each of the 512 north-register flops and the buffers of its enable
+     - compare of two macro bits, hold flag and its copy, ``vw_valid`` and ``val_ready`` terms,
+       a select on each of the 512 north-register flops and the buffers of its enable
      - 560
-     - 1
+     - 2
    * - 1
      - top control logic, west strip
      - job end after the last result beat and the 1,024th row written
@@ -1180,8 +1183,9 @@ estimates (about 60 cells in ``u_sched`` and 10 in the top for the first change,
 top for the second). The first change needs far more cells in the top than first estimated,
 because a held row must stay in the north register, which is loaded in every cycle in the base
 revision. Each of its 512 flops therefore gains a select that feeds its output back, driven
-from the hold flag through a buffer tree of about 35 cells. In all the changes add about 680
-cells, 655 of them in the top, and 34 flops.
+from a copy of the hold flag through a buffer tree of about 35 cells. The hold flag itself
+drives only the ready and valid logic, because behind the enables' tree it missed setup by 63
+ps in run eco_1. In all the changes add about 680 cells, 655 of them in the top, and 35 flops.
 
 The free space at the sites was planned for twice the first estimates, which is 20 cells in the
 top for the first change, so it cannot hold the 560 cells of the north strip. They are placed in
@@ -1199,11 +1203,11 @@ are clocked through ``avu_clock_gate`` only while ingress writes them. On one of
 ``tile_present`` would stop updating while no group is in ingress, and the walk would either
 never go on or advance a tile before its rows are written (review case R4-1).
 
-Each new flop is inserted in a chain of its own clock next to the nearest flop of that chain.
-``tile_present`` joins ``u_sched`` chain 0, which then holds at most 986 flops in the partition
-and at most 1,197 in the joined chain on bit 16 (section Scan). The 32 new ``clk`` flops of the
-top join the top's own ``clk`` chain (``scan_out[24]``), and the opcode flop joins its ``pclk``
-chain (``scan_out[25]``). No joined chain gains a top flop, and no chain gains a flop of the
+Each new flop joins a chain of its own clock just ahead of that chain's scan output, in the
+order of its name. ``tile_present`` joins ``u_sched`` chain 0, which then holds at most 986
+flops in the partition and at most 1,197 in the joined chain on bit 16 (section Scan). The 33
+new ``clk`` flops of the top join the top's own ``clk`` chain (``scan_out[24]``), and the opcode
+flop joins its ``pclk`` chain (``scan_out[25]``). No joined chain gains a top flop, and no chain gains a flop of the
 other clock.
 
 The new top path from the ``u_sched`` outputs ``op_valid`` and ``op_key[9:8]`` to the hold flag
@@ -1305,8 +1309,8 @@ These are the project's own checks, beside those of the sign-off run.
      - every testbench run
    * - mask to first value read
      - at most 9 cycles (6 to the ``u_sched`` output), in the ECO revision counted from the
-       later of the mask load and the first successful search compare for the tile (see Late
-       changes)
+       later of the mask load and the cycle after the first successful search compare for the
+       tile (see Late changes)
      - assertion in ``avu_sched``
    * - ECO revision, start-up gain
      - cycles from the first ``prob_ready`` to the first result beat, both revisions, printed

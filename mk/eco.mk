@@ -7,6 +7,8 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_LEVELS = avu_sched avu
 ECO_COPIED = rtl tb models constraints tools
 
+.SECONDARY: $(foreach level,$(ECO_LEVELS),$(addprefix $(ECO_DIR)/$(level)/,base_scan.txt eco_netlist.v synth.v 5_route.odb 6_final.odb 6_final.gds))
+
 .PHONY: eco-src eco-synth eco-layout eco-views bench-eco equiv-eco $(addprefix equiv-eco-,$(ECO_LEVELS))
 eco-src: $(ECO_SRC)/.patched
 
@@ -83,3 +85,12 @@ eco-layout: $(ECO_DIR)/avu_sched/6_final.gds eco-views $(ECO_DIR)/avu/6_final.gd
 equiv-eco: $(addprefix equiv-eco-,$(ECO_LEVELS))
 $(addprefix equiv-eco-,$(ECO_LEVELS)): equiv-eco-%: $(ECO_DIR)/%/6_final.odb
 	cd $(ECO_SRC) && $(PROVE) $* build/$*/6_final.v build/$*/equiv_final
+
+# the base revision's routed scheduler must fail against the changed RTL: with the group start freed of
+# the whole block, the probability bank is read earlier
+.PHONY: equiv-eco-bad
+equiv-eco-bad: build/avu_sched/6_final.odb $(ECO_SRC)/.patched
+	@if cd $(ECO_SRC) && $(PROVE) avu_sched $(abspath build/avu_sched/6_final.v) build/avu_sched/equiv_bad > build/avu_sched/equiv_bad.log 2>&1; then \
+	  echo "equiv-eco-bad: the base netlist passed against the changed RTL"; exit 1; fi
+	@cd $(ECO_SRC) && $(PROOF_FAILED_AT) build/avu_sched/equiv_bad 'u_prob_bank.g_bank[0].g_macro[0].u_sram.u_macro.ce_in'
+	@echo "equiv-eco-bad: the base scheduler differs from the changed RTL, as it must"

@@ -16,6 +16,16 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
 	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
 
+# the ECO revision after the base: its layout on the base's routed databases, the command on each
+# changed level, its equivalence proofs and testbench, then the hand-off views of both revisions
+ECO_SIGNOFF_LEVELS = avu_sched_eco avu_eco
+ECO_STEPS = eco-layout $(addprefix signoff-,$(ECO_SIGNOFF_LEVELS)) equiv-eco equiv-eco-bad bench-eco handoff
+
+$(addprefix signoff-,$(ECO_SIGNOFF_LEVELS)): signoff-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
+	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
+
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/steps.txt
@@ -28,6 +38,11 @@ signoff:
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory SCAN_STAGE=6_final XCHECK_NETLIST=build/avu/6_final.v FLAT_FROM=signoff $$step; then \
 	    echo "pass $$step" >> build/signoff/steps.txt; \
+	  else echo "fail $$step" >> build/signoff/steps.txt; fi; \
+	done
+	@for step in $(ECO_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/signoff/steps.txt; \
 	  else echo "fail $$step" >> build/signoff/steps.txt; fi; \
 	done
 	@cat build/signoff/steps.txt

@@ -117,7 +117,7 @@ reason = "write data outside a register field is ignored, as the interface speci
 [frozen]
 start = "build/avu/6_final.def"
 keep = ["clock_tree", "pins", "outline"]
-except = []
+except = ["u_value_ingress.held*", "u_control.results_done*", "u_operand.skip_count*", "u_operand.skipped*", "u_control.skipped_q*", "u_apb.request_skipped*"]
 reason = "the new registers of both late changes join existing clock leaves, which adds sinks to the trees"
 
 # at most 1% of the top's 25,628 placed cells move

@@ -52,7 +52,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [frozen]
 start = "build/avu_sched/6_final.def"
 keep = ["clock_tree", "pins", "outline"]
-except = []
+except = ["u_walker.tile_present*"]
 reason = "the new registers of the early tile issue join existing clock leaves, which adds sinks to the tree"
 
 # at most 1% of the partition's 29,997 placed cells move

@@ -108,6 +108,52 @@ proc source_net {source buffer_master inverter_master} {
   return $net
 }
 
+# Synthesis names a register after its RTL name and the kind of flop it inferred, which a change of
+# its enable or reset can alter (vw_data[0]$_DFF_P_ becoming vw_data[0]$_DFFE_PP_). Registers whose
+# RTL name the routed design has take that design's full name.
+proc take_register_names {file_name} {
+  set block [ord::get_db_block]
+  set file [open $file_name]
+  set records [split [string trim [read $file]] \n]
+  close $file
+  set routed [dict create]
+  foreach record $records {
+    lassign $record sink
+    if {[lindex $sink 0] eq "pin" && [regexp {^(.*)\$_[A-Z0-9]+_[A-Z0-9]+_$} [lindex $sink 1] -> stem]} {
+      dict set routed $stem [lindex $sink 1]
+    }
+  }
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![[$inst getMaster] isSequential] || ![regexp {^(.*)\$_[A-Z0-9]+_[A-Z0-9]+_$} $name -> stem]} {
+      continue
+    }
+    if {[dict exists $routed $stem] && [dict get $routed $stem] ne $name} {
+      $inst rename [dict get $routed $stem]
+      incr renamed
+    }
+  }
+  puts "eco: $renamed registers take the routed design's names"
+
+  # gates and nets that synthesis only numbered pair with nothing in the routed design, which numbered
+  # its own; a clash of numbers would tie a new gate to an unrelated old one
+  set numbered 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^_\d+_$} [$inst getName]]} {
+      $inst rename eco[$inst getName]
+      incr numbered
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^_\d+_$} [$net getName]]} {
+      $net rename eco[$net getName]
+    }
+  }
+  puts "eco: $numbered numbered gates renamed"
+  return $renamed
+}
+
 # Gives a synthesized netlist the scan structure of the routed design: flops swapped, enables on the scan
 # enable port, and every chain link as written by write_scan_structure. Flops that the routed design lacks
 # join the chain that ends at new_flop_port of their clock, just ahead of that port.

@@ -26,6 +26,7 @@ if {$::env(STAGE) eq "netlist"} {
   read_libraries
   read_verilog $ECO_SYNTH_NETLIST
   link_design $DESIGN_NAME
+  take_register_names $SCAN_MAP
   apply_scan_structure $SCAN_MAP $SCAN_ENABLE $ECO_NEW_FLOP_PORTS BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R
   write_verilog $BUILD_DIR/eco_netlist.v
   exit
@@ -81,9 +82,11 @@ release_old_cells $held
 # repair of the changed paths; new and resized cells are legalized again around the old ones
 global_route -start_incremental
 estimate_parasitics -placement
-# only the failing paths are repaired, without moving or unbuffering the cells around them
+# Repair may size up and buffer, but neither moves, unbuffers, sizes down nor swaps to a slower flavour.
+# The routed base's own nets read differently on placement estimates than extracted, and a repair free to
+# trade slack for area took it from paths that met once routed (run eco_1).
 repair_design
-repair_timing -setup -few_cells -skip_cell_moves -skip_buffer_removal
+repair_timing -setup -skip_cell_moves -skip_buffer_removal -skip_size_down -skip_vt_swap
 repair_hold $HOLD_MARGIN
 set fixed {}
 foreach name [dict keys $places] {
