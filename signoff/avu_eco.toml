@@ -85,7 +85,7 @@ reason = "job and reset status for STATUS and the busy rule, each level held far
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_read*", "u_apb.request_groups*", "u_apb.thresh*", "u_apb.causal*", "u_apb.qbase*", "u_apb.last_group*"]
+from = ["u_apb.request_read*", "u_apb.request_groups*", "u_apb.request_skipped*", "u_apb.thresh*", "u_apb.causal*", "u_apb.qbase*", "u_apb.last_group*"]
 reason = "opcode and configuration, held while the request is high and taken by clk on the synchronized request"
 
 [[crossing]]

@@ -347,3 +347,48 @@ proc use_spare_cells {old_names reach} {
   remove_dangling_ties
   return $used
 }
+
+# Every input that reaches a gate does so through a buffer of its own, as the clock stage built it. New
+# gates that the changed netlist hangs on a port net move behind the port's buffer, or behind a new one
+# where the port reached only flop data pins before.
+proc buffer_port_gates {clock_ports buffer_master} {
+  set block [ord::get_db_block]
+  set moved 0
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set buffer ""
+    set gates {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {[string match port_buffer* [$inst getName]]} {
+        set buffer $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || ([regexp {^(SDF|DFF)} $master] && $pin in {D SI SE})} {
+        continue
+      } else {
+        lappend gates $term
+      }
+    }
+    if {[llength $gates] == 0} {
+      continue
+    }
+    if {$buffer eq ""} {
+      insert_buffer -net [$net getName] -buffer_cell $buffer_master -buffer_name port_buffer -net_name port_net
+      incr inserted
+    } else {
+      set output [[$buffer findITerm Y] getNet]
+      foreach term $gates {
+        $term disconnect
+        $term connect $output
+        incr moved
+      }
+    }
+  }
+  puts "eco: $moved gate inputs moved behind port buffers, $inserted port buffers added"
+  return [expr {$moved + $inserted}]
+}

@@ -52,6 +52,11 @@ set cells_before [dict size $places]
 
 remove_fillers
 take_netlist $BUILD_DIR/eco_netlist.v
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+buffer_port_gates $clock_ports BUFx2_ASAP7_75t_R
 set joined [join_clock_leaves $old_names]
 set spares_used [use_spare_cells $old_names [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]]
 
