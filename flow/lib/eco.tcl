@@ -272,7 +272,8 @@ proc clock_origin {iterm} {
   return ""
 }
 
-# a new register takes the clock leaf of the nearest old register behind the same clock origin
+# a new register takes the clock leaf and the scan-enable net of the nearest old register behind the same
+# clock origin
 proc join_clock_leaves {old_names} {
   set block [ord::get_db_block]
   set old_flops [dict create]
@@ -304,7 +305,13 @@ proc join_clock_leaves {old_names} {
     set leaf [[$best findITerm CLK] getNet]
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $leaf
-    puts "eco: [$inst getName] joins clock leaf [$leaf getName] of [$best getName], [expr {$best_distance / 1000.0}] um away"
+
+    # the scan enable too comes from that register's leaf of the enable tree, not from the port
+    set enable [[$best findITerm SE] getNet]
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SE] connect $enable
+    puts "eco: [$inst getName] joins clock leaf [$leaf getName] and enable net [$enable getName] of [$best getName],\
+ [expr {$best_distance / 1000.0}] um away"
     incr joined
   }
   return $joined
