@@ -183,4 +183,7 @@ written, and a 16-bit count of skipped pair-tiles is readable at APB offset ``0x
 changes. In the ECO revision ``val_ready`` can stay low while the walk reads the macro being
 loaded (Interface, section Values), ``ID`` reads 0x41565502 instead of 0x41565501, and the
 partitions' clock trees, pins and outlines are those of the base revision. The ECO revision's
-figures come from its own sign-off run.
+figures come from its own sign-off runs (run eco_1): ``avu_sched`` setup +111.9 ps and hold
++8.3 ps; ``avu`` setup +61.9 ps and hold +5.8 ps, 26,156 placed cells and 1.71% IR drop. Its scheduler views replace the base's in the ECO top, and the slice's
+views are the base revision's. The four-state, scan-shift, flat-timing and IR-sum checks of the
+project were run on the base revision only.

@@ -23,3 +23,5 @@ sched_rate_3,avu_sched,6_final,106.8,0.0,8.4,0,0,,"pair choice counts a row busy
 release_3,avu,6_final,57.7,0.0,8.5,0,0,,"make signoff at 2c9864d: slice and scheduler SIGNOFF PASS; top SIGNOFF OPEN, equiv and rtl open as faults of the command; every own check passes but flat-timing-bad (since mended)"
 top_hold_1,avu,4_1_tree,31.5,0.0,6.2,,,,"hold need at the input flops by cause; delay cells for hold: 4,608 cells to 2,098 on one tree database"
 release_4,avu,6_final,103.3,0.0,5.8,0,0,,"make signoff at d24cb46: SIGNOFF PASS at all three levels, every own check passes; top 25,628 placed cells, 2,857 hold cells"
+eco_1,avu_sched,6_final,111.9,0.0,8.3,0,0,,"ECO revision on release_4's routed scheduler: 116 cells added, 6 removed, 28 moved; SIGNOFF PASS avu_sched_eco"
+eco_1,avu,6_final,61.9,0.0,5.8,0,0,,"ECO revision on release_4's routed top: 1,644 cells added, 1,116 removed, 125 moved; SIGNOFF PASS avu_eco"

@@ -23,6 +23,35 @@ avu,setup_slack_ns,0.103329
 avu,synth_cells,14317
 avu,timed_endpoints,23332
 avu,wire_length_um,601532
+avu_eco,bench_backpressure_beats,1536
+avu_eco,bench_backtoback_cycles_per_tile,16.044
+avu_eco,bench_case2_cycles_per_tile,16
+avu_eco,bench_caught_up_cycles_per_tile_21_30,32
+avu_eco,bench_caught_up_cycles_per_tile_4_14,32
+avu_eco,bench_dense_group_cycles,8192
+avu_eco,bench_mac_rows,2
+avu_eco,bench_mirror8_cycles_per_tile,16.359
+avu_eco,bench_mirror9_cycles_per_tile,16.097
+avu_eco,bench_mirror_group_cycles,4096
+avu_eco,bench_mirror_stall_cycles,32
+avu_eco,bench_short_group_cycles,1024
+avu_eco,bench_startup_cycles,4169
+avu_eco,bench_startup_full_rate_cycles,2137
+avu_eco,bench_value_hold_cycles,20336
+avu_eco,cell_area_um2,3905.57
+avu_eco,core_area_um2,137471
+avu_eco,dense_throughput_cycles,16384
+avu_eco,die_area_um2,137714
+avu_eco,excepted_endpoints,705
+avu_eco,exceptions,17
+avu_eco,hold_slack_ns,0.005844
+avu_eco,max_delays_ns,11
+avu_eco,period_ns,1
+avu_eco,power_mw,270.919
+avu_eco,setup_slack_ns,0.061925
+avu_eco,synth_cells,14940
+avu_eco,timed_endpoints,23502
+avu_eco,wire_length_um,611525
 avu_sched,bench_backpressure_beats,1536
 avu_sched,bench_backtoback_cycles_per_tile,16.044
 avu_sched,bench_case2_cycles_per_tile,16
@@ -45,6 +74,33 @@ avu_sched,setup_slack_ns,0.117302
 avu_sched,synth_cells,25521
 avu_sched,timed_endpoints,41907
 avu_sched,wire_length_um,357177
+avu_sched_eco,bench_backpressure_beats,1536
+avu_sched_eco,bench_backtoback_cycles_per_tile,16.044
+avu_sched_eco,bench_case2_cycles_per_tile,16
+avu_sched_eco,bench_caught_up_cycles_per_tile_21_30,32
+avu_sched_eco,bench_caught_up_cycles_per_tile_4_14,32
+avu_sched_eco,bench_dense_group_cycles,8192
+avu_sched_eco,bench_mac_rows,2
+avu_sched_eco,bench_mirror8_cycles_per_tile,16.359
+avu_sched_eco,bench_mirror9_cycles_per_tile,16.097
+avu_sched_eco,bench_mirror_group_cycles,4096
+avu_sched_eco,bench_mirror_stall_cycles,32
+avu_sched_eco,bench_short_group_cycles,1024
+avu_sched_eco,bench_startup_cycles,4169
+avu_sched_eco,bench_startup_full_rate_cycles,2137
+avu_sched_eco,bench_value_hold_cycles,20336
+avu_sched_eco,cell_area_um2,5006.77
+avu_sched_eco,core_area_um2,34039.5
+avu_sched_eco,die_area_um2,34104.6
+avu_sched_eco,excepted_endpoints,0
+avu_sched_eco,exceptions,1
+avu_sched_eco,hold_slack_ns,0.008309
+avu_sched_eco,period_ns,1
+avu_sched_eco,power_mw,63.9423
+avu_sched_eco,setup_slack_ns,0.111871
+avu_sched_eco,synth_cells,25643
+avu_sched_eco,timed_endpoints,41912
+avu_sched_eco,wire_length_um,358476
 avu_slice,bench_backpressure_beats,1536
 avu_slice,bench_backtoback_cycles_per_tile,16.044
 avu_slice,bench_case2_cycles_per_tile,16

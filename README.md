@@ -13,8 +13,12 @@ SRAM macros.
 
 **The base revision is signed off:** one `make signoff` from a clean checkout of commit d24cb46
 (run release_4) gave SIGNOFF PASS at `avu_slice`, `avu_sched` and `avu`, and every project check
-passed. The ECO revision, which carries the two late changes of the requirements, is specified
-and reviewed; its RTL, testbench and layout scripts are not finished and it is not signed off.
+passed. The ECO revision, which carries the two late changes of the requirements, passes the
+sign-off command at both changed levels (`avu_sched_eco`, `avu_eco`, run eco_1), laid onto
+release_4's routed databases by the scripts of commit ac8e84a. It has not yet come out of one
+`make signoff` from a clean checkout, the project's own layout, scan, reset, flat-timing and IR
+checks have not run on it, and `signoff run --release` has run on no configuration, so release
+1.0 is not made.
 RTL is frozen, with the outlines given in the specification (section Floorplan, Fixed outlines).
 
 ## Targets and results
@@ -40,12 +44,13 @@ derate and is an estimate.
 | through-bus | exactly two cycles | checked every cycle of every bench run | bench |
 | mask to first value read | at most 9 cycles | asserted in the RTL in every bench run (6 in the scheduler, 3 after it); the bench cannot observe it (run bench_mutants_2) | bench |
 | cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,070, 25,521, 14,317; placed 18,102, 29,997, 25,628 (fill, decap and taps aside); the specification's planned sizes follow these | release_4 |
-| ECO revision | both late changes, signed off | specified and reviewed; not built | open |
+| ECO revision, early tile issue and `SKIPPED` | both changes on the routed base, signed off | SIGNOFF PASS at `avu_sched_eco` (setup +111.9, hold +8.3) and `avu_eco` (setup +61.9, hold +5.8); cells moved 28 of 300 and 125 of 256; both netlists proved equal to the patched RTL | eco_1 |
+| ECO start-up gain | stated | 4,169 cycles against 5,182 with two MAC rows (eco_1); 4,184 against 6,205 with one (`+test=early_issue` built with one MAC row, outside a sign-off run) | eco_1 |
 
 ## Status
 
-All figures above come from run release_4, a `make signoff` from a clean checkout of commit
-d24cb46; its record gives the figures of each level, and the records top_scan_order_1,
+Base figures above come from run release_4, a `make signoff` from a clean checkout of commit
+d24cb46, and the ECO revision's from run eco_1. Each record gives the figures of each level, and the records top_scan_order_1,
 top_hold_1 and flat_timing_2 give the changes behind it.
 
 Closed:
@@ -66,13 +71,21 @@ Closed:
 - `make signoff`, and CI with coverage of the top from RTL freeze on.
 - The ECO revision's specification (early tile issue, and the skipped pair-tile count `SKIPPED`
   at APB 0x024), read by an independent review whose fifteen findings are in the review table
-  with their fixes.
+  with their fixes; its RTL, model and testbench patches in `eco/` (twelve bench entries, four
+  new); its layout stages on the routed base databases; its equivalence proofs with a bad case;
+  SIGNOFF PASS at both changed levels (run eco_1).
+- `make handoff` (views of both revisions at every level) and the integration notes.
 
 Open:
 
-- The ECO revision: its RTL, model and testbench patches (`eco/`), its layout stages on the
-  routed base databases, its sign-off configurations, the hand-off views of both revisions
-  (`make handoff`) and the integration notes are not finished.
+- One `make signoff` from a clean checkout that builds and signs off both revisions, ECOs
+  included: `make signoff` now runs the ECO steps after the base, but this run has not been made
+  (the ECO revision was signed off on release_4's databases instead).
+- The project's own checks on the ECO revision (routed utilization and chains, scan shift, the
+  four-state reset check, flat timing, skew, the IR sum) have not run, and `signoff run
+  --release` has run on no configuration; release 1.0 is not tagged.
+- The ECO testbench's base figure of the start-up gain (5,182 cycles) was measured once with
+  `+revision=1` on the base RTL; no make target repeats it.
 - Eight mutants survive within the bars (slice 6, 106, 107; scheduler 27, 30, 99, 105; top 96), each
   argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). The 9-cycle
   mask-to-read rule is checked only by an assertion in `avu_sched`, which the mutant runs leave
@@ -100,12 +113,15 @@ are used as installed on the ASAP7 design machine.
 | `make check-floorplan`, `make check-routed` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers of a placed or routed level, and the SLVT share of the routed netlists |
 | `make flat-timing`, `make check-clock` | every level's routed netlist and parasitics timed together at SS and FF in both modes; skew and partition insertion on the flat design |
 | `make check-ir`, `make check-bumps` | the top's and the worst partition's IR drop summed on each rail; the bump feed points on their straps |
-| `make signoff` | every level rebuilt to GDS and views, the sign-off command at each level with `--record`, then all the checks above and their bad cases |
-| `signoff run signoff/LEVEL.toml` | the whole sign-off of a level (after `make final-LEVEL`) |
+| `make signoff` | every level of the base revision rebuilt to GDS and views, the sign-off command at each level with `--record`, all the checks above and their bad cases, then the ECO revision (layout, sign-off of its two changed levels, equivalence, testbench) and the hand-off views |
+| `make eco-layout`, `make bench-eco`, `make equiv-eco` | the ECO revision: the patches of `eco/` applied to a copy, synthesized and laid onto the base revision's routed databases; its testbench; its routed netlists proved against the patched RTL (with `equiv-eco-bad`) |
+| `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, routed netlist and each mode's SDC, for each revision and level, in `build/handoff/` |
+| `signoff run signoff/LEVEL.toml` | the whole sign-off of a level (after `make final-LEVEL`); `avu_sched_eco` and `avu_eco` are the ECO revision's |
 
 `build/` holds every result and is never committed. Each stage saves a database and a DEF, and
 make redoes a stage when one of its inputs changes.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review findings with the tests that
-cover them are in [doc/design_review.rst](doc/design_review.rst).
+are in [doc/interface.rst](doc/interface.rst), the review findings with the tests that
+cover them are in [doc/design_review.rst](doc/design_review.rst), and the integration notes are
+in [doc/integration.rst](doc/integration.rst).
