@@ -67,6 +67,8 @@ scan-shift-bad: $(CHECK_DIR)/cells/asap7_L.v $(CHECK_DIR)/cells/asap7_SL.v
 # four-state reset check of the top: RTL from an unknown start, the synthesized top with the partitions' RTL,
 # and an RTL copy with one control flop's reset taken out, which must fail
 XCHECK_NETLIST ?= build/avu/synth.v
+# +id=HEX: the ID register of another revision
+XCHECK_ARGS ?=
 XCHECK_RUNS = clk_first pclk_first
 XCHECK_BENCH = tests/xcheck/avu_xcheck_tb.sv
 XCHECK_BAD_EDIT = tests/cases/xcheck/no_pslverr_reset.sed
@@ -78,7 +80,7 @@ define xcheck
 printf '%s\n' $(2) > $(1)/files.f; failed=0; \
 for order in $(XCHECK_RUNS); do \
   start=$$(date +%s); \
-  timeout $(CHECK_TIMEOUT) $(call check_simulate,avu_xcheck_tb,$(1)) +release=$$order > $(1)/$$order.log 2>&1; status=$$?; \
+  timeout $(CHECK_TIMEOUT) $(call check_simulate,avu_xcheck_tb,$(1)) +release=$$order $(XCHECK_ARGS) > $(1)/$$order.log 2>&1; status=$$?; \
   grep -E '^(release|[0-9.]+ ns: )' $(1)/$$order.log || tail -n 5 $(1)/$$order.log; \
   if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(1)/$$order.log; then verdict=pass; else verdict=FAIL; failed=1; fi; \
   echo "$(1) $$order: $$verdict, $$(( $$(date +%s) - start )) s"; \

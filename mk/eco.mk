@@ -94,3 +94,40 @@ equiv-eco-bad: build/avu_sched/6_final.odb $(ECO_SRC)/.patched
 	  echo "equiv-eco-bad: the base netlist passed against the changed RTL"; exit 1; fi
 	@cd $(ECO_SRC) && $(PROOF_FAILED_AT) build/avu_sched/equiv_bad 'u_prob_bank.g_bank[0].g_macro[0].u_sram.u_macro.ce_in'
 	@echo "equiv-eco-bad: the base scheduler differs from the changed RTL, as it must"
+
+# The project's own checks on the ECO revision: the routed layouts of the changed levels, scan shift through
+# every chain, the four-state reset check on the changed RTL and the routed top, flat timing and the clock
+# on the command's netlists and extraction of the ECO levels with the base slice, and the IR sum. Their
+# bad cases ran with the base revision's checks. The results are read where they lie.
+ECO_CHECK_DIR = $(ECO_DIR)/checks
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(BENCH_RTL))
+ECO_RTL_PARTITIONS = $(addprefix $(ECO_SRC)/,$(RTL_PARTITIONS))
+ECO_FLAT = FLAT_FROM=signoff FLAT_DIR=$(ECO_CHECK_DIR)/timing FLAT_FOLDER_avu=avu_eco FLAT_FOLDER_avu_sched=avu_sched_eco
+ECO_OWN_CHECKS = check-routed-eco scan-shift-eco xcheck-eco flat-timing-eco check-clock-eco check-ir-eco
+
+.PHONY: $(ECO_OWN_CHECKS) $(addprefix check-routed-eco-,$(ECO_LEVELS))
+check-routed-eco: $(addprefix check-routed-eco-,$(ECO_LEVELS))
+
+$(addprefix check-routed-eco-,$(ECO_LEVELS)): check-routed-eco-%:
+	@mkdir -p $(ECO_CHECK_DIR)
+	@test -f $(ECO_DIR)/$*/6_final.def || { echo "$@: no $(ECO_DIR)/$*/6_final.def"; exit 1; }
+	@BLOCK_ROOT=$(ECO_DIR) PARTITION_STAGE=6_final LEVEL=$* DEF=$(ECO_DIR)/$*/6_final.def $(LAYOUT) scripts/check_floorplan.tcl \
+	  > $(ECO_CHECK_DIR)/check_floorplan_$*.log 2>&1; \
+	  status=$$?; grep -E '^(pass|fail|check)' $(ECO_CHECK_DIR)/check_floorplan_$*.log; exit $$status
+	tclsh scripts/check_cells.tcl $(ECO_DIR)/$*/6_final.v $(ASYNC_FLOPS_$*)
+
+scan-shift-eco:
+	@$(MAKE) --no-print-directory SCAN_ROOT=$(ECO_DIR) SCAN_STAGE=6_final CHECK_DIR=$(ECO_CHECK_DIR) \
+	  $(addprefix scan-shift-,$(ECO_LEVELS))
+
+xcheck-eco:
+	@test -f $(ECO_SRC)/.patched || { echo "$@: no patched copy in $(ECO_SRC)"; exit 1; }
+	@$(MAKE) --no-print-directory CHECK_DIR=$(ECO_CHECK_DIR) BENCH_RTL="$(ECO_RTL)" RTL_PARTITIONS="$(ECO_RTL_PARTITIONS)" \
+	  XCHECK_NETLIST=$(ECO_DIR)/avu/6_final.v XCHECK_ARGS=+id=41565502 xcheck-rtl xcheck-netlist
+
+flat-timing-eco check-clock-eco: %-eco:
+	@$(MAKE) --no-print-directory $(ECO_FLAT) $*
+
+check-ir-eco:
+	@$(MAKE) --no-print-directory IR_REPORTS="--top $(SIGNOFF_OUT)/avu_eco/report.json \
+	  --partition $(SIGNOFF_OUT)/avu_slice/report.json --partition $(SIGNOFF_OUT)/avu_sched_eco/report.json" check-ir

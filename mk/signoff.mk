@@ -17,9 +17,11 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
 
 # the ECO revision after the base: its layout on the base's routed databases, the command on each
-# changed level, its equivalence proofs and testbench, then the hand-off views of both revisions
+# changed level, its equivalence proofs, testbench and the project's own checks, then the hand-off views
+# of both revisions
 ECO_SIGNOFF_LEVELS = avu_sched_eco avu_eco
-ECO_STEPS = eco-layout $(addprefix signoff-,$(ECO_SIGNOFF_LEVELS)) equiv-eco equiv-eco-bad bench-eco handoff
+ECO_STEPS = eco-layout $(addprefix signoff-,$(ECO_SIGNOFF_LEVELS)) equiv-eco equiv-eco-bad bench-eco \
+  $(ECO_OWN_CHECKS) handoff
 
 $(addprefix signoff-,$(ECO_SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p build/signoff
@@ -65,3 +67,23 @@ check-bumps-bad: tests/cases/bumps/swapped_rails.def scripts/bump_sources.py
 	@grep -q 'VDD point (11.25, 17.00) is on no M9 strap of VDD' build/layout/check_bumps_bad.log \
 	  || { echo "bad case: the missing VDD feed point was not found"; exit 1; }
 	@echo "check-bumps fails the bad case, as it must"
+
+# the release bars on every configuration of both revisions, one run at a time, after 'make signoff' has
+# written the figures that they are compared with
+RELEASE_CONFIGS = $(SIGNOFF_LEVELS) $(ECO_SIGNOFF_LEVELS)
+
+.PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
+release:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/release.txt
+	@for config in $(RELEASE_CONFIGS); do \
+	  if $(MAKE) --no-print-directory release-$$config; then echo "pass release-$$config" >> build/signoff/release.txt; \
+	  else echo "fail release-$$config" >> build/signoff/release.txt; fi; \
+	done
+	@cat build/signoff/release.txt
+	@! grep -q '^fail' build/signoff/release.txt
+
+$(addprefix release-,$(RELEASE_CONFIGS)): release-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release/$* > build/signoff/release_$*.log 2>&1; \
+	  verdict=$$(tail -n 1 build/signoff/release_$*.log); echo "release $*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac

@@ -6,10 +6,12 @@ FLAT_CORNERS = SS FF
 FLAT_DIR = build/timing
 FLAT_SCRIPT = scripts/flat_timing.tcl
 FLAT_FROM ?= build
+# the sign-off run's folder of each level: FLAT_FOLDER_LEVEL, or the level's name
+flat_folder = $(or $(FLAT_FOLDER_$(1)),$(1))
 ifeq ($(FLAT_FROM),signoff)
 FLAT_ROOT ?= build/signoff
-flat_netlist = $(FLAT_ROOT)/$(1)/layout/final.v
-flat_spef = $(FLAT_ROOT)/$(1)/parasitics/$(2).spef
+flat_netlist = $(FLAT_ROOT)/$(call flat_folder,$(1))/layout/final.v
+flat_spef = $(FLAT_ROOT)/$(call flat_folder,$(1))/parasitics/$(2).spef
 else
 FLAT_ROOT ?= build
 flat_netlist = $(FLAT_ROOT)/$(1)/6_final.v

@@ -2,6 +2,10 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/scan.tcl
 source flow/lib/through_bus.tcl
+# the stage whose DEF gives each block's own chains: the level's own, or PARTITION_STAGE from the environment
+if {[info exists ::env(PARTITION_STAGE)]} {
+  set PARTITION_STAGE $::env(PARTITION_STAGE)
+}
 
 read_lefs
 read_def $::env(DEF)

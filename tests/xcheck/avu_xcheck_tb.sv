@@ -138,8 +138,13 @@ module avu_xcheck_tb;
   initial begin
     string order;
     logic [31:0] id_value;
+    logic [31:0] expected_id;
     logic [31:0] unused;
 
+    // the revision's ID register: the base revision's unless +id=HEX names another
+    if (!$value$plusargs("id=%h", expected_id)) begin
+      expected_id = 32'h41565501;
+    end
     if (!$value$plusargs("release=%s", order)) begin
       order = "clk_first";
     end
@@ -174,7 +179,7 @@ module avu_xcheck_tb;
 
     $display("release %s: %0d clk checks, %0d unknown; %0d pclk checks, %0d unknown; ID %h; val_ready high %0d cycles",
              order, clk_checks, clk_errors, pclk_checks, pclk_errors, id_value, val_ready_cycles);
-    if (clk_checks == 0 || pclk_checks == 0 || clk_errors != 0 || pclk_errors != 0 || id_value !== 32'h41565501
+    if (clk_checks == 0 || pclk_checks == 0 || clk_errors != 0 || pclk_errors != 0 || id_value !== expected_id
         || val_ready_cycles == 0) begin
       $error("XCHECK FAIL");
     end else begin
