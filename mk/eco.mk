@@ -131,3 +131,29 @@ flat-timing-eco check-clock-eco: %-eco:
 check-ir-eco:
 	@$(MAKE) --no-print-directory IR_REPORTS="--top $(SIGNOFF_OUT)/avu_eco/report.json \
 	  --partition $(SIGNOFF_OUT)/avu_slice/report.json --partition $(SIGNOFF_OUT)/avu_sched_eco/report.json" check-ir
+
+# The start-up gain of ECO 1 (specification, section Late changes): the ECO testbench's +test=early_issue on
+# the base RTL with +revision=1 and on the changed RTL, each with two MAC rows and with one. It prints the
+# figures of the four runs and fails when a run fails; it judges no bar.
+STARTUP_DIR = $(ECO_DIR)/startup
+STARTUP_BUILDS = base_mac2 base_mac1 eco_mac2 eco_mac1
+startup_rtl = $(if $(filter base_%,$(1)),$(BENCH_RTL),$(ECO_RTL))
+startup_defines = $(if $(filter %_mac1,$(1)),+define+AVU_MAC_ROWS=1)
+
+.PHONY: startup-gain
+startup-gain: $(foreach build,$(STARTUP_BUILDS),$(STARTUP_DIR)/$(build)/avu_tb)
+	@failed=0; for build in $(STARTUP_BUILDS); do \
+	  case $$build in base_*) args=+revision=1 ;; *) args= ;; esac; \
+	  log=$(STARTUP_DIR)/$$build/early_issue.log; \
+	  $(STARTUP_DIR)/$$build/avu_tb +test=early_issue +period_ns=1 $$args > $$log 2>&1; code=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    printf '%-10s %s\n' $$build "$$(grep -E '^FIGURE (startup_cycles|mac_rows) ' $$log | tr '\n' ' ')"; \
+	  else printf '%-10s FAIL %s\n' $$build "$$(grep -m1 -e ERROR -e Error $$log)"; failed=1; fi; \
+	done; exit $$failed
+
+$(STARTUP_DIR)/%/avu_tb: $(ECO_SRC)/.patched
+	@mkdir -p $(@D)
+	verilator $(BENCH_VERILATOR_FLAGS) $(call startup_defines,$*) -j $(BENCH_THREADS) -Mdir $(@D)/obj -o ../avu_tb \
+	  $(call startup_rtl,$*) $(BENCH_MODELS) $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES)) > $(@D)/build.log 2>&1 \
+	  || { grep -m5 -A3 %Error $(@D)/build.log; exit 1; }
