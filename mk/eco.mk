@@ -157,3 +157,12 @@ $(STARTUP_DIR)/%/avu_tb: $(ECO_SRC)/.patched
 	verilator $(BENCH_VERILATOR_FLAGS) $(call startup_defines,$*) -j $(BENCH_THREADS) -Mdir $(@D)/obj -o ../avu_tb \
 	  $(call startup_rtl,$*) $(BENCH_MODELS) $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES)) > $(@D)/build.log 2>&1 \
 	  || { grep -m5 -A3 %Error $(@D)/build.log; exit 1; }
+
+# what the ECO stage changed at each level, counted on the routed DEFs of both revisions: cells added,
+# removed, resized and moved, and nets whose wires changed
+.PHONY: eco-diff
+eco-diff:
+	@for level in $(ECO_LEVELS); do echo "== $$level"; \
+	  for def in build/$$level/6_final.def $(ECO_DIR)/$$level/6_final.def; do \
+	    test -f $$def || { echo "eco-diff: no $$def"; exit 1; }; done; \
+	  python3 scripts/eco_diff.py build/$$level/6_final.def $(ECO_DIR)/$$level/6_final.def || exit 1; done
