@@ -5,7 +5,7 @@ Schongau-AVU is handed over as the top level ``avu`` with two hardened partition
 ``avu_sched`` and ``avu_slice``, the slice placed four times. Each level comes as GDS, a LEF
 abstract, Liberty at SS, TT and FF, the routed Verilog netlist, SPEF and the constraints of the
 modes ``func`` and ``shift`` (``make handoff``, one folder for each revision and level). The
-figures below come from run release_4 of the base revision unless a revision is named. Every
+figures below come from run release_5 of the base revision unless a revision is named. Every
 figure that rests on the memories' typical-only views (with a 10% derate) or on a partition's
 abstract is an estimate; the flat timing run of the same build confirms the timing ones.
 
@@ -130,7 +130,7 @@ repeating them. M6 and M7 straps reach the partitions' M5 supply pins. The stati
    :widths: 40 30 30
 
    * - Level
-     - Worst drop (run release_4)
+     - Worst drop (run release_5)
      - Power at TT
    * - ``avu_slice``
      - 0.32%
@@ -183,7 +183,10 @@ written, and a 16-bit count of skipped pair-tiles is readable at APB offset ``0x
 changes. In the ECO revision ``val_ready`` can stay low while the walk reads the macro being
 loaded (Interface, section Values), ``ID`` reads 0x41565502 instead of 0x41565501, and the
 partitions' clock trees, pins and outlines are those of the base revision. The ECO revision's
-figures come from its own sign-off runs (run eco_1): ``avu_sched`` setup +111.9 ps and hold
-+8.3 ps; ``avu`` setup +61.9 ps and hold +5.8 ps, 26,156 placed cells and 1.71% IR drop. Its scheduler views replace the base's in the ECO top, and the slice's
-views are the base revision's. The four-state, scan-shift, flat-timing and IR-sum checks of the
-project were run on the base revision only.
+figures come from the same run (release_5): ``avu_sched`` setup +111.8 ps and hold +8.3 ps;
+``avu`` setup +61.9 ps and hold +5.8 ps, 26,156 placed cells and 1.715% IR drop (2.039% summed
+with the worst partition on VDD). On the flat ECO design the setup slack is +45.5 ps, hold
++5.9 ps at FF, the skew 24.3 ps at SS and 20.1 ps at FF, and the partitions' registers lie 5.6 to
+7.7 ps before the top's at SS. The top's chains 24 and 25 grow to 336 and 80 flops, and chain 16
+to 1,197; the scheduler's chain 0 to 985. Its scheduler views replace the base's in the ECO top,
+and the slice's views are the base revision's.

@@ -25,3 +25,8 @@ top_hold_1,avu,4_1_tree,31.5,0.0,6.2,,,,"hold need at the input flops by cause; 
 release_4,avu,6_final,103.3,0.0,5.8,0,0,,"make signoff at d24cb46: SIGNOFF PASS at all three levels, every own check passes; top 25,628 placed cells, 2,857 hold cells"
 eco_1,avu_sched,6_final,111.9,0.0,8.3,0,0,,"ECO revision on release_4's routed scheduler: 116 cells added, 6 removed, 28 moved; SIGNOFF PASS avu_sched_eco"
 eco_1,avu,6_final,61.9,0.0,5.8,0,0,,"ECO revision on release_4's routed top: 1,644 cells added, 1,116 removed, 125 moved; SIGNOFF PASS avu_eco"
+release_5,avu_slice,6_final,46.1,0.0,5.9,0,0,,"make signoff at 825758b: SIGNOFF PASS; release bars pass"
+release_5,avu_sched,6_final,117.3,0.0,8.3,0,0,,"make signoff at 825758b: SIGNOFF PASS; release bars pass"
+release_5,avu,6_final,103.3,0.0,5.8,0,0,,"make signoff at 825758b: SIGNOFF PASS, every own check passes; release bars pass"
+release_5,avu_sched_eco,6_final,111.8,0.0,8.3,0,0,,"ECO revision in the same make signoff: 116 cells added, 6 removed, 184 resized, 28 moved; SIGNOFF PASS; release bars pass"
+release_5,avu_eco,6_final,61.9,0.0,5.8,0,0,,"ECO revision in the same make signoff: 1,644 cells added, 1,116 removed, 590 resized, 125 moved; SIGNOFF PASS, own checks pass; release bars pass"

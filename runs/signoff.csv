@@ -96,11 +96,11 @@ avu_sched_eco,excepted_endpoints,0
 avu_sched_eco,exceptions,1
 avu_sched_eco,hold_slack_ns,0.008309
 avu_sched_eco,period_ns,1
-avu_sched_eco,power_mw,63.9423
-avu_sched_eco,setup_slack_ns,0.111871
+avu_sched_eco,power_mw,63.9422
+avu_sched_eco,setup_slack_ns,0.111781
 avu_sched_eco,synth_cells,25643
 avu_sched_eco,timed_endpoints,41912
-avu_sched_eco,wire_length_um,358476
+avu_sched_eco,wire_length_um,358468
 avu_slice,bench_backpressure_beats,1536
 avu_slice,bench_backtoback_cycles_per_tile,16.044
 avu_slice,bench_case2_cycles_per_tile,16

@@ -9,49 +9,52 @@ in ASAP7 for 1.0 GHz at the slow corner as a top level (`avu`) with two hardened
 scheduler `avu_sched` and the value slice `avu_slice`, which is placed four times. It holds 28
 SRAM macros.
 
-![The routed top: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_4)](runs/avu_final.png)
+![The routed top: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_5)](runs/avu_final.png)
 
-**The base revision is signed off:** one `make signoff` from a clean checkout of commit d24cb46
-(run release_4) gave SIGNOFF PASS at `avu_slice`, `avu_sched` and `avu`, and every project check
-passed. The ECO revision, which carries the two late changes of the requirements, passes the
-sign-off command at both changed levels (`avu_sched_eco`, `avu_eco`, run eco_1), laid onto
-release_4's routed databases by the scripts of commit ac8e84a. It has not yet come out of one
-`make signoff` from a clean checkout, the project's own layout, scan, reset, flat-timing and IR
-checks have not run on it, and `signoff run --release` has run on no configuration, so release
-1.0 is not made.
-RTL is frozen, with the outlines given in the specification (section Floorplan, Fixed outlines).
+**Release 1.0 is signed off, in both revisions:** one `make signoff` from a clean checkout of
+commit 825758b (run release_5) gave SIGNOFF PASS at `avu_slice`, `avu_sched` and `avu` of the base
+revision and at `avu_sched_eco` and `avu_eco` of the ECO revision, which carries the two late
+changes of the requirements; every project check passed on both revisions, and `make release`
+(`signoff run --release` on each of the five configurations) passed on all five. Nothing stands in
+`signoff/pending`. The release is tagged `v1.0`. RTL is frozen, with the outlines given in the
+specification (section Floorplan, Fixed outlines).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`), on the routed layouts.
-Every timing figure that touches an SRAM rests on the macros' typical-only views with a 10%
-derate and is an estimate.
+Every figure comes from run release_5 (record in `runs/release_5.rst`, figures of the sign-off
+command in `runs/signoff.csv`), on the routed layouts, except where a row names CI. The ECO revision's `avu_slice` is the base
+revision's. Every timing figure that touches an SRAM rests on the macros' typical-only views with a
+10% derate and is an estimate.
 
-| Target (Requirements) | Required | Measured | Run |
+| Target (Requirements) | Required | Base revision | ECO revision |
 |---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +46.1, scheduler +117.3, top +103.3 (partition views); flat +45.5 | release_4 |
-| hold at SS and FF, 8 ps | >= 0 ps | slice +5.9, scheduler +8.3, top +5.8 (worst of SS and FF); flat +5.9 at FF | release_4 |
-| modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes | release_4 |
-| utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.56% / 48.14% | release_4 |
-| outlines fixed at RTL freeze | within 0.2% | 19,129 / 34,105 / 137,714 um2 (goals pass) | release_4 |
-| top channels | at most 12 um | 11.664 um and 11.880 um | release_4 (check-routed) |
-| pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 1,196 flops (top), 985 (scheduler), 752 (slice) | release_4 (check-routed, scan-shift) |
-| SLVT share | at most 25% of cells | slice 6.7%, scheduler 2.8%, top 6.6% (routed) | release_4 (check-routed) |
-| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.32%, scheduler 0.15%, top 1.71% fed at the bumps; top and worst partition 2.04% (VDD), 1.95% (VSS) | release_4 (check-ir) |
-| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 18.5 ps at SS, 20.1 ps at FF; partitions within 7.3 ps of the top's registers | release_4 (check-clock) |
-| dense group | 8,192 cycles (2 MAC rows) | 8,192; 16,384 with one MAC row | release_4 (bench) |
-| one pair-tile per 16 cycles | 16.5 cycles a pair-tile, groups of 64 or more | back-to-back 16.04, review case 2 16.0, mirrored 8-tile 16.36, 9-tile 16.10, 32-tile stall 32 cycles (bound 64) | release_4 (bench) |
-| through-bus | exactly two cycles | checked every cycle of every bench run | bench |
-| mask to first value read | at most 9 cycles | asserted in the RTL in every bench run (6 in the scheduler, 3 after it); the bench cannot observe it (run bench_mutants_2) | bench |
-| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,070, 25,521, 14,317; placed 18,102, 29,997, 25,628 (fill, decap and taps aside); the specification's planned sizes follow these | release_4 |
-| ECO revision, early tile issue and `SKIPPED` | both changes on the routed base, signed off | SIGNOFF PASS at `avu_sched_eco` (setup +111.9, hold +8.3) and `avu_eco` (setup +61.9, hold +5.8); cells moved 28 of 300 and 125 of 256; both netlists proved equal to the patched RTL | eco_1 |
-| ECO start-up gain | stated | 4,169 cycles against 5,182 with two MAC rows (eco_1); 4,184 against 6,205 with one (`+test=early_issue` built with one MAC row, outside a sign-off run) | eco_1 |
+| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +46.1, scheduler +117.3, top +103.3 (partition views); flat +45.5 | scheduler +111.8, top +61.9; flat +45.5 |
+| hold at SS and FF, 8 ps | >= 0 ps | slice +5.9, scheduler +8.3, top +5.8 (worst of SS and FF); flat +5.9 at FF | scheduler +8.3, top +5.8; flat +5.9 at FF |
+| modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes | the same at both changed levels |
+| utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.56% / 48.14% | scheduler 48.19% |
+| outlines fixed at RTL freeze | within 0.2% | 19,129 / 34,105 / 137,714 um2 (goals pass) | unchanged (frozen check: 0 changes to outline, pins, clock tree) |
+| top channels | at most 12 um | no gap over 12 um (check-routed) | the same |
+| pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 752 (slice), 985 (scheduler), 1,196 (top); scan shift passes on 4, 8 and 26 chains | pass; longest chain 985 (scheduler), 1,197 (top); scan shift passes on 8 and 26 chains |
+| SLVT share | at most 25% of cells | slice 6.7%, scheduler 2.8%, top 6.6% | scheduler 2.8%, top 6.6% |
+| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.32%, scheduler 0.15%, top 1.71% fed at the bumps; top and worst partition 2.038% (VDD), 1.946% (VSS) | scheduler 0.15%, top 1.715%; summed 2.039% (VDD), 1.946% (VSS) |
+| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 18.5 ps at SS, 20.1 ps at FF; partitions within 7.3 ps of the top's registers | 24.3 ps at SS, 20.1 ps at FF; partitions within 7.7 ps |
+| dense group | 8,192 cycles (2 MAC rows) | 8,192 (16,384 with one MAC row in CI's `make bench-mac1`) | 8,192 |
+| one pair-tile per 16 cycles | 16.5 cycles a pair-tile, groups of 64 or more | back-to-back 16.04, review case 2 16.0, mirrored 8-tile 16.36, 9-tile 16.10, 32-tile stall 32 cycles (bound 64) | the same figures |
+| through-bus | exactly two cycles | checked every cycle of every bench run | the same |
+| mask to first value read | at most 9 cycles | asserted in the RTL in every bench run (6 in the scheduler, 3 after it); the bench cannot observe it (run bench_mutants_2) | the same assertion |
+| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,070, 25,521, 14,317; placed 18,102, 29,997, 25,628 (fill, decap and taps aside); the specification's planned sizes follow these | synthesis 25,643 and 14,940; placed 30,107 and 26,156 |
+| late changes on the routed base | at most 1% of a level's cells moved, new flops on existing leaves and chains | (base) | moved 28 of 300 allowed (scheduler) and 125 of 256 (top); 1 and 34 new registers on existing clock leaves and chains; both netlists proved equal to the patched RTL |
+| ECO start-up gain (START to first result beat) | stated | 5,182 cycles (two MAC rows), 6,205 (one) | 4,169 cycles (two MAC rows), 4,184 (one); `make startup-gain` |
 
 ## Status
 
-Base figures above come from run release_4, a `make signoff` from a clean checkout of commit
-d24cb46, and the ECO revision's from run eco_1. Each record gives the figures of each level, and the records top_scan_order_1,
-top_hold_1 and flat_timing_2 give the changes behind it.
+All figures above come from run release_5, one `make signoff` and one `make release` from a clean
+checkout of commit 825758b; `runs/release_5.rst` gives each level's figures, the own checks on
+both revisions and the ECO stage's counts, `runs/eco_1.rst` the attempts behind the ECO stage, and
+the records top_scan_order_1, top_hold_1 and flat_timing_2 the changes behind the base layout. The
+commit tagged `v1.0` adds to 825758b only the run's records in `runs/`, this README, the
+integration notes' figures, and the `make eco-diff` target with its counting script, which
+`make signoff` does not run.
 
 Closed:
 
@@ -63,35 +66,34 @@ Closed:
   driver), a placed scan-enable tree, clock trees, hold repair with delay cells where the port
   budgets need a delay, routing, GDS and the partitions' views (LEF, and Liberty for each corner
   from a session of its own).
-- Whole sign-off of the base revision: SIGNOFF PASS at all three levels, with nothing pending.
-- Own checks, each with a bad case that it fails: routed utilization, channels, layers, chains and
-  SLVT share; scan shift through every chain; the four-state reset check; flat timing at SS and
-  FF in both modes, with the top's port budgets counted from its own registers; clock skew and
-  insertion; the IR sum; the bump feed points.
-- `make signoff`, and CI with coverage of the top from RTL freeze on.
 - The ECO revision's specification (early tile issue, and the skipped pair-tile count `SKIPPED`
   at APB 0x024), read by an independent review whose fifteen findings are in the review table
   with their fixes; its RTL, model and testbench patches in `eco/` (twelve bench entries, four
-  new); its layout stages on the routed base databases; its equivalence proofs with a bad case;
-  SIGNOFF PASS at both changed levels (run eco_1).
-- `make handoff` (views of both revisions at every level) and the integration notes.
+  new); its layout stages on the routed base databases (cells moved 28 and 125, within 1%); its
+  equivalence proofs with a bad case; the start-up gain, repeated by `make startup-gain`.
+- Whole sign-off of both revisions from one clean `make signoff` (run release_5): SIGNOFF PASS at
+  `avu_slice`, `avu_sched`, `avu`, `avu_sched_eco` and `avu_eco`, with nothing pending, and
+  `signoff run --release` passing on all five configurations (`make release`).
+- Own checks on both revisions, each with a bad case that it fails (run with the base revision):
+  routed utilization, channels, layers, chains and SLVT share; scan shift through every chain;
+  the four-state reset check (which reads the revision's ID); flat timing at SS and FF in both
+  modes, with the top's port budgets counted from its own registers; clock skew and insertion;
+  the IR sum; the bump feed points (run on the base top only).
+- `make handoff` (GDS, LEF, Liberty and SPEF at SS, TT and FF, routed netlist and each mode's SDC,
+  for both revisions at every level) and the integration notes; CI with coverage of the top.
 
-Open:
+Open, and weaknesses listed rather than mended:
 
-- One `make signoff` from a clean checkout that builds and signs off both revisions, ECOs
-  included: `make signoff` now runs the ECO steps after the base, but this run has not been made
-  (the ECO revision was signed off on release_4's databases instead).
-- The project's own checks on the ECO revision (routed utilization and chains, scan shift, the
-  four-state reset check, flat timing, skew, the IR sum) have not run, and `signoff run
-  --release` has run on no configuration; release 1.0 is not tagged.
-- The ECO testbench's base figure of the start-up gain (5,182 cycles) was measured once with
-  `+revision=1` on the base RTL; no make target repeats it.
-- Eight mutants survive within the bars (slice 6, 106, 107; scheduler 27, 30, 99, 105; top 96), each
-  argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). The 9-cycle
-  mask-to-read rule is checked only by an assertion in `avu_sched`, which the mutant runs leave
-  out; its start is not visible at any port.
-- Weaknesses seen and not mended: the sign-off command's SS and FF parasitics are one extraction;
-  about 3,400 of the top's cells are buffers on nets into and over the partitions, which carry
+- Mutants survive within the bars: slice 6, 106, 107; scheduler 27, 30, 99, 105; top 96; in the
+  ECO revision the scheduler's 3, 27, 30, 99, 105 and the top's 97 (the base's 96, renumbered).
+  Each is argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2); the ECO
+  scheduler's 3 keeps `u_pairing.paired_valid` out of reset, which can only leave it high in the
+  first cycle of a reset, when its one reader, the walker, is in reset on the same synchronized
+  reset. The 9-cycle mask-to-read rule is checked only by an assertion in `avu_sched`, which the
+  mutant runs leave out; its start is not visible at any port.
+- The sign-off command's SS and FF parasitics are one extraction (its note: one set of RC rules
+  serves the slow and the fast corner).
+- About 3,400 of the top's cells are buffers on nets into and over the partitions, which carry
   the partitions' slew limits.
 
 ## Building and testing
@@ -113,9 +115,13 @@ are used as installed on the ASAP7 design machine.
 | `make check-floorplan`, `make check-routed` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers of a placed or routed level, and the SLVT share of the routed netlists |
 | `make flat-timing`, `make check-clock` | every level's routed netlist and parasitics timed together at SS and FF in both modes; skew and partition insertion on the flat design |
 | `make check-ir`, `make check-bumps` | the top's and the worst partition's IR drop summed on each rail; the bump feed points on their straps |
-| `make signoff` | every level of the base revision rebuilt to GDS and views, the sign-off command at each level with `--record`, all the checks above and their bad cases, then the ECO revision (layout, sign-off of its two changed levels, equivalence, testbench) and the hand-off views |
+| `make signoff` | every level of the base revision rebuilt to GDS and views, the sign-off command at each level with `--record`, all the checks above and their bad cases, then the ECO revision (layout, sign-off of its two changed levels, equivalence, testbench, its own checks) and the hand-off views |
 | `make eco-layout`, `make bench-eco`, `make equiv-eco` | the ECO revision: the patches of `eco/` applied to a copy, synthesized and laid onto the base revision's routed databases; its testbench; its routed netlists proved against the patched RTL (with `equiv-eco-bad`) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, routed netlist and each mode's SDC, for each revision and level, in `build/handoff/` |
+| `make check-routed-eco`, `make scan-shift-eco`, `make xcheck-eco`, `make flat-timing-eco`, `make check-clock-eco`, `make check-ir-eco` | the project's own checks on the ECO revision's routed layouts |
+| `make startup-gain` | the start-up figure (START to the first result beat) of both revisions with one and two MAC rows |
+| `make eco-diff` | cells added, removed, resized and moved and nets rerouted by the ECO stage, from the routed DEFs of both revisions |
+| `make release` | `signoff run --release` on each configuration of both revisions, after `make signoff` |
 | `signoff run signoff/LEVEL.toml` | the whole sign-off of a level (after `make final-LEVEL`); `avu_sched_eco` and `avu_eco` are the ECO revision's |
 
 `build/` holds every result and is never committed. Each stage saves a database and a DEF, and
