@@ -7,3 +7,10 @@ proc take_netlist {netlist} {
   puts "eco: $changed nets take other pins"
   return $changed
 }
+
+# setup and hold repair on the routed design, timed on extracted parasitics with the given rules: each round
+# routes and extracts again, and a round that loses is taken back
+proc repair_routed {setup_margin hold_margin rules rounds} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
