@@ -1,5 +1,10 @@
-# clk and pclk
-create_clock -name clk -period 1000 [get_ports clk]
+# clk and pclk. clk: the functional period in ps is the mode's variable CLK_PERIOD, 1000 at the 1.0 GHz grade and 909 at
+# the 1.1 GHz grade; one file serves both
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "CLK_PERIOD (the functional clk period in ps) is not set"
+}
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -79,13 +84,13 @@ set_false_path -setup -to [get_ports $scan_outputs]
 set_false_path -setup -from [get_cells {u_clk_reset_sync.rst_out_n*}] -to [get_ports {prob_ready val_ready res_valid}]
 
 # rst_n and presetn are asynchronous and reach only their reset synchronizers,
-# so they are bounded instead of timed to a clock
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# so they are bounded by one clk period instead of timed to a clock
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk are asynchronous, and every crossing passes a two-flop synchronizer or carries data
 # that the handshake holds for two cycles of the receiving clock, so one clk period bounds it
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

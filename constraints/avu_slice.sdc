@@ -1,5 +1,10 @@
-# clk
-create_clock -name clk -period 1000 [get_ports clk]
+# clk: the functional period in ps is the mode's variable CLK_PERIOD, 1000 at the 1.0 GHz grade and 909 at
+# the 1.1 GHz grade; one file serves both
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "CLK_PERIOD (the functional clk period in ps) is not set"
+}
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -16,7 +21,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # outside loads
 set_load 10 [all_outputs]
 
-# port budgets, 55% of the period outside
+# port budgets: 550 ps outside at both grades (55% of the 1.0 GHz period)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget 550

@@ -7,7 +7,8 @@ group of 16 probability rows over a key block of 1,024 keys, skips every 16-key 
 row has no probability at or above the threshold, and multiplies the surviving probabilities
 with the block's INT8 value rows. Rows are processed in pairs, so that one value-row read serves
 two rows. Each result is scaled by its row's FP32 scale and leaves as BF16. The unit is built in
-ASAP7 and runs at 1.0 GHz at the slow corner (Requirements, section Targets).
+ASAP7 and runs at 1.0 GHz at the slow corner (Requirements, section Targets). Release 1.1 adds a
+1.1 GHz speed grade of the same layout (section Speed grades).
 
 The ports and registers seen from outside are specified in the Interface document. This
 document covers the function, the pipeline, the memories, the clocks and the floorplan.
@@ -500,11 +501,31 @@ Clocks, resets and modes
 Clocks and modes
 ----------------
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to ``clk``. In mode ``func``
+``clk`` runs at 1.0 GHz, or 1.1 GHz in the faster speed grade, and ``pclk`` at 100 MHz,
+asynchronous to ``clk``. In mode ``func``
 both run at speed. In mode ``shift`` ``scan_en`` is 1 and both clocks run at 100 MHz. Every
 partition has its own clock tree, built with the partition. The top builds its tree to the
 partitions' clock pins and its own flops, balanced against the insertion delay in the
 partitions' timing views.
+
+Speed grades
+------------
+
+The design is laid out once and signed off at two speed grades of ``clk`` in mode ``func``: 1.0 GHz
+(1,000 ps) and 1.1 GHz (909 ps). Everything else is the same at both grades: uncertainty (30 ps
+setup, 8 ps hold), derates, the link and partition port budgets as absolute delays, the shift
+period, the outlines, the utilization, the SLVT share, the skew and insertion bounds, the IR-drop
+share of each level and the throughput in cycles. Only the memories' power at full rate, which
+the IR-drop targets count, follows the clock (4.4 mW for a 256x128 memory and 1.65 mW for a
+128x64 register file at 1.1 GHz). One constraints file for each mode serves both grades and reads
+the period from the variable ``CLK_PERIOD`` (in ps). Every level is laid out against the 1.1 GHz
+period, and each level and revision has one sign-off configuration for each grade (``NAME`` and
+``NAME_1100mhz``) that judges the same layout.
+
+No RTL changed for the 1.1 GHz grade. Run release_5's layouts timed at 909 ps (run
+grade_1100mhz_1) missed in the slice's accumulators and the ECO top's value inputs; synthesis
+against 909 ps builds the accumulate with a wider carry network, and the top's routing stage
+repairs once more on the extracted design (runs grade_1100mhz_1 and top_inputs_1100mhz_1).
 
 Reset distribution
 ------------------
@@ -619,19 +640,19 @@ Each budget applies to every port of its link, inputs and outputs alike.
      - Notes
    * - probabilities
      - 400 ps
-     - 600 ps
+     - 600 ps (509 ps at 1.1 GHz)
      - the softmax block is adjacent
    * - values
      - 550 ps
-     - 450 ps
+     - 450 ps (359 ps)
      -
    * - results
      - 500 ps
-     - 500 ps
+     - 500 ps (409 ps)
      -
    * - through-bus
      - 450 ps
-     - 550 ps
+     - 550 ps (459 ps)
      - in at the west, out at the east
    * - APB
      - 4 ns
@@ -646,10 +667,11 @@ unbuffered stretch is longer than a slice width (150 um).
 Partition port budgets
 ----------------------
 
-A partition port gets 55% of the period outside the partition and 45% inside. At 1,000 ps
-this is an input delay of 550 ps on every partition input and an output delay of 550 ps on
+A partition port gets 550 ps outside the partition at both speed grades (55% of the 1.0 GHz
+period): an input delay of 550 ps on every partition input and an output delay of 550 ps on
 every partition output. Inside, each input reaches its pin register and each output leaves its
-flop within 450 ps, of which 30 ps is uncertainty, leaving 420 ps. Outside, a top path from a
+flop within 450 ps at 1.0 GHz and 359 ps at 1.1 GHz, of which 30 ps is uncertainty, leaving 420 ps
+and 329 ps. Outside, a top path from a
 flop to a partition pin (or the reverse) spends its 550 ps on clock-to-output and at most about
 250 um of buffered wire. Paths longer than that (the synchronized reset and the configuration,
 which run about 350 um from the west strip to the east slices) are registered again at the
@@ -673,11 +695,12 @@ timed on all of them:
   testbench run.
 
 Between ``clk`` and ``pclk`` every path
-is bounded with a maximum delay of one ``clk`` period (1,000 ps, clock latency ignored) and
+is bounded with a maximum delay of one ``clk`` period (1,000 ps, or 909 ps at 1.1 GHz, clock
+latency ignored) and
 exempt from hold. The reason is that every crossing passes a two-flop synchronizer or is data
 held stable by the four-phase handshake for at least two cycles of the receiving clock. The
 ``rst_n`` and ``presetn`` inputs are asynchronous and reach only their reset synchronizers, so
-their paths are bounded at 1,000 ps in the same way instead of being timed to a clock. Release
+their paths are bounded at one ``clk`` period in the same way instead of being timed to a clock. Release
 is synchronous, and the testbench asserts in its reset runs that no ready output is high while
 its domain is in reset. In ``shift`` every level times ``scan_en`` as an input at the shift
 period, so the scan-enable trees are checked there. At the top the tree also reaches the

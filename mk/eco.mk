@@ -103,7 +103,8 @@ ECO_CHECK_DIR = $(ECO_DIR)/checks
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(BENCH_RTL))
 ECO_RTL_PARTITIONS = $(addprefix $(ECO_SRC)/,$(RTL_PARTITIONS))
 ECO_FLAT = FLAT_FROM=signoff FLAT_DIR=$(ECO_CHECK_DIR)/timing FLAT_FOLDER_avu=avu_eco FLAT_FOLDER_avu_sched=avu_sched_eco
-ECO_OWN_CHECKS = check-routed-eco scan-shift-eco xcheck-eco flat-timing-eco check-clock-eco check-ir-eco
+ECO_OWN_CHECKS = check-routed-eco scan-shift-eco xcheck-eco \
+  $(foreach grade,$(GRADES),flat-timing-eco-$(grade) check-clock-eco-$(grade) check-ir-eco-$(grade))
 
 .PHONY: $(ECO_OWN_CHECKS) $(addprefix check-routed-eco-,$(ECO_LEVELS))
 check-routed-eco: $(addprefix check-routed-eco-,$(ECO_LEVELS))
@@ -125,12 +126,12 @@ xcheck-eco:
 	@$(MAKE) --no-print-directory CHECK_DIR=$(ECO_CHECK_DIR) BENCH_RTL="$(ECO_RTL)" RTL_PARTITIONS="$(ECO_RTL_PARTITIONS)" \
 	  XCHECK_NETLIST=$(ECO_DIR)/avu/6_final.v XCHECK_ARGS=+id=41565502 xcheck-rtl xcheck-netlist
 
-flat-timing-eco check-clock-eco: %-eco:
-	@$(MAKE) --no-print-directory $(ECO_FLAT) $*
+# each at both grades, as the base revision's
+$(foreach grade,$(GRADES),flat-timing-eco-$(grade) check-clock-eco-$(grade)): %:
+	@$(MAKE) --no-print-directory $(ECO_FLAT) $(subst -eco-,-,$@)
 
-check-ir-eco:
-	@$(MAKE) --no-print-directory IR_REPORTS="--top $(SIGNOFF_OUT)/avu_eco/report.json \
-	  --partition $(SIGNOFF_OUT)/avu_slice/report.json --partition $(SIGNOFF_OUT)/avu_sched_eco/report.json" check-ir
+$(addprefix check-ir-eco-,$(GRADES)): check-ir-eco-%:
+	@$(MAKE) --no-print-directory IR_REPORTS="$(call ir_reports,avu_eco,avu_slice,avu_sched_eco,$*)" check-ir
 
 # The start-up gain of ECO 1 (specification, section Late changes): the ECO testbench's +test=early_issue on
 # the base RTL with +revision=1 and on the changed RTL, each with two MAC rows and with one. It prints the

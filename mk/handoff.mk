@@ -1,5 +1,5 @@
 # hand-off views of each revision and level, one folder each: GDS, LEF, Liberty and SPEF at SS, TT and FF,
-# the routed netlist and the constraints of each mode
+# the routed netlist and the constraints of each mode, the functional mode's at each grade
 HANDOFF_DIR = build/handoff
 HANDOFF_LEVELS = avu_slice avu_sched avu
 HANDOFF_CORNERS = SS TT FF
@@ -33,12 +33,13 @@ $(HANDOFF_DIR)/$(1)/$(2)/.done: $(call handoff_source,$(1),$(2))/6_final.gds \
 	  cp $(call handoff_source,$(1),$(2))/abstract/$(2)_$$$$corner.lib $$(@D)/$(2)_$$$$corner.lib; \
 	  cp $(call handoff_source,$(1),$(2))/abstract/$(2)_$$$$corner.spef $$(@D)/$(2)_$$$$corner.spef; \
 	done
-	for mode in func shift; do \
+	for view in func_1000mhz:1000 func_1100mhz:909 shift:909; do \
+	  name=$$$${view%%:*}; period=$$$${view##*:}; \
 	  files="constraints/$(2).sdc constraints/$(2).drivers.sdc"; \
-	  if [ $$$$mode = shift ]; then files="constraints/$(2).shift.sdc constraints/$(2).drivers.sdc"; fi; \
-	  BLOCK_ROOT=$(call handoff_blocks,$(1)) BUILD_DIR=$(call handoff_source,$(1),$(2)) LEVEL=$(2) MODE_SDC="$$$$files" \
-	    OUT=$$(@D)/$(2)_$$$$mode.sdc $$(LAYOUT) flow/lib/mode_sdc.tcl > $$(@D)/sdc_$$$$mode.log 2>&1 \
-	    || { tail -n 20 $$(@D)/sdc_$$$$mode.log; exit 1; }; \
+	  if [ $$$$name = shift ]; then files="constraints/$(2).shift.sdc constraints/$(2).drivers.sdc"; fi; \
+	  CLK_PERIOD=$$$$period BLOCK_ROOT=$(call handoff_blocks,$(1)) BUILD_DIR=$(call handoff_source,$(1),$(2)) LEVEL=$(2) \
+	    MODE_SDC="$$$$files" OUT=$$(@D)/$(2)_$$$$name.sdc $$(LAYOUT) flow/lib/mode_sdc.tcl > $$(@D)/sdc_$$$$name.log 2>&1 \
+	    || { tail -n 20 $$(@D)/sdc_$$$$name.log; exit 1; }; \
 	done
 	rm -f $$(@D)/sdc_*.log
 	touch $$@

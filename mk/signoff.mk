@@ -1,29 +1,37 @@
-# the whole sign-off from a clean checkout: every level to GDS and views, the command at each level in turn,
-# then the project's own checks on the routed layouts. Every step runs, and build/signoff/steps.txt keeps
-# each verdict; only SIGNOFF PASS counts for a level. Each run writes its figures to runs/signoff.csv,
-# which is committed with the run's record.
+# the whole sign-off from a clean checkout: every level to GDS and views, the command on each configuration
+# in turn (each level at the 1.0 GHz and the 1.1 GHz grade, on the same layout), then the project's own checks
+# on the routed layouts. Every step runs, and build/signoff/steps.txt keeps each verdict; only SIGNOFF PASS
+# counts for a configuration. Each run writes its figures to runs/signoff.csv, which is committed with the
+# run's record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LEVELS = avu_slice avu_sched avu
-OWN_CHECKS = check-routed check-bumps check-bumps-bad scan-shift xcheck flat-timing flat-timing-bad check-clock check-clock-bad check-ir check-ir-bad
+# a partition's configurations come before the top's, whose levels check and power read their runs
+SIGNOFF_CONFIGS = $(foreach level,$(SIGNOFF_LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
+# the checks that time the design or read its power run at each grade; the others read only the layout,
+# the netlists and the shift period, which both grades share
+OWN_CHECKS = check-routed check-bumps check-bumps-bad scan-shift xcheck \
+  $(foreach grade,$(GRADES),flat-timing-$(grade) check-clock-$(grade) check-ir-$(grade)) \
+  flat-timing-bad check-clock-bad check-ir-bad
 
-.PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff-layout:
 	$(MAKE) --no-print-directory BACKEND_LEVELS="$(SIGNOFF_LEVELS)" ABSTRACT_STAGE=6_final \
 	  final-avu_slice views-avu_slice final-avu_sched views-avu_sched final-avu
 
-$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
 	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
 
 # the ECO revision after the base: its layout on the base's routed databases, the command on each
-# changed level, its equivalence proofs, testbench and the project's own checks, then the hand-off views
-# of both revisions
+# changed level at both grades, its equivalence proofs, testbench and the project's own checks, then the
+# hand-off views of both revisions
 ECO_SIGNOFF_LEVELS = avu_sched_eco avu_eco
-ECO_STEPS = eco-layout $(addprefix signoff-,$(ECO_SIGNOFF_LEVELS)) equiv-eco equiv-eco-bad bench-eco \
+ECO_SIGNOFF_CONFIGS = $(foreach level,$(ECO_SIGNOFF_LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
+ECO_STEPS = eco-layout $(addprefix signoff-,$(ECO_SIGNOFF_CONFIGS)) equiv-eco equiv-eco-bad bench-eco \
   $(ECO_OWN_CHECKS) handoff
 
-$(addprefix signoff-,$(ECO_SIGNOFF_LEVELS)): signoff-%:
+$(addprefix signoff-,$(ECO_SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
 	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
@@ -31,7 +39,7 @@ $(addprefix signoff-,$(ECO_SIGNOFF_LEVELS)): signoff-%:
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/steps.txt
-	@for step in signoff-layout $(addprefix signoff-,$(SIGNOFF_LEVELS)); do \
+	@for step in signoff-layout $(addprefix signoff-,$(SIGNOFF_CONFIGS)); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/signoff/steps.txt; \
 	  else echo "fail $$step" >> build/signoff/steps.txt; fi; \
@@ -70,7 +78,7 @@ check-bumps-bad: tests/cases/bumps/swapped_rails.def scripts/bump_sources.py
 
 # the release bars on every configuration of both revisions, one run at a time, after 'make signoff' has
 # written the figures that they are compared with
-RELEASE_CONFIGS = $(SIGNOFF_LEVELS) $(ECO_SIGNOFF_LEVELS)
+RELEASE_CONFIGS = $(SIGNOFF_CONFIGS) $(ECO_SIGNOFF_CONFIGS)
 
 .PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
 release:

@@ -31,6 +31,15 @@ IR_BAD_CASE = tests/cases/ir_sum
 check-ir:
 	python3 scripts/ir_sum.py $(IR_REPORTS) --limit $(IR_LIMIT)
 
+# at each grade, from the sign-off runs of that grade: $(call ir_reports,TOP,SLICE,SCHEDULER,GRADE)
+ir_reports = --top $(SIGNOFF_OUT)/$(call grade_config,$(1),$(4))/report.json \
+  --partition $(SIGNOFF_OUT)/$(call grade_config,$(2),$(4))/report.json \
+  --partition $(SIGNOFF_OUT)/$(call grade_config,$(3),$(4))/report.json
+
+.PHONY: $(addprefix check-ir-,$(GRADES))
+$(addprefix check-ir-,$(GRADES)): check-ir-%:
+	@$(MAKE) --no-print-directory IR_REPORTS="$(call ir_reports,avu,avu_slice,avu_sched,$*)" check-ir
+
 # the case's scheduler drops 0.62% on VDD, which with the top's 2.44% is over the limit
 check-ir-bad: scripts/ir_sum.py
 	@mkdir -p build/layout

@@ -6,8 +6,10 @@ FLAT_CORNERS = SS FF
 FLAT_DIR = build/timing
 FLAT_SCRIPT = scripts/flat_timing.tcl
 FLAT_FROM ?= build
-# the sign-off run's folder of each level: FLAT_FOLDER_LEVEL, or the level's name
-flat_folder = $(or $(FLAT_FOLDER_$(1)),$(1))
+# the sign-off run's folder of each level: its configuration (FLAT_FOLDER_LEVEL, or the level's name) at the
+# grade FLAT_GRADE
+FLAT_GRADE ?= 1000mhz
+flat_folder = $(call grade_config,$(or $(FLAT_FOLDER_$(1)),$(1)),$(FLAT_GRADE))
 ifeq ($(FLAT_FROM),signoff)
 FLAT_ROOT ?= build/signoff
 flat_netlist = $(FLAT_ROOT)/$(call flat_folder,$(1))/layout/final.v
@@ -45,6 +47,15 @@ check-clock: $(addprefix check-clock-,$(FLAT_CORNERS))
 $(addprefix check-clock-,$(FLAT_CORNERS)): check-clock-%: $(FLAT_SCRIPT)
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_session,func,$*,clock,clock_$*)
+
+# both checks at each grade, at its period and in a folder of their own; from the sign-off runs, each level's
+# run at that grade
+.PHONY: $(addprefix flat-timing-,$(GRADES)) $(addprefix check-clock-,$(GRADES))
+$(addprefix flat-timing-,$(GRADES)): flat-timing-%:
+	@$(MAKE) --no-print-directory CLK_PERIOD=$(GRADE_PERIOD_$*) FLAT_GRADE=$* FLAT_DIR=$(FLAT_DIR)/$* flat-timing
+
+$(addprefix check-clock-,$(GRADES)): check-clock-%:
+	@$(MAKE) --no-print-directory CLK_PERIOD=$(GRADE_PERIOD_$*) FLAT_GRADE=$* FLAT_DIR=$(FLAT_DIR)/$* check-clock
 
 # Each bad case must fail on the fault that was put into it, with the design read in whole. The late
 # scheduler tree must fail hold, at the scheduler's pins or inside it.

@@ -9,6 +9,8 @@ gds = "build/avu/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/avu.sdc", "constraints/avu.drivers.sdc"]
+# the functional clk period in ps, read by the constraints
+vars = { CLK_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
@@ -37,15 +39,18 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# hardened partitions, by their views at each corner
+# hardened partitions, by their views at each corner. Their power, which the top's power and IR drop count,
+# is that of their own sign-off runs at the 1.0 GHz grade, avu_slice and avu_sched, named by report
 [[macro]]
 name = "avu_slice"
+report = "build/signoff/avu_slice/report.json"
 lef = "build/avu_slice/abstract/avu_slice.lef"
 gds = "build/avu_slice/6_final.gds"
 lib = { slow = "build/avu_slice/abstract/avu_slice_SS.lib", typical = "build/avu_slice/abstract/avu_slice_TT.lib", fast = "build/avu_slice/abstract/avu_slice_FF.lib" }
 
 [[macro]]
 name = "avu_sched"
+report = "build/signoff/avu_sched/report.json"
 lef = "build/avu_sched/abstract/avu_sched.lef"
 gds = "build/avu_sched/6_final.gds"
 lib = { slow = "build/avu_sched/abstract/avu_sched_SS.lib", typical = "build/avu_sched/abstract/avu_sched_TT.lib", fast = "build/avu_sched/abstract/avu_sched_FF.lib" }

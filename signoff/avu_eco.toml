@@ -10,6 +10,8 @@ gds = "build/eco/avu/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/avu.sdc", "constraints/avu.drivers.sdc"]
+# the functional clk period in ps, read by the constraints
+vars = { CLK_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
@@ -38,15 +40,18 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# hardened partitions, by their views at each corner
+# hardened partitions, by their views at each corner. Their power, which the top's power and IR drop count,
+# is that of their own sign-off runs at the 1.0 GHz grade, avu_slice and avu_sched_eco, named by report
 [[macro]]
 name = "avu_slice"
+report = "build/signoff/avu_slice/report.json"
 lef = "build/avu_slice/abstract/avu_slice.lef"
 gds = "build/avu_slice/6_final.gds"
 lib = { slow = "build/avu_slice/abstract/avu_slice_SS.lib", typical = "build/avu_slice/abstract/avu_slice_TT.lib", fast = "build/avu_slice/abstract/avu_slice_FF.lib" }
 
 [[macro]]
 name = "avu_sched"
+report = "build/signoff/avu_sched_eco/report.json"
 lef = "build/eco/avu_sched/abstract/avu_sched.lef"
 gds = "build/eco/avu_sched/6_final.gds"
 lib = { slow = "build/eco/avu_sched/abstract/avu_sched_SS.lib", typical = "build/eco/avu_sched/abstract/avu_sched_TT.lib", fast = "build/eco/avu_sched/abstract/avu_sched_FF.lib" }
@@ -120,7 +125,7 @@ keep = ["clock_tree", "pins", "outline"]
 except = ["u_value_ingress.held*", "u_control.results_done*", "u_operand.skip_count*", "u_operand.skipped*", "u_control.skipped_q*", "u_apb.request_skipped*"]
 reason = "the new registers of both late changes join existing clock leaves, which adds sinks to the trees"
 
-# at most 1% of the top's 25,628 placed cells move
+# at most 1% of the top's 26,274 placed cells (fill, decap and taps aside) move
 [[goal]]
 figure = "cells_moved"
-max = 256
+max = 262

@@ -9,6 +9,8 @@ gds = "build/avu_sched/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/avu_sched.sdc", "constraints/avu_sched.drivers.sdc"]
+# the functional clk period in ps, read by the constraints
+vars = { CLK_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"

@@ -10,6 +10,8 @@ gds = "build/eco/avu_sched/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/avu_sched.sdc", "constraints/avu_sched.drivers.sdc"]
+# the functional clk period in ps, read by the constraints
+vars = { CLK_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
@@ -55,7 +57,7 @@ keep = ["clock_tree", "pins", "outline"]
 except = ["u_walker.tile_present*"]
 reason = "the new registers of the early tile issue join existing clock leaves, which adds sinks to the tree"
 
-# at most 1% of the partition's 29,997 placed cells move
+# at most 1% of the partition's 29,307 placed cells (fill, decap and taps aside) move
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 293

@@ -9,6 +9,8 @@ gds = "build/avu_slice/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/avu_slice.sdc", "constraints/avu_slice.drivers.sdc"]
+# the functional clk period in ps, read by the constraints
+vars = { CLK_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
