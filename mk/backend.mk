@@ -58,6 +58,7 @@ build/%/6_final.gds: build/%/6_final.def flow/lib/merge_gds.py
 BLOCK_LEFS_avu = build/avu_slice/abstract/avu_slice.lef build/avu_sched/abstract/avu_sched.lef
 BLOCK_GDS_avu = build/avu_slice/6_final.gds build/avu_sched/6_final.gds
 build/avu/4_1_tree.odb build/avu/5_1_grt.odb build/avu/5_route.odb build/avu/6_final.odb: flow/avu/corners.tcl
+build/avu/5_route.odb: flow/lib/trim_hold.tcl
 build/avu/6_final.gds: $(BLOCK_GDS_avu)
 build/avu/6_final.gds: GDS_LEFS += $(BLOCK_LEFS_avu)
 build/avu/6_final.gds: GDS_CELLS += $(BLOCK_GDS_avu)

@@ -1,5 +1,8 @@
 LAYOUT_LEVELS = avu_slice avu_sched avu
-LAYOUT_LIBRARY = $(wildcard flow/lib/*.tcl)
+# the ECO stage's scripts are prerequisites of the ECO revision's stages only, and the hold-cell trim of the
+# top's routing stage only
+LAYOUT_LIBRARY = $(filter-out flow/lib/eco.tcl flow/lib/eco_stage.tcl flow/lib/trim_hold.tcl,$(wildcard flow/lib/*.tcl)) \
+  tools/layout_hooks.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # partition views that the top is placed against, from the routed partitions

@@ -2,7 +2,9 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLO
 set_max_fanout $MAX_FANOUT [current_design]
 
 # an input that reaches gates straight from the pin gets a buffer of its own; flop data pins, buffers and
-# inverters at the pin are left as they are
+# inverters at the pin are left as they are. A flop's scan pins count as logic: hold repair in front of a
+# data pin leaves a delay cell at the port, but a scan input that meets hold unaided reached its flop's SI
+# bare (the scheduler's scan_in[1], laid out for 909 ps), which the sign-off command fails.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -21,7 +23,7 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^(BUF|INV|HB)} $master]} {
       continue
     }
-    if {[regexp {^(SDF|DFF)} $master] && $pin in {D SI SE}} {
+    if {[regexp {^(SDF|DFF)} $master] && $pin eq "D"} {
       continue
     }
     incr gates

@@ -112,6 +112,11 @@ connect_supplies
 detailed_route -output_drc $BUILD_DIR/reports/5_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER
 
+# where the level's routing stage repairs on the extracted design, so does its ECO
+if {[info exists ROUTED_HOLD_MARGIN]} {
+  repair_routed $SETUP_MARGIN $ROUTED_HOLD_MARGIN $PLATFORM_DIR/rcx_patterns.rules 6
+}
+
 set moved [moved_cells $places]
 set after [placement_snapshot]
 set removed [llength [lmap name [dict keys $places] {expr {[dict exists $after $name] ? [continue] : $name}}]]
