@@ -117,3 +117,7 @@ reason = "scan data is taken only while scan_en is high, in mode shift, which ti
 what = "unread_input"
 names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "write data outside a register field is ignored, as the interface specifies, and the widest field (QBASE) has 12 bits"
+
+# the workload runs clk at the grade's period, which the bench takes as +period_ns
+[power]
+workload = "test=workload +period_ns=0.909"

@@ -130,3 +130,7 @@ reason = "the new registers of both late changes join existing clock leaves, whi
 [[goal]]
 figure = "cells_moved"
 max = 262
+
+# the workload runs clk at the grade's period, which the bench takes as +period_ns
+[power]
+workload = "test=workload +period_ns=0.909"

@@ -62,3 +62,7 @@ reason = "the new registers of the early tile issue join existing clock leaves, 
 [[goal]]
 figure = "cells_moved"
 max = 293
+
+# the workload runs clk at the grade's period, which the bench takes as +period_ns
+[power]
+workload = "test=workload +period_ns=0.909"

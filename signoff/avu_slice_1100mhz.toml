@@ -49,3 +49,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# the workload runs clk at the grade's period, which the bench takes as +period_ns
+[power]
+workload = "test=workload +period_ns=0.909"
