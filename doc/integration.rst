@@ -4,8 +4,11 @@ Schongau-AVU integration notes
 Schongau-AVU is handed over as the top level ``avu`` with two hardened partitions,
 ``avu_sched`` and ``avu_slice``, the slice placed four times. Each level comes as GDS, a LEF
 abstract, Liberty at SS, TT and FF, the routed Verilog netlist, SPEF and the constraints of the
-modes ``func`` and ``shift`` (``make handoff``, one folder for each revision and level). The
-figures below come from run release_5 of the base revision unless a revision is named. Every
+modes ``func`` and ``shift`` (``make handoff``, one folder for each revision and level). One layout
+serves two speed grades of ``clk``, 1.0 GHz and 1.1 GHz; the functional constraints come once for
+each (``LEVEL_func_1000mhz.sdc``, ``LEVEL_func_1100mhz.sdc``), the shift constraints once
+(``LEVEL_shift.sdc``). The
+figures below come from run release_6 of the base revision unless a revision or grade is named. Every
 figure that rests on the memories' typical-only views (with a 10% derate) or on a partition's
 abstract is an estimate; the flat timing run of the same build confirms the timing ones.
 
@@ -54,7 +57,9 @@ edge, ``val_`` on the north, ``res_`` on the south and ``kvf_o_`` on the east.
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to it. Each partition has its own
+``clk`` runs at 1.0 GHz or, in the faster grade, 1.1 GHz, and ``pclk`` at 100 MHz, asynchronous to
+it. The grades share the layout, the uncertainty (30 ps setup, 8 ps hold) and every port budget as
+an absolute delay. Each partition has its own
 tree from its ``clk`` pin, built with SLVT buffers, and its views give that insertion delay. The
 top builds its tree to the partitions' clock pins and its own flops and balances it against the
 views, so the partitions' registers lie within 30 ps of the top's.
@@ -67,16 +72,16 @@ views, so the partitions' registers lie within 30 ps of the top's.
      - Value
      - Where
    * - insertion delay of ``avu_slice``, ``avu_sched``
-     - 194.1 ps, 211.8 ps
+     - 179.3 ps, 207.3 ps
      - their sign-off runs
    * - mean ``clk`` latency at the top's registers
-     - 407.1 ps
+     - 412.8 ps
      - top sign-off run
    * - partitions' registers against the top's
-     - 5.2 to 7.3 ps early (SS), 0.9 to 5.4 ps early (FF)
-     - flat run (``make check-clock``)
+     - 11.0 to 18.8 ps early (SS), 10.3 to 20.8 ps early (FF)
+     - flat run (``make check-clock-1100mhz``; the same at 1.0 GHz)
    * - skew between registers on one path
-     - 18.5 ps (SS), 20.1 ps (FF), limit 40 ps
+     - 27.5 ps (SS), 33.7 ps (FF), limit 40 ps
      - flat run
 
 Port budgets
@@ -112,8 +117,9 @@ output. The minimum delay is 0 ps on every port.
      - 400 (hold only)
      - 400 (hold only)
 
-In ``shift`` every port has 4,000 ps on a 10 ns period. The partitions give 550 ps of each
-period to the outside and 450 ps inside, with the same driver and load. The written SDC of each
+In ``shift`` every port has 4,000 ps on a 10 ns period. The partitions give 550 ps to the outside
+at both grades, which leaves 450 ps inside at 1.0 GHz and 359 ps at 1.1 GHz, with the same driver
+and load. The written SDC of each
 mode in the hand-off folders has the reference register of each budget resolved on the routed
 tree. The through-bus is two register stages on ``clk`` with no logic and no reset.
 
@@ -130,23 +136,25 @@ repeating them. M6 and M7 straps reach the partitions' M5 supply pins. The stati
    :widths: 40 30 30
 
    * - Level
-     - Worst drop (run release_5)
-     - Power at TT
+     - Worst drop, 1.0 / 1.1 GHz (run release_6)
+     - Power at TT, 1.0 / 1.1 GHz
    * - ``avu_slice``
-     - 0.32%
-     - 45.8 mW
+     - 0.21% / 0.23%
+     - 45.7 / 50.2 mW
    * - ``avu_sched``
-     - 0.15%
-     - 63.9 mW
+     - 0.16% / 0.18%
+     - 63.8 / 70.0 mW
    * - ``avu`` (bumps to partition pins and its cells)
-     - 1.71%
-     - 270.4 mW in all
+     - 1.711% / 1.879%
+     - 270.0 / 296.4 mW in all
    * - top and worst partition, summed
-     - 2.04% (VDD), 1.95% (VSS)
+     - VDD 1.888% / 2.073%, VSS 1.852% / 2.033%
      - 
 
-The memories' power (4 mW per 256x128 and 1.5 mW per 128x64 at full rate) comes from the
-requirements, not from a characterized view, so the drop figures are estimates.
+The memories' power (4 mW per 256x128 and 1.5 mW per 128x64 at full rate at 1.0 GHz, 4.4 mW and
+1.65 mW at 1.1 GHz) comes from the requirements, not from a characterized view, so the drop figures
+are estimates. At 1.1 GHz the top counts each partition at the power of its own 1.1 GHz sign-off
+run.
 
 Scan
 ----
@@ -183,10 +191,11 @@ written, and a 16-bit count of skipped pair-tiles is readable at APB offset ``0x
 changes. In the ECO revision ``val_ready`` can stay low while the walk reads the macro being
 loaded (Interface, section Values), ``ID`` reads 0x41565502 instead of 0x41565501, and the
 partitions' clock trees, pins and outlines are those of the base revision. The ECO revision's
-figures come from the same run (release_5): ``avu_sched`` setup +111.8 ps and hold +8.3 ps;
-``avu`` setup +61.9 ps and hold +5.8 ps, 26,156 placed cells and 1.715% IR drop (2.039% summed
-with the worst partition on VDD). On the flat ECO design the setup slack is +45.5 ps, hold
-+5.9 ps at FF, the skew 24.3 ps at SS and 20.1 ps at FF, and the partitions' registers lie 5.6 to
-7.7 ps before the top's at SS. The top's chains 24 and 25 grow to 336 and 80 flops, and chain 16
-to 1,197; the scheduler's chain 0 to 985. Its scheduler views replace the base's in the ECO top,
+figures come from the same run (release_6). At 1.0 GHz: ``avu_sched`` setup +150.6 ps and
+``avu`` setup +96.3 ps; at 1.1 GHz +59.6 ps and +5.3 ps; hold +5.7 ps and +8.5 ps at both grades;
+the top has 27,313 placed cells and 1.712% IR drop at 1.0 GHz, 1.880% at 1.1 GHz (2.074% summed
+with the worst partition on VDD). On the flat ECO design the setup slack is +96.7 ps at 1.0 GHz and
++5.7 ps at 1.1 GHz, hold +8.5 ps at FF, the skew 27.6 ps at SS and 34.7 ps at FF, and the
+partitions' registers lie 10.4 to 20.8 ps before the top's. The top's chains 24 and 25 grow to 334
+and 80 flops, and chain 16 to 1,197; the scheduler's chains reach 985. Its scheduler views replace the base's in the ECO top,
 and the slice's views are the base revision's.

@@ -33,25 +33,25 @@ their RTL, with no parameter override.
      - ``rtl/top/``
      - APB registers, clock-domain crossing, ingress, operand distribution, drain, BF16
        scaling, through-bus
-     - 14,317 / 25,628
+     - 14,578 / 26,274
    * - ``avu_sched``
      - ``u_sched``
      - ``rtl/sched/``
      - bitmap builder, pairing, tile walker, probability buffer, row-scale tables, drain
        sequencing
-     - 25,521 / 29,997
+     - 24,946 / 29,307
    * - ``avu_slice``
      - ``u_slice0`` to ``u_slice3``
      - ``rtl/slice/``
      - value store, MAC array, local accumulators, read-modify-write engine, drain port
-     - 15,070 / 18,102 each
+     - 15,602 / 18,482 each
 
 Slice ``s`` owns head-dimension columns 16s to 16s+15. The planned sizes are the counts
-measured in run release_4, synthesized and placed (fill, decap and tap cells aside). The
+measured in run release_6, synthesized and placed for 909 ps (fill, decap and tap cells aside). The
 requirements' estimates (Requirements, section Size) were 24,000 cells a slice, 18,000 for the
 scheduler and 11,000 for the top, 125,000 placed in all. With ``MAC_ROWS`` at 2, the top of its
 accepted range, the slice stays below its estimate and the scheduler above it, so the function
-is kept and the sizes follow the measurement: 54,908 unique cells synthesized and 128,033
+is kept and the sizes follow the measurement: 55,126 unique cells synthesized and 129,509
 placed. The top's placed count includes its clock tree, scan and repair buffers. The
 shared wrappers (``avu_sync2``, ``avu_reset_sync``, ``avu_clock_gate``, ``avu_sram_256x128``,
 ``avu_rf_128x64``) are in ``rtl/common/``, and the package ``avu_pkg`` holds the sizes below.
@@ -842,18 +842,18 @@ from this point on.
    * - ``avu_slice``
      - 141.696 x 135.000
      - 141.696 x 134.460
-     - 45.56% (target 46%)
-     - 18,102
+     - 45.77% (target 46%)
+     - 18,482
    * - ``avu_sched``
      - 120.528 x 282.960
      - 120.528 x 282.420
-     - 48.14% (target 48%)
-     - 29,997
+     - 48.08% (target 48%)
+     - 29,307
    * - ``avu``
      - 450.576 x 305.640
      - 450.576 x 305.100
      - not a target
-     - 28,776 of its own
+     - 26,274 of its own
 
 The partitions sit at (11.664, 10.800) for ``u_sched``, (143.856, 158.760) and (297.216,
 158.760) for ``u_slice0`` and ``u_slice1``, and (143.856, 11.880) and (297.216, 11.880),
@@ -905,7 +905,7 @@ Two changes are applied after netlist freeze, as scripts on the routed databases
 (Requirements, section ECOs after netlist freeze). Clock trees and existing placement are
 frozen, and new flops join existing clock leaves and scan chains. At most 1% of a level's cells
 may move, counted from the placed cells of the routed base in the table of section Levels and
-names: 181 of 18,102 in a slice, 300 of 29,997 in ``u_sched`` and 256 of 25,628 in the top.
+names: 184 of 18,482 in a slice, 293 of 29,307 in ``u_sched`` and 262 of 26,274 in the top.
 Neither change touches the slice.
 
 The base revision is the frozen RTL and the layouts built from it. The ECO revision carries
@@ -1235,7 +1235,7 @@ top for the first change, so it cannot hold the 560 cells of the north strip. Th
 the free area of the north strip (about 295 x 11.6 um above the north slices) next to the value
 register. That area is measured on the routed base before the change is placed and recorded
 with run eco_1. Any existing cell that must move to make room counts against the top's limit of
-256 cells.
+262 cells (256 on release 1.0's layout).
 
 All new flops are scan flops on ``clk``, except the opcode flop, which is on ``pclk``, and the
 RTL gates none of them. A new flop is connected to the clock leaf of the nearest existing flop
@@ -1298,7 +1298,7 @@ group's pair-tiles. The checks added for the ECO revision are:
 * ``ID`` read as ``0x41565502`` in ``+test=apb``.
 
 The ECO layout run eco_1 reports the cells moved at each changed level against the limits
-above. Its sign-off, with ``make check-floorplan`` and ``make scan-shift`` on its layouts,
+above; run eco_1100mhz_1 does so on the layouts for 909 ps. Its sign-off, with ``make check-floorplan`` and ``make scan-shift`` on its layouts,
 checks the chains and the timing of the new top path.
 
 ``+test=random`` offers value rows with idle cycles, so in the ECO revision its value writes

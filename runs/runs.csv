@@ -30,3 +30,12 @@ release_5,avu_sched,6_final,117.3,0.0,8.3,0,0,,"make signoff at 825758b: SIGNOFF
 release_5,avu,6_final,103.3,0.0,5.8,0,0,,"make signoff at 825758b: SIGNOFF PASS, every own check passes; release bars pass"
 release_5,avu_sched_eco,6_final,111.8,0.0,8.3,0,0,,"ECO revision in the same make signoff: 116 cells added, 6 removed, 184 resized, 28 moved; SIGNOFF PASS; release bars pass"
 release_5,avu_eco,6_final,61.9,0.0,5.8,0,0,,"ECO revision in the same make signoff: 1,644 cells added, 1,116 removed, 590 resized, 125 moved; SIGNOFF PASS, own checks pass; release bars pass"
+grade_1100mhz_1,avu_slice,6_final,-44.9,-1.696,,,,,"release_5's layouts timed at 909 ps: u_mac.local_sum (ripple accumulate synthesized for 1,000 ps), u_mac.product, u_writeback.file_write_data"
+grade_1100mhz_1,avu_eco,6_final,-29.1,-0.086,,,,,"release_5's ECO top at 909 ps: val_valid to vw_valid and in_ready, val_data to vw_data; base top +12.3, schedulers +26.3 and +20.8"
+top_inputs_1100mhz_1,avu,6_final,9.2,0.0,4.8,,0,,"flow's figures: routed repair on the extracted design, then 254 hold cells swapped for smaller ones and 5 taken out; from -13.8 ps"
+eco_1100mhz_1,avu_eco,6_final,5.3,0.0,8.5,,,,"ECO stage on the 909 ps base with a routed repair: 2,108 cells added, 1,069 removed, 90 moved; at 1.0 GHz +96.3"
+release_6,avu_slice,6_final,29.9,0.0,10.2,,0,,"make signoff at c5d8ce1: SIGNOFF PASS at 1.0 GHz (+120.9) and 1.1 GHz (the figures here)"
+release_6,avu_sched,6_final,67.2,0.0,9.6,,0,,"make signoff at c5d8ce1: SIGNOFF PASS at 1.0 GHz (+158.2) and 1.1 GHz"
+release_6,avu,6_final,17.4,0.0,7.7,,0,,"make signoff at c5d8ce1: SIGNOFF PASS at 1.0 GHz (+108.4) and 1.1 GHz; every own check passes at both grades"
+release_6,avu_sched_eco,6_final,59.6,0.0,5.7,,0,,"ECO revision in the same make signoff: 109 cells added, 5 removed, 68 moved; SIGNOFF PASS at 1.0 GHz (+150.6) and 1.1 GHz"
+release_6,avu_eco,6_final,5.3,0.0,8.5,,0,,"ECO revision in the same make signoff: 2,108 added, 1,069 removed, 90 moved; SIGNOFF PASS at 1.0 GHz (+96.3) and 1.1 GHz; own checks pass"

@@ -7,7 +7,7 @@ scheduler met 909 ps, and the top missed on one class of paths only: from the va
 (550 ps of the period outside), the least of any link. The figures below are the layout flow's own
 (its 5_route and 6_final reports, SS and FF loaded together, extracted parasitics), on the layouts
 of this run's working tree; the sign-off figures of the layout that stands are in run
-release_1100mhz_1.
+release_6.
 
 The path before the change
 --------------------------
