@@ -8,7 +8,8 @@ before its top, whose levels check and power read the partition's run of the sam
 project's own checks and their bad cases, then laid the ECO revision onto the base's routed
 databases, ran the sign-off command on its two changed levels at both grades, proved its netlists,
 ran its testbench and its own checks, and wrote the hand-off views. It took 2 hours 40 minutes (layout of the
-three base levels about 4 minutes). ``make release`` was not run on this build.
+three base levels about 4 minutes). ``make release SIGNOFF_JOBS=12`` then ran on the same build
+(see Release bars below, 2 hours 5 minutes).
 
 The base layouts of this run are the same, to the DEF, as those of the working tree that runs
 top_inputs_1100mhz_1 and eco_1100mhz_1 timed (compared by checksum of the routed DEFs without their
@@ -54,6 +55,32 @@ Verdicts
    pass check-ir-1100mhz            pass check-ir-eco-1100mhz
    pass flat-timing-bad             pass handoff
    pass check-clock-bad             
+
+Release bars
+------------
+
+``make release SIGNOFF_JOBS=12`` in the same clean clone and build, after ``make signoff``: one
+``signoff run --release`` at a time, on each of the ten configurations, each into its own folder
+under ``build/signoff/release/``. Every one gave SIGNOFF PASS, and its record check (the figures of
+this run against those that ``make signoff`` wrote to ``runs/signoff.csv``) passed in full:
+
+.. code-block:: text
+
+   avu_slice:             SIGNOFF PASS, 29 passed (record 24 of 24); not applicable: frozen, antenna, rebuilt, levels, faults
+   avu_slice_1100mhz:     SIGNOFF PASS, 29 passed (record 24 of 24); not applicable: frozen, antenna, rebuilt, levels, faults
+   avu_sched:             SIGNOFF PASS, 29 passed (record 24 of 24); not applicable: frozen, antenna, rebuilt, levels, faults
+   avu_sched_1100mhz:     SIGNOFF PASS, 29 passed (record 24 of 24); not applicable: frozen, antenna, rebuilt, levels, faults
+   avu:                   SIGNOFF PASS, 30 passed (record 26 of 26); not applicable: frozen, antenna, rebuilt, faults
+   avu_1100mhz:           SIGNOFF PASS, 30 passed (record 26 of 26); not applicable: frozen, antenna, rebuilt, faults
+   avu_sched_eco:         SIGNOFF PASS, 30 passed (record 29 of 29); not applicable: antenna, rebuilt, levels, faults
+   avu_sched_eco_1100mhz: SIGNOFF PASS, 30 passed (record 29 of 29); not applicable: antenna, rebuilt, levels, faults
+   avu_eco:               SIGNOFF PASS, 31 passed (record 31 of 31); not applicable: antenna, rebuilt, faults
+   avu_eco_1100mhz:       SIGNOFF PASS, 31 passed (record 31 of 31); not applicable: antenna, rebuilt, faults
+
+``build/signoff/release.txt`` lists ``pass`` for all ten. The sign-off command's design-rule deck
+runs on a drawn sample of each die's 10 um windows, a fifth of them: 42 of 210 in the slice, 76 of
+377 in the scheduler, 286 of 1,426 at the top. The release runs drew the same windows as the
+sign-off runs, so the other four fifths of each layout were not checked by this run.
 
 Figures
 -------

@@ -11,15 +11,15 @@ One layout serves two speed grades of `clk`, 1.0 GHz and 1.1 GHz.
 
 ![The routed top laid out for 909 ps: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_6)](runs/avu_final.png)
 
-**Release 1.1 is signed off at both speed grades, in both revisions:** one `make signoff` from a
-clean checkout of commit c5d8ce1 (run release_6) laid every level out once, for 909 ps, and gave
-SIGNOFF PASS at all ten configurations: `avu_slice`, `avu_sched`, `avu`, `avu_sched_eco` and
-`avu_eco` at 1.0 GHz, and each of them at 1.1 GHz (`_1100mhz`), on the same layouts, with every
-project check passing at both grades. Nothing stands in `signoff/pending`. `make release`
-(`signoff run --release` on the ten configurations) has not yet been run on this build, so
-release 1.1's release bars are open (see Status). No RTL changed: the faster grade came from
-synthesis against 909 ps and from the top's routing stage (runs grade_1100mhz_1,
-top_inputs_1100mhz_1, eco_1100mhz_1).
+**Release 1.1 is signed off and released at both speed grades, in both revisions:** one
+`make signoff` from a clean checkout of commit c5d8ce1 (run release_6) laid every level out once,
+for 909 ps, and gave SIGNOFF PASS at all ten configurations: `avu_slice`, `avu_sched`, `avu`,
+`avu_sched_eco` and `avu_eco` at 1.0 GHz, and each of them at 1.1 GHz (`_1100mhz`), on the same
+layouts, with every project check passing at both grades. `make release` on that build
+(`signoff run --release` on the ten configurations, part of run release_6) then gave SIGNOFF PASS
+at all ten, with each level's figures equal to its recorded ones. Nothing stands in
+`signoff/pending`. No RTL changed: the faster grade came from synthesis against 909 ps and from
+the top's routing stage (runs grade_1100mhz_1, top_inputs_1100mhz_1, eco_1100mhz_1).
 
 **Release 1.0** is commit e7b4571 (run release_5, 1.0 GHz only, both revisions). To rebuild it,
 check that commit out into a clean folder with an empty `build/` and run
@@ -61,8 +61,8 @@ at TT), and so does the IR drop.
 ## Status
 
 All figures above come from run release_6, one `make signoff` from a clean checkout of commit
-c5d8ce1; `runs/release_6.rst` gives each configuration's figures and the own checks on both
-revisions at both grades. `runs/grade_1100mhz_1.rst` sorts release 1.0's failing paths at 909 ps
+c5d8ce1, and `make release` on its build; `runs/release_6.rst` gives each configuration's figures,
+the release bars' verdicts and the own checks on both revisions at both grades. `runs/grade_1100mhz_1.rst` sorts release 1.0's failing paths at 909 ps
 by class, `runs/top_inputs_1100mhz_1.rst` gives the seven attempts on the top's value inputs, and
 `runs/eco_1100mhz_1.rst` the ECO revision on the new base.
 
@@ -84,7 +84,8 @@ Closed:
   its layout stages on the routed base laid out for 909 ps, its equivalence proofs with a bad
   case, and the start-up gain (`make startup-gain`).
 - Whole sign-off of both revisions at both grades from one clean `make signoff` (run release_6):
-  SIGNOFF PASS at all ten configurations, with nothing pending.
+  SIGNOFF PASS at all ten configurations, with nothing pending; then `make release` on the same
+  build: SIGNOFF PASS with `--release` at all ten (the record check passing at each).
 - Own checks on both revisions, each with a bad case that it fails (run with the base revision):
   flat timing at SS and FF in both modes, with the top's port budgets counted from its own
   registers, clock skew and insertion, and the IR sum, each at both grades (the IR sum from each
@@ -97,8 +98,6 @@ Closed:
 
 Open, and weaknesses listed rather than mended:
 
-- `make release` (the release bars on the ten configurations) has not been run for release 1.1;
-  until it passes, release 1.1 is signed off but not released.
 - At 1.1 GHz the narrowest paths are the top's value inputs: +17.4 ps in the base top and
   +5.3 ps in the ECO top, where the held row's load enable puts a multiplexer on each; they
   carry the delay cells that hold at FF needs (runs top_inputs_1100mhz_1 and eco_1100mhz_1).
@@ -115,6 +114,9 @@ Open, and weaknesses listed rather than mended:
   first cycle of a reset, when its one reader, the walker, is in reset on the same synchronized
   reset. The 9-cycle mask-to-read rule is checked only by an assertion in `avu_sched`, which the
   mutant runs leave out; its start is not visible at any port.
+- The sign-off command's design-rule deck runs on a drawn fifth of each die's 10 um windows (42
+  of 210 in the slice, 76 of 377 in the scheduler, 286 of 1,426 at the top); the release runs drew
+  the same windows as the sign-off runs.
 - The sign-off command's SS and FF parasitics are one extraction (its note: one set of RC rules
   serves the slow and the fast corner).
 - Many of the top's cells are buffers on nets into and over the partitions, which carry the
