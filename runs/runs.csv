@@ -39,3 +39,8 @@ release_6,avu_sched,6_final,67.2,0.0,9.6,,0,,"make signoff at c5d8ce1: SIGNOFF P
 release_6,avu,6_final,17.4,0.0,7.7,,0,,"make signoff at c5d8ce1: SIGNOFF PASS at 1.0 GHz (+108.4) and 1.1 GHz; every own check passes at both grades"
 release_6,avu_sched_eco,6_final,59.6,0.0,5.7,,0,,"ECO revision in the same make signoff: 109 cells added, 5 removed, 68 moved; SIGNOFF PASS at 1.0 GHz (+150.6) and 1.1 GHz"
 release_6,avu_eco,6_final,5.3,0.0,8.5,,0,,"ECO revision in the same make signoff: 2,108 added, 1,069 removed, 90 moved; SIGNOFF PASS at 1.0 GHz (+96.3) and 1.1 GHz; own checks pass"
+drc_review_1,avu_slice,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on the release_6 layout: no judged marker"
+drc_review_1,avu_sched,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on the release_6 layout: no judged marker"
+drc_review_1,avu,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on the release_6 layout: no judged marker"
+drc_review_1,avu_sched_eco,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on the release_6 layout: no judged marker"
+drc_review_1,avu_eco,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on the release_6 layout: no judged marker"

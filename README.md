@@ -62,8 +62,9 @@ at TT), and so does the IR drop.
 
 All figures above come from run release_6, one `make signoff` from a clean checkout of commit
 c5d8ce1, and `make release` on its build; `runs/release_6.rst` gives each configuration's figures,
-the release bars' verdicts and the own checks on both revisions at both grades. `runs/grade_1100mhz_1.rst` sorts release 1.0's failing paths at 909 ps
-by class, `runs/top_inputs_1100mhz_1.rst` gives the seven attempts on the top's value inputs, and
+the release bars' verdicts and the own checks on both revisions at both grades, and
+`runs/drc_review_1.rst` three further window draws of the design-rule deck on the same layouts.
+`runs/grade_1100mhz_1.rst` sorts release 1.0's failing paths at 909 ps by class, `runs/top_inputs_1100mhz_1.rst` gives the seven attempts on the top's value inputs, and
 `runs/eco_1100mhz_1.rst` the ECO revision on the new base.
 
 Closed:
@@ -116,7 +117,9 @@ Open, and weaknesses listed rather than mended:
   mutant runs leave out; its start is not visible at any port.
 - The sign-off command's design-rule deck runs on a drawn fifth of each die's 10 um windows (42
   of 210 in the slice, 76 of 377 in the scheduler, 286 of 1,426 at the top); the release runs drew
-  the same windows as the sign-off runs.
+  the same windows as the sign-off runs. Three further draws (`--seed` 1 to 3) on each of the five
+  layouts passed too (run drc_review_1); their overlap was not counted, so at most four fifths of
+  each die's windows were checked, and the rest by no run.
 - The sign-off command's SS and FF parasitics are one extraction (its note: one set of RC rules
   serves the slow and the fast corner).
 - Many of the top's cells are buffers on nets into and over the partitions, which carry the
