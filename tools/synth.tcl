@@ -64,6 +64,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# so do the tie cells of the revision byte, which a metal-only change reconnects
+set ties [get_cells -hierarchical -filter {ref_name =~ TIE*}]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 # constraints of the functional mode
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 read_sdc constraints/$level.drivers.sdc
