@@ -267,18 +267,19 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
    input  logic        acknowledge,
    input  logic        clk_busy,
    input  logic        clk_in_reset,
-@@ -35,8 +36,9 @@
+@@ -35,9 +36,10 @@
    localparam logic [9:0] TILES = 10'd6;
    localparam logic [9:0] GROUPS_DONE = 10'd7;
    localparam logic [9:0] ID = 10'd8;
 +  localparam logic [9:0] SKIPPED = 10'd9;
  
--  localparam logic [31:0] ID_VALUE = 32'h4156_5501;
-+  localparam logic [31:0] ID_VALUE = 32'h4156_5502;
+   localparam logic [23:0] ID_PRODUCT = 24'h415655;
+-  localparam logic [7:0]  ID_REVISION = 8'h01;
++  localparam logic [7:0]  ID_REVISION = 8'h02;
  
-   // status from the clk domain
-   logic acknowledge_sync;
-@@ -112,7 +114,7 @@
+   // revision byte of ID
+   logic [7:0] revision;
+@@ -124,7 +126,7 @@
            error = pwrite & busy;
            read_value = {24'd0, last_group};
          end
@@ -287,7 +288,7 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
            error = pwrite | reset_sync;
            counter_read = ~pwrite & ~reset_sync;
          end
-@@ -156,6 +158,7 @@
+@@ -168,6 +170,7 @@
        request <= 1'b0;
        request_read <= 1'b0;
        request_groups <= 1'b0;
@@ -295,7 +296,7 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
        thresh <= '0;
        causal <= 1'b0;
        qbase <= '0;
-@@ -205,6 +208,7 @@
+@@ -217,6 +220,7 @@
          request <= 1'b1;
          request_read <= 1'b1;
          request_groups <= counter_groups;

@@ -1,5 +1,6 @@
 BENCH_RTL = rtl/avu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/sched/*.sv) $(wildcard rtl/top/*.sv)
-BENCH_MODELS = models/fakeram_256x128.v models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v
+BENCH_MODELS = models/fakeram_256x128.v models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v \
+  models/TIEHIx1_ASAP7_75t_R.v models/TIELOx1_ASAP7_75t_R.v
 BENCH_SOURCES = tb/avu_model_pkg.sv tb/avu_tb.sv
 BENCH_THREADS = 2
 BENCH_DIR = build/tb

@@ -36,7 +36,19 @@ module avu_apb (
   localparam logic [9:0] GROUPS_DONE = 10'd7;
   localparam logic [9:0] ID = 10'd8;
 
-  localparam logic [31:0] ID_VALUE = 32'h4156_5501;
+  localparam logic [23:0] ID_PRODUCT = 24'h415655;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
+
+  // revision byte of ID
+  logic [7:0] revision;
+
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    avu_tie #(
+      .VALUE(ID_REVISION[index])
+    ) u_tie (
+      .y(revision[index])
+    );
+  end
 
   // status from the clk domain
   logic acknowledge_sync;
@@ -118,7 +130,7 @@ module avu_apb (
         end
         ID: begin
           error = pwrite;
-          read_value = ID_VALUE;
+          read_value = {ID_PRODUCT, revision};
         end
         default: begin
           error = 1'b1;
