@@ -1,7 +1,7 @@
 LAYOUT_LEVELS = avu_slice avu_sched avu
-# the ECO stage's scripts are prerequisites of the ECO revision's stages only, and the hold-cell trim of the
-# top's routing stage only
-LAYOUT_LIBRARY = $(filter-out flow/lib/eco.tcl flow/lib/eco_stage.tcl flow/lib/trim_hold.tcl,$(wildcard flow/lib/*.tcl)) \
+# the ECO and metal stages' scripts are prerequisites of those revisions' stages only, and the hold-cell trim of
+# the top's routing stage only
+LAYOUT_LIBRARY = $(filter-out flow/lib/eco.tcl flow/lib/eco_stage.tcl flow/lib/trim_hold.tcl flow/lib/metal.tcl,$(wildcard flow/lib/*.tcl)) \
   tools/layout_hooks.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
@@ -96,10 +96,13 @@ check-floorplan-bad: $(CHECK_BAD_CASE) scripts/check_floorplan.tcl
 	@mkdir -p build/layout
 	@if LEVEL=avu_slice DEF=$(CHECK_BAD_CASE) $(LAYOUT) scripts/check_floorplan.tcl > build/layout/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan passed the bad case $(CHECK_BAD_CASE)"; exit 1; fi
-	@for fault in utilization orientation pin_side keep_out chain_domain chain_end routing_layer; do \
+	@for fault in utilization orientation pin_side keep_out chain_domain chain_end routing_layer \
+	    spare_cells spare_distance spare_ties spare_clock; do \
 	  grep -q "^fail $$fault" build/layout/check_floorplan_bad.log || { echo "bad case: fault $$fault not found"; exit 1; }; \
 	done
 	@grep -q "^fail routing_layer: .*first_q M6" build/layout/check_floorplan_bad.log || { echo "bad case: the wire on M6 was not found"; exit 1; }
+	@grep -q "^fail spare_clock: .*grid_spare_0_0_SDFHx1 from cell u_gate.u_icg" build/layout/check_floorplan_bad.log \
+	  || { echo "bad case: the spare flop behind a clock gate was not found"; exit 1; }
 	@echo "check-floorplan fails the bad case, as it must"
 
 # the top's bad case needs the partitions' LEFs, so it runs with the full build only: u_slice1 stands 6 um

@@ -468,6 +468,125 @@ result [expr {[llength $domain_faults] == 0}] chain_domain "one clock a chain [l
 result [expr {[llength $end_faults] == 0}] chain_end "no chain ends on $SCAN_NO_END_PATTERN [lrange $end_faults 0 4]"
 result [expr {$enable_faults == 0}] scan_enable "$enable_faults scan flops not enabled from $SCAN_ENABLE"
 
+# spare clusters: every cluster holds the recipe, every logic cell has one within reach, spare inputs are
+# tied, and each spare flop is clocked from a clock port through buffers and inverters alone
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list none ""]
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [list port [$driver getName]]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return [list cell "[$inst getName] ([[$inst getMaster] getName])"]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none ""]
+}
+
+if {[info exists SPARE_RECIPE]} {
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^grid_spare_(\d+)_} [$inst getName]  -> index]} {
+      dict lappend clusters $index $inst
+    }
+  }
+  set recipe_faults {}
+  set tie_faults {}
+  set clock_faults {}
+  set centres {}
+  set spare_area 0.0
+  set kinds [dict create]
+  dict for {index members} $clusters {
+    set counts [dict create]
+    set sx 0.0
+    set sy 0.0
+    set low ""
+    foreach inst $members {
+      set master [$inst getMaster]
+      dict incr counts [$master getName]
+      dict incr kinds [$master getName]
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+      if {[string match TIELO* [$master getName]]} {
+        set low [[$inst findITerm L] getNet]
+      }
+    }
+    lappend centres [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+    dict for {master count} $SPARE_RECIPE {
+      if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
+        lappend recipe_faults "cluster $index $master"
+      }
+    }
+    foreach inst $members {
+      foreach term [$inst getITerms] {
+        set pin [[$term getMTerm] getName]
+        if {![$term isInputSignal] || $pin in {CLK SI SE}} {
+          continue
+        }
+        if {$low eq "" || [$term getNet] ne $low} {
+          lappend tie_faults "[$inst getName]/$pin"
+        }
+      }
+      if {[[$inst getMaster] isSequential]} {
+        lassign [clock_source [$inst findITerm CLK]] kind item
+        if {$kind ne "port" || $item ni $SPARE_CLOCKS} {
+          lappend clock_faults "[$inst getName] from $kind $item"
+        }
+      }
+    }
+  }
+
+  set far {}
+  set farthest 0.0
+  set reach [expr {$SPARE_REACH * $dbu}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_filler $master] || [$master getType] eq "CORE_WELLTAP"
+        || [string match grid_spare_* [$inst getName]] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest -1
+    foreach centre $centres {
+      lassign $centre cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest < 0 || $nearest > $reach} {
+      lappend far [$inst getName]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+    }
+  }
+
+  set counts {}
+  dict for {master count} $kinds {
+    lappend counts "[string map {_ASAP7_75t_R ""} $master] $count"
+  }
+  result [expr {[dict size $clusters] > 0 && [llength $recipe_faults] == 0}] spare_cells \
+    [format "%d clusters, %.1f um2 (%.2f %% of the cell area), [join $counts {, }] [lrange $recipe_faults 0 4]" \
+      [dict size $clusters] $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]]
+  result [expr {[llength $centres] > 0 && [llength $far] == 0}] spare_distance \
+    "farthest logic cell [microns $farthest] um from a cluster, at most $SPARE_REACH um: [llength $far] beyond [lrange $far 0 4]"
+  result [expr {[dict size $clusters] > 0 && [llength $tie_faults] == 0}] spare_ties \
+    "spare inputs on their cluster's tie-low cell, [llength $tie_faults] not [lrange $tie_faults 0 4]"
+  result [expr {[dict size $clusters] > 0 && [llength $clock_faults] == 0}] spare_clock \
+    "spare flops clocked from $SPARE_CLOCKS through buffers and inverters only, [llength $clock_faults] not [lrange $clock_faults 0 4]"
+}
+
 puts "check-floorplan $DESIGN_NAME $stage: $failures failed"
 if {$failures} {
   exit 1

@@ -2,6 +2,7 @@ source flow/avu/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/spare_grid.tcl
 source flow/lib/spares.tcl
 source flow/lib/regions.tcl
 
@@ -11,6 +12,8 @@ if {$::env(STAGE) eq "gpl"} {
 
   global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
+  add_spare_grid $SPARE_PITCH $SPARE_REACH $SPARE_RECIPE $SPARE_CLOCKS $MACRO_HALO
+
   set lengths [feed_lengths $SCAN_FEEDS $BLOCK_ROOT $PARTITION_STAGE]
   stitch_joined_chains $SCAN_CHAINS $SCAN_FEEDS $lengths $SCAN_ENABLE $SCAN_MAX_LENGTH $SCAN_RESERVE $SCAN_NO_END_PATTERN \
     BUFx2_ASAP7_75t_R
@@ -18,6 +21,7 @@ if {$::env(STAGE) eq "gpl"} {
   foreach site $LATE_CHANGE_SITES {
     add_spare_cells $site $SPARE_CELLS
   }
+  hold_spare_flops
   connect_supplies
   report_stage 3_gpl
   save_stage 3_gpl

@@ -2,6 +2,7 @@ source flow/avu_sched/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/spare_grid.tcl
 source flow/lib/spares.tcl
 
 if {$::env(STAGE) eq "gpl"} {
@@ -46,10 +47,13 @@ if {$::env(STAGE) eq "gpl"} {
     odb::dbBlockage_destroy $blockage
   }
 
+  add_spare_grid $SPARE_PITCH $SPARE_REACH $SPARE_RECIPE $SPARE_CLOCKS $MACRO_HALO
+
   stitch_scan_chains $SCAN_CHAINS $SCAN_ENABLE $SCAN_MAX_LENGTH $SCAN_NO_END_PATTERN BUFx2_ASAP7_75t_R
   foreach site $LATE_CHANGE_SITES {
     add_spare_cells $site $SPARE_CELLS
   }
+  hold_spare_flops
   connect_supplies
   report_stage 3_gpl
   save_stage 3_gpl

@@ -67,6 +67,16 @@ set SCAN_ENABLE scan_en
 set SCAN_MAX_LENGTH 1200
 set SCAN_NO_END_PATTERN *sync*stage1*
 
+# spare clusters on a grid, each within reach of every cell it may patch
+set SPARE_PITCH 36
+set SPARE_REACH 40
+set SPARE_CLOCKS {clk}
+set SPARE_RECIPE {
+  SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 1
+}
+
 set PLACE_DENSITY 0.62
 set MAX_FANOUT 24
 

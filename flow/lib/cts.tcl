@@ -39,8 +39,16 @@ foreach buffer [get_cells port_buffer*] {
   set_dont_touch $buffer
 }
 
+# a dont_touch flop would stop the tree builder, so the spare flops are free while it runs
+set spare_flops [get_cells -quiet grid_spare_*SDFH*]
+if {[llength $spare_flops]} {
+  unset_dont_touch $spare_flops
+}
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER -max_skew $CLOCK_MAX_SKEW
 report_cts
+if {[llength $spare_flops]} {
+  set_dont_touch $spare_flops
+}
 
 # the constraints are read again so that the port budgets count from the mean clock arrival
 set ::clock_tree_built 1

@@ -399,3 +399,121 @@ proc buffer_port_gates {clock_ports buffer_master} {
   puts "eco: $moved gate inputs moved behind port buffers, $inserted port buffers added"
   return [expr {$moved + $inserted}]
 }
+
+# The grid spares of the routed base, each with its master, place and the nets of its pins other than the
+# scan links, which the scan structure holds: its cluster's tie-low net, or the clock origin of a flop.
+proc write_grid_spares {file_name} {
+  set records {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match grid_spare_* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach term [$inst getITerms] {
+      set pin [[$term getMTerm] getName]
+      set net [$term getNet]
+      if {$pin in {SI SE QN} || [[$term getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend pins [list $pin open ""]
+      } elseif {$pin eq "CLK"} {
+        lappend pins [list $pin clock [clock_origin $term]]
+      } else {
+        lappend pins [list $pin net [$net getName]]
+      }
+    }
+    lappend records [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  set file [open $file_name w]
+  foreach record $records {
+    puts $file $record
+  }
+  close $file
+  puts "eco: [llength $records] grid spares written to $file_name"
+}
+
+proc read_records {file_name} {
+  set file [open $file_name]
+  set records [split [string trim [read $file]] \n]
+  close $file
+  return $records
+}
+
+# the grid spares join a synthesized netlist as they stand in the routed base, so that the routed design
+# keeps them; their scan links come with the scan structure
+proc add_grid_spares {file_name} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set added 0
+  foreach record [read_records $file_name] {
+    lassign $record name master location orient pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach item $pins {
+      lassign $item pin kind value
+      if {$kind eq "open"} {
+        continue
+      } elseif {$kind eq "clock"} {
+        set net [port_net $value]
+      } else {
+        set net [$block findNet $value]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block $value]
+        }
+      }
+      [$inst findITerm $pin] connect $net
+    }
+    incr added
+  }
+  puts "eco: $added grid spares added to the netlist"
+  return $added
+}
+
+# every grid spare of the routed base stands unchanged: master, place, tie and clock origin, and scan link
+proc check_grid_spares {spare_file scan_file} {
+  set block [ord::get_db_block]
+  set links [dict create]
+  foreach record [read_records $scan_file] {
+    lassign $record sink source
+    if {[lindex $sink 0] eq "pin"} {
+      dict set links [lindex $sink 1] $source
+    }
+  }
+  set faults {}
+  set checked 0
+  foreach record [read_records $spare_file] {
+    lassign $record name master location orient pins
+    incr checked
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name removed"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      lappend faults "$name changed or moved"
+    }
+    foreach item $pins {
+      lassign $item pin kind value
+      set term [$inst findITerm $pin]
+      if {$kind eq "clock"} {
+        set now [clock_origin $term]
+      } else {
+        set now [expr {[$term getNet] eq "NULL" ? "" : [[$term getNet] getName]}]
+      }
+      if {$now ne $value} {
+        lappend faults "$name/$pin on $now, was $value"
+      }
+    }
+    if {[dict exists $links $name]} {
+      set now [scan_source [[$inst findITerm SI] getNet]]
+      if {$now ne [dict get $links $name]} {
+        lappend faults "$name/SI from $now, was [dict get $links $name]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "eco: [llength $faults] of $checked grid spares removed or reconnected: [lrange $faults 0 9]"
+  }
+  puts "eco: $checked grid spares unchanged"
+  return $checked
+}

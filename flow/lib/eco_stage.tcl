@@ -9,6 +9,7 @@ source flow/lib/eco.tcl
 source $::env(LAYOUT_HOOKS)
 set BASE_DB $BASE_DIR/6_final.odb
 set SCAN_MAP $BUILD_DIR/base_scan.txt
+set SPARE_MAP $BUILD_DIR/base_spares.txt
 file mkdir $BUILD_DIR/reports
 
 # scan structure of the routed base revision
@@ -17,6 +18,7 @@ if {$::env(STAGE) eq "map"} {
   read_libraries
   read_db $BASE_DB
   write_scan_structure $SCAN_MAP
+  write_grid_spares $SPARE_MAP
   exit
 }
 
@@ -27,6 +29,7 @@ if {$::env(STAGE) eq "netlist"} {
   read_verilog $ECO_SYNTH_NETLIST
   link_design $DESIGN_NAME
   take_register_names $SCAN_MAP
+  add_grid_spares $SPARE_MAP
   apply_scan_structure $SCAN_MAP $SCAN_ENABLE $ECO_NEW_FLOP_PORTS BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R
   write_verilog $BUILD_DIR/eco_netlist.v
   exit
@@ -117,6 +120,8 @@ if {[info exists ROUTED_HOLD_MARGIN]} {
   repair_routed $SETUP_MARGIN $ROUTED_HOLD_MARGIN $PLATFORM_DIR/rcx_patterns.rules 6
 }
 
+set grid_spares [check_grid_spares $SPARE_MAP $SCAN_MAP]
+
 set moved [moved_cells $places]
 set after [placement_snapshot]
 set removed [llength [lmap name [dict keys $places] {expr {[dict exists $after $name] ? [continue] : $name}}]]
@@ -128,6 +133,7 @@ puts $file "cells added $added"
 puts $file "cells removed $removed"
 puts $file "cells moved [llength $moved]"
 puts $file "spare cells used $spares_used"
+puts $file "grid spares unchanged $grid_spares"
 puts $file "new registers on old clock leaves $joined"
 puts $file "moved [lrange $moved 0 49]"
 close $file

@@ -151,7 +151,7 @@ proc drive_scan_out {port from_net buffer_master} {
 proc remove_dangling_ties {} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    if {![string match TIE* [[$inst getMaster] getName]] || [string match grid_spare_* [$inst getName]]} {
       continue
     }
     set net [[lindex [$inst getITerms] 0] getNet]
@@ -176,7 +176,7 @@ proc remove_dead_buffers {} {
   while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match spare* [$inst getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [regexp {^(grid_)?spare} [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

@@ -5,7 +5,7 @@ DESIGN avu_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 149904 135000 ) ;
 
-COMPONENTS 10 ;
+COMPONENTS 15 ;
     - g_mem\[0\].u_mem.u_macro fakeram_256x128 + FIXED ( 1728 49680 ) N ;
     - g_mem\[1\].u_mem.u_macro fakeram_256x128 + FIXED ( 31536 49680 ) N ;
     - g_mem\[2\].u_mem.u_macro fakeram_256x128 + FIXED ( 101520 49680 ) FN ;
@@ -16,6 +16,11 @@ COMPONENTS 10 ;
     - u_in_sync.stage1_reg SDFHx1_ASAP7_75t_R + PLACED ( 61020 20250 ) N ;
     - scan_out_buffer BUFx2_ASAP7_75t_R + PLACED ( 62046 20250 ) N ;
     - tap TAPCELL_ASAP7_75t_R + FIXED ( 60048 20520 ) FS ;
+    - u_gate.u_icg ICGx1_ASAP7_75t_R + PLACED ( 4320 120690 ) N ;
+    - grid_spare_0_0_SDFHx1 SDFHx1_ASAP7_75t_R + PLACED ( 6480 120690 ) N ;
+    - grid_spare_0_1_NAND2x1 NAND2x1_ASAP7_75t_R + PLACED ( 7830 120690 ) N ;
+    - grid_spare_0_2_TIEHIx1 TIEHIx1_ASAP7_75t_R + PLACED ( 8154 120690 ) N ;
+    - grid_spare_0_3_TIELOx1 TIELOx1_ASAP7_75t_R + PLACED ( 8316 120690 ) N ;
 END COMPONENTS
 
 PINS 7 ;
@@ -35,8 +40,11 @@ PINS 7 ;
       + LAYER M7 ( -16 0 ) ( 16 64 ) + PLACED ( 70016 0 ) N ;
 END PINS
 
-NETS 8 ;
-    - clk ( PIN clk ) ( first_flop CLK ) ( u_in_sync.stage1_reg CLK ) ;
+NETS 11 ;
+    - clk ( PIN clk ) ( first_flop CLK ) ( u_in_sync.stage1_reg CLK ) ( u_gate.u_icg CLK ) ;
+    - gated_clk ( u_gate.u_icg GCLK ) ( grid_spare_0_0_SDFHx1 CLK ) ;
+    - grid_spare_0_low ( grid_spare_0_3_TIELOx1 L ) ( grid_spare_0_0_SDFHx1 D ) ( grid_spare_0_1_NAND2x1 A ) ;
+    - loose_input ( grid_spare_0_1_NAND2x1 B ) ( u_gate.u_icg ENA ) ;
     - rst_n ( PIN rst_n ) ( second_flop CLK ) ;
     - scan_en ( PIN scan_en ) ( first_flop SE ) ( second_flop SE ) ( u_in_sync.stage1_reg SE ) ;
     - scan_in[0] ( PIN scan_in[0] ) ( first_flop SI ) ;
