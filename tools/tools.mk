@@ -10,6 +10,9 @@ EQUIVALENCE = eqcheck
 # synthesis of one level: $(SYNTHESIZE) LEVEL OUTPUT_FOLDER
 SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
 
+# a patch netlist from the spare clusters' cell kinds alone: $(SYNTHESIZE_PATCH) SOURCE TOP OUTPUT_FOLDER
+SYNTHESIZE_PATCH = $(SYNTHESIS) tools/synth_patch.tcl
+
 # a netlist against the RTL in functional mode: $(PROVE) LEVEL NETLIST FOLDER
 PROVE = SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" THREADS=$(THREADS) tools/equiv/prove.sh
 
