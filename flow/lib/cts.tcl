@@ -1,8 +1,8 @@
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
 set_max_fanout $MAX_FANOUT [current_design]
 
-# an input that reaches gates straight from the pin gets a buffer of its own; flop data pins, buffers and
-# inverters at the pin are left as they are. A flop's scan pins count as logic: hold repair in front of a
+# an input that reaches gates straight from the pin gets a buffer of its own; flop data pins beside buffers
+# and inverters at the pin are left as they are. A flop's scan pins count as logic: hold repair in front of a
 # data pin leaves a delay cell at the port, but a scan input that meets hold unaided reached its flop's SI
 # bare (the scheduler's scan_in[1], laid out for 909 ps), which the sign-off command fails.
 set block [ord::get_db_block]
@@ -15,20 +15,26 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
     continue
   }
-  # a flop's reset pin counts as logic, so the asynchronous resets get their buffer too
+  # A flop's reset pin counts as logic, so the asynchronous resets get their buffer too. A port that reaches
+  # flop data pins alone gets one as well, since the sign-off command wants a buffer at every port; the
+  # slice's vw_data[13] kept a bare wire to an upsized flop 90 um away.
   set gates 0
+  set buffered 0
+  set data 0
   foreach term [$net getITerms] {
     set master [[[$term getInst] getMaster] getName]
     set pin [[$term getMTerm] getName]
     if {[regexp {^(BUF|INV|HB)} $master]} {
+      incr buffered
       continue
     }
     if {[regexp {^(SDF|DFF)} $master] && $pin eq "D"} {
+      incr data
       continue
     }
     incr gates
   }
-  if {$gates == 0} {
+  if {$gates == 0 && ($buffered > 0 || $data == 0)} {
     continue
   }
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
