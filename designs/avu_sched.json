@@ -5,7 +5,7 @@
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "avu_tb",
-            "files": ["rtl/common/avu_sync2.sv", "rtl/common/avu_reset_sync.sv", "rtl/common/avu_rf_128x64.sv",
+            "files": ["rtl/common/avu_sync2.sv", "rtl/common/avu_reset_sync.sv", "rtl/common/avu_tie.sv", "rtl/common/avu_rf_128x64.sv",
                       "rtl/slice/*.sv", "rtl/top/*.sv", "tb/avu_model_pkg.sv", "tb/avu_tb.sv"],
             "inc": [], "data": null, "seconds": 40,
             "instance": "dut.u_sched",

@@ -23,7 +23,7 @@
     "top": "avu_tb",
     "files": [
       "build/eco/src/rtl/common/avu_sync2.sv",
-      "build/eco/src/rtl/common/avu_reset_sync.sv",
+      "build/eco/src/rtl/common/avu_reset_sync.sv", "build/eco/src/rtl/common/avu_tie.sv",
       "build/eco/src/rtl/common/avu_rf_128x64.sv",
       "build/eco/src/rtl/slice/*.sv",
       "build/eco/src/rtl/top/*.sv",

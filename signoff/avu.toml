@@ -6,6 +6,10 @@ synth = "build/avu/synth.v"
 def = "build/avu/6_final.def"
 gds = "build/avu/6_final.gds"
 
+# the tie cells that keep the revision byte of ID, which the kit gives no model for
+[sim]
+models = ["models/TIEHIx1_ASAP7_75t_R.v", "models/TIELOx1_ASAP7_75t_R.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/avu.sdc", "constraints/avu.drivers.sdc"]

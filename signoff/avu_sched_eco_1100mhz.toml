@@ -8,6 +8,10 @@ synth = "build/eco/avu_sched/synth.v"
 def = "build/eco/avu_sched/6_final.def"
 gds = "build/eco/avu_sched/6_final.gds"
 
+# the tie cells that keep the revision byte of ID, which the kit gives no model for
+[sim]
+models = ["models/TIEHIx1_ASAP7_75t_R.v", "models/TIELOx1_ASAP7_75t_R.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/avu_sched.sdc", "constraints/avu_sched.drivers.sdc"]

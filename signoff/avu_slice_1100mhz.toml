@@ -7,6 +7,10 @@ synth = "build/avu_slice/synth.v"
 def = "build/avu_slice/6_final.def"
 gds = "build/avu_slice/6_final.gds"
 
+# the tie cells that keep the revision byte of ID, which the kit gives no model for
+[sim]
+models = ["models/TIEHIx1_ASAP7_75t_R.v", "models/TIELOx1_ASAP7_75t_R.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/avu_slice.sdc", "constraints/avu_slice.drivers.sdc"]
