@@ -103,7 +103,7 @@ ECO_CHECK_DIR = $(ECO_DIR)/checks
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(BENCH_RTL))
 ECO_RTL_PARTITIONS = $(addprefix $(ECO_SRC)/,$(RTL_PARTITIONS))
 ECO_FLAT = FLAT_FROM=signoff FLAT_DIR=$(ECO_CHECK_DIR)/timing FLAT_FOLDER_avu=avu_eco FLAT_FOLDER_avu_sched=avu_sched_eco
-ECO_OWN_CHECKS = check-routed-eco scan-shift-eco xcheck-eco \
+ECO_OWN_CHECKS = check-routed-eco check-eco-spares-bad scan-shift-eco xcheck-eco \
   $(foreach grade,$(GRADES),flat-timing-eco-$(grade) check-clock-eco-$(grade) check-ir-eco-$(grade))
 
 .PHONY: $(ECO_OWN_CHECKS) $(addprefix check-routed-eco-,$(ECO_LEVELS))
@@ -167,3 +167,15 @@ eco-diff:
 	  for def in build/$$level/6_final.def $(ECO_DIR)/$$level/6_final.def; do \
 	    test -f $$def || { echo "eco-diff: no $$def"; exit 1; }; done; \
 	  python3 scripts/eco_diff.py build/$$level/6_final.def $(ECO_DIR)/$$level/6_final.def || exit 1; done
+
+# the ECO stage's check of the grid spares must fail on a spare whose tie the record moves to another net
+.PHONY: check-eco-spares-bad
+check-eco-spares-bad: scripts/check_grid_spares.tcl
+	@mkdir -p $(ECO_CHECK_DIR)
+	@test -f $(ECO_DIR)/avu_sched/base_spares.txt || { echo "$@: no $(ECO_DIR)/avu_sched/base_spares.txt"; exit 1; }
+	@sed '1s/grid_spare_\([0-9]*\)_low/grid_spare_\1_elsewhere/' $(ECO_DIR)/avu_sched/base_spares.txt > $(ECO_CHECK_DIR)/spares_bad.txt
+	@if LEVEL=avu_sched DB=$(ECO_DIR)/avu_sched/6_final.odb SPARES=$(ECO_CHECK_DIR)/spares_bad.txt \
+	    SCAN_MAP=$(ECO_DIR)/avu_sched/base_scan.txt $(LAYOUT) scripts/check_grid_spares.tcl > $(ECO_CHECK_DIR)/spares_bad.log 2>&1; then \
+	  echo "$@: the changed record passed"; exit 1; fi
+	@grep -q "^fail grid_spares: .*_elsewhere" $(ECO_CHECK_DIR)/spares_bad.log || { echo "$@: the moved tie was not named"; exit 1; }
+	@echo "$@: the grid spare check fails on a reconnected spare, as it must"

@@ -517,3 +517,48 @@ proc check_grid_spares {spare_file scan_file} {
   puts "eco: $checked grid spares unchanged"
   return $checked
 }
+
+# The changed netlist can swap a kept tie cell for one of the other value, which the routed design then
+# takes as a new, numbered cell on the same net. Such cells get back the netlist's name, g_high or g_low
+# after their value, so that a later metal-only change finds them.
+proc tie_nets {pattern} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          dict set nets [[$term getNet] getName] [$inst getName]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc restore_tie_names {nets} {
+  set block [ord::get_db_block]
+  set renamed 0
+  dict for {net_name old_name} $nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco: the net $net_name of tie $old_name is gone"
+    }
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set value [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "g_high" : "g_low"}]
+      set name [regsub {\.g_(high|low)\.} $old_name ".$value."]
+      if {[$inst getName] ne $name} {
+        if {[$block findInst $name] ne "NULL"} {
+          error "eco: $name is taken"
+        }
+        $inst rename $name
+        incr renamed
+      }
+    }
+  }
+  puts "eco: $renamed tie cells take their netlist names"
+  return $renamed
+}

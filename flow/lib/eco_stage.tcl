@@ -54,7 +54,9 @@ foreach name [dict keys $places] {
 set cells_before [dict size $places]
 
 remove_fillers
+set revision_ties [tie_nets u_apb.g_revision*]
 take_netlist $BUILD_DIR/eco_netlist.v
+restore_tie_names $revision_ties
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[get_full_name [get_property $clock sources]]
