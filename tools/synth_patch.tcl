@@ -24,6 +24,12 @@ set_keep_registers
 
 read_rtl -top $top $source
 link_design
+
+# cells that the source instantiates stay as they are
+set placed_cells [get_cells -hierarchical -filter {ref_name =~ *_ASAP7_75t_*}]
+if {[llength $placed_cells]} {
+  set_dont_touch $placed_cells
+}
 synthesize -effort high
 report_cell_usage > $out/patch_cells.txt
 write_netlist $out/patch.v
