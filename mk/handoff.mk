@@ -3,11 +3,12 @@
 HANDOFF_DIR = build/handoff
 HANDOFF_LEVELS = avu_slice avu_sched avu
 HANDOFF_CORNERS = SS TT FF
-handoff_source = $(if $(filter eco,$(1)),$(if $(filter avu_slice,$(2)),build/avu_slice,$(ECO_DIR)/$(2)),build/$(2))
-handoff_blocks = $(if $(filter eco,$(1)),$(ECO_DIR),build)
+# the metal revision differs from the ECO revision in its top alone
+handoff_source = $(if $(filter avu_slice,$(2)),build/avu_slice,$(if $(filter metal,$(1)),$(if $(filter avu,$(2)),$(METAL_DIR)/avu,$(ECO_DIR)/$(2)),$(if $(filter eco,$(1)),$(ECO_DIR)/$(2),build/$(2))))
+handoff_blocks = $(if $(filter eco metal,$(1)),$(ECO_DIR),build)
 
 .PHONY: handoff
-handoff: $(foreach revision,base eco,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/.done))
+handoff: $(foreach revision,base eco metal,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/.done))
 
 # the top's own views, one corner a session, like the partitions'
 define top_view_rule
@@ -17,8 +18,10 @@ $(1)/abstract/avu_$(2).lib: $(1)/6_final.odb flow/lib/abstract.tcl
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,build/avu,$(corner),build)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(ECO_DIR)/avu,$(corner),$(ECO_DIR))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(METAL_DIR)/avu,$(corner),$(ECO_DIR))))
 build/avu/abstract/avu.lef: build/avu/abstract/avu_SS.lib
 $(ECO_DIR)/avu/abstract/avu.lef: $(ECO_DIR)/avu/abstract/avu_SS.lib
+$(METAL_DIR)/avu/abstract/avu.lef: $(METAL_DIR)/avu/abstract/avu_SS.lib
 $(ECO_DIR)/avu_sched/abstract/avu_sched.lef: $(ECO_DIR)/avu_sched/abstract/avu_sched_SS.lib
 
 define handoff_rule
@@ -44,4 +47,4 @@ $(HANDOFF_DIR)/$(1)/$(2)/.done: $(call handoff_source,$(1),$(2))/6_final.gds \
 	rm -f $$(@D)/sdc_*.log
 	touch $$@
 endef
-$(foreach revision,base eco,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(revision),$(level)))))
+$(foreach revision,base eco metal,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rule,$(revision),$(level)))))

@@ -29,9 +29,14 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 ECO_SIGNOFF_LEVELS = avu_sched_eco avu_eco
 ECO_SIGNOFF_CONFIGS = $(foreach level,$(ECO_SIGNOFF_LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
 ECO_STEPS = eco-layout $(addprefix signoff-,$(ECO_SIGNOFF_CONFIGS)) equiv-eco equiv-eco-bad bench-eco \
-  $(ECO_OWN_CHECKS) handoff
+  $(ECO_OWN_CHECKS)
 
-$(addprefix signoff-,$(ECO_SIGNOFF_CONFIGS)): signoff-%:
+# the metal revision after the ECO revision, on its routed top, then the hand-off views of all three
+METAL_SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(call grade_config,avu_metal_eco,$(grade)))
+METAL_STEPS = metal-layout metal-synth $(addprefix signoff-,$(METAL_SIGNOFF_CONFIGS)) equiv-metal equiv-metal-bad \
+  bench-metal $(METAL_OWN_CHECKS) handoff
+
+$(addprefix signoff-,$(ECO_SIGNOFF_CONFIGS) $(METAL_SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
 	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
@@ -50,7 +55,7 @@ signoff:
 	    echo "pass $$step" >> build/signoff/steps.txt; \
 	  else echo "fail $$step" >> build/signoff/steps.txt; fi; \
 	done
-	@for step in $(ECO_STEPS); do \
+	@for step in $(ECO_STEPS) $(METAL_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/signoff/steps.txt; \
 	  else echo "fail $$step" >> build/signoff/steps.txt; fi; \
@@ -76,9 +81,9 @@ check-bumps-bad: tests/cases/bumps/swapped_rails.def scripts/bump_sources.py
 	  || { echo "bad case: the missing VDD feed point was not found"; exit 1; }
 	@echo "check-bumps fails the bad case, as it must"
 
-# the release bars on every configuration of both revisions, one run at a time, after 'make signoff' has
+# the release bars on every configuration of the three revisions, one run at a time, after 'make signoff' has
 # written the figures that they are compared with
-RELEASE_CONFIGS = $(SIGNOFF_CONFIGS) $(ECO_SIGNOFF_CONFIGS)
+RELEASE_CONFIGS = $(SIGNOFF_CONFIGS) $(ECO_SIGNOFF_CONFIGS) $(METAL_SIGNOFF_CONFIGS)
 
 .PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
 release:

@@ -490,6 +490,15 @@ proc clock_source {iterm} {
 }
 
 if {[info exists SPARE_RECIPE]} {
+  # spares that a metal-only change put to use keep no tie
+  set used [dict create]
+  if {[info exists ::env(SPARES_USED)]} {
+    set channel [open $::env(SPARES_USED)]
+    foreach name [split [string trim [read $channel]] \n] {
+      dict set used $name 1
+    }
+    close $channel
+  }
   set clusters [dict create]
   foreach inst [$block getInsts] {
     if {[regexp {^grid_spare_(\d+)_} [$inst getName]  -> index]} {
@@ -528,7 +537,7 @@ if {[info exists SPARE_RECIPE]} {
     foreach inst $members {
       foreach term [$inst getITerms] {
         set pin [[$term getMTerm] getName]
-        if {![$term isInputSignal] || $pin in {CLK SI SE}} {
+        if {![$term isInputSignal] || $pin in {CLK SI SE} || [dict exists $used [$inst getName]]} {
           continue
         }
         if {$low eq "" || [$term getNet] ne $low} {
@@ -581,8 +590,9 @@ if {[info exists SPARE_RECIPE]} {
       [dict size $clusters] $spare_area [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]]
   result [expr {[llength $centres] > 0 && [llength $far] == 0}] spare_distance \
     "farthest logic cell [microns $farthest] um from a cluster, at most $SPARE_REACH um: [llength $far] beyond [lrange $far 0 4]"
-  result [expr {[dict size $clusters] > 0 && [llength $tie_faults] == 0}] spare_ties \
-    "spare inputs on their cluster's tie-low cell, [llength $tie_faults] not [lrange $tie_faults 0 4]"
+  set missing_used [lmap name [dict keys $used] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+  result [expr {[dict size $clusters] > 0 && [llength $tie_faults] == 0 && [llength $missing_used] == 0}] spare_ties \
+    "spare inputs on their cluster's tie-low cell but those of [dict size $used] spares in use, [llength $tie_faults] not [lrange $tie_faults 0 4] [lrange $missing_used 0 4]"
   result [expr {[dict size $clusters] > 0 && [llength $clock_faults] == 0}] spare_clock \
     "spare flops clocked from $SPARE_CLOCKS through buffers and inverters only, [llength $clock_faults] not [lrange $clock_faults 0 4]"
 }

@@ -1,0 +1,130 @@
+source flow/avu/setup.tcl
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/avu/corners.tcl
+source flow/lib/scan.tcl
+source flow/lib/eco.tcl
+source flow/lib/metal.tcl
+set START_DIR build/eco/avu
+file mkdir $BUILD_DIR/reports
+
+# late change 3 on the ECO revision's routed top, from the patch netlist
+set METAL_INPUTS {
+  preset_q_n_n {flop preset_q_n$*}
+  clk_rst_sync_n_n {flop u_clk_reset_sync.rst_out_n$*}
+  pending_n {flop u_apb.pending$*}
+  request_n {flop u_apb.request$*}
+  acknowledge_sync_n {flop u_apb.u_sync_acknowledge.q$*}
+  busy_sync_n {flop u_apb.u_sync_busy.q$*}
+  cfg_start_n {flop u_control.cfg_start$*}
+  psel {port apb_psel}
+  penable {port apb_penable}
+  pwrite {port apb_pwrite}
+  pwdata0 {port apb_pwdata[0]}
+  pready {port apb_pready}
+  error_old {takeover_port apb_pslverr}
+  read_data0_old {takeover_port apb_prdata[0]}
+}
+for {set bit 0} {$bit < 12} {incr bit} {
+  dict set METAL_INPUTS paddr\[$bit\] [list port apb_paddr\[$bit\]]
+}
+set METAL_OUTPUTS {
+  pslverr {port apb_pslverr}
+  prdata0 {port apb_prdata[0]}
+  revision0 {loads u_apb.g_revision[0].u_tie.g_*.u_tie L}
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set METAL_INPUTS rows\[$bit\] [list takeover_pin u_sched vw_rows\[$bit\]]
+  dict set METAL_OUTPUTS sched_rows\[$bit\] [list pin u_sched vw_rows\[$bit\]]
+}
+set METAL_CLOCKS {clk clk pclk pclk}
+
+# The clk copy stands beside the start pulse that loads it, in the west strip, and its buffer at the
+# scheduler's row-count pins drives the mask there. With the copy at the pins its load path from the west
+# missed setup by 130 ps on estimates.
+set METAL_NEAR {cfg_whole_block* {u_control.cfg_start$* QN} u_whole_block_buffer {u_sched vw_rows[5]}}
+
+if {$::env(STAGE) eq "patch"} {
+  set ::clock_tree_built 1
+  set saved_build $BUILD_DIR
+  set BUILD_DIR $START_DIR
+  load_stage_corners 6_final
+  set BUILD_DIR $saved_build
+
+  # every net as extracted; the changed ones lose their parasitics as their pins change
+  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+
+  set places [placement_snapshot]
+  set touched [apply_metal_patch $BUILD_DIR/patch.v $METAL_INPUTS $METAL_OUTPUTS $METAL_CLOCKS $METAL_NEAR \
+    $BUILD_DIR/reports/metal_cells.rpt]
+  if {[llength [moved_cells $places]]} {
+    error "metal: cells moved"
+  }
+
+  # clock nets must not change
+  set file [open $BUILD_DIR/changed_nets.txt w]
+  foreach name [lsort $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      puts $file "$name removed"
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      error "metal: clock net $name would change"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts $file $name
+  }
+  close $file
+
+  # the changed paths before routing: every other net as extracted, each changed net as its half perimeter of
+  # signal wire capacitance
+  set per_meter [rsz::wire_signal_capacitance [sta::cmd_corner]]
+  foreach name $touched {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set points [net_points $net]
+    if {[llength $points] < 2} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]) * 1e-9}]
+    set_load [expr {$length * $per_meter * 1e15}] [get_nets $name]
+  }
+  set patched [get_nets metal_*]
+  sta::redirect_file_begin $BUILD_DIR/reports/metal_timing.rpt
+  report_checks -path_delay max -through $patched -group_path_count 10 -digits 1 -format end
+  report_checks -path_delay min -through $patched -group_path_count 10 -digits 1 -format end
+  report_checks -path_delay max -through $patched -group_path_count 3 -digits 1 -fields {cap fanout}
+  sta::redirect_file_end
+  write_db $BUILD_DIR/5_patch.odb
+  write_def $BUILD_DIR/5_patch.def
+  exit
+}
+
+# the changed nets alone are routed, in a session where every other net stands as fixed special wiring
+if {$::env(STAGE) eq "route"} {
+  read_lefs
+  read_def $BUILD_DIR/5_scratch.def
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+  global_route -allow_congestion
+  detailed_route -output_drc $BUILD_DIR/reports/metal_route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER
+  write_def $BUILD_DIR/5_scratch_routed.def
+  exit
+}
+
+# the spliced design as the stage's result
+read_lefs
+read_def $BUILD_DIR/6_final.def
+connect_supplies
+write_db $BUILD_DIR/6_final.odb
+write_verilog $BUILD_DIR/6_final.v

@@ -1,0 +1,103 @@
+// Late change 3 as the metal-only stage builds it: the ISSUE register, the clk copy of its bit and the mask
+// of the row count, written over the signals that the ECO revision's routed top already carries. Registers
+// come in by their inverted outputs, as the flops drive them, and the values that the change takes over
+// (the error and read-data bit at their ports, the row count at the scheduler's pins) by their old nets.
+module avu_metal_patch (
+  input  logic        clk,
+  input  logic        pclk,
+
+  input  logic        preset_q_n_n,
+  input  logic        clk_rst_sync_n_n,
+  input  logic        pending_n,
+  input  logic        request_n,
+  input  logic        acknowledge_sync_n,
+  input  logic        busy_sync_n,
+  input  logic        cfg_start_n,
+
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic        pwdata0,
+  input  logic        pready,
+
+  input  logic        error_old,
+  input  logic        read_data0_old,
+  input  logic [9:0]  rows,
+
+  output logic        pslverr,
+  output logic        prdata0,
+  output logic [9:0]  sched_rows,
+  output logic        revision0
+);
+
+  logic preset_q_n;
+  logic busy;
+  logic setup;
+  logic complete;
+  logic issue_word;
+
+  assign preset_q_n = ~preset_q_n_n;
+  assign busy = ~request_n | ~acknowledge_sync_n | ~busy_sync_n;
+  assign setup = psel & (~penable | pending_n);
+  assign complete = psel & penable & pready;
+  assign issue_word = paddr == 12'h028;
+
+  // ISSUE and its answer, beside the existing access logic
+  logic issue_whole_block;
+  logic issue_accepted;
+  logic issue_read;
+
+  assign pslverr = error_old & ~issue_accepted;
+  assign prdata0 = read_data0_old | issue_read;
+
+  always_ff @(posedge pclk) begin
+    if (!preset_q_n) begin
+      issue_whole_block <= 1'b0;
+      issue_accepted <= 1'b0;
+      issue_read <= 1'b0;
+    end else begin
+      if (setup) begin
+        issue_accepted <= issue_word & ~(pwrite & busy);
+        issue_read <= issue_word & ~pwrite & issue_whole_block;
+      end
+      if (complete & ~pending_n & pwrite & ~pslverr & issue_word) begin
+        issue_whole_block <= pwdata0;
+      end
+    end
+  end
+
+  // clk copy, taken with the configuration
+  logic cfg_whole_block;
+
+  always_ff @(posedge clk) begin
+    if (clk_rst_sync_n_n) begin
+      cfg_whole_block <= 1'b0;
+    end else if (!cfg_start_n) begin
+      cfg_whole_block <= issue_whole_block;
+    end
+  end
+
+  // The mask sits at the scheduler's pins, one AO22 a bit with its second pair tied low, as many as the
+  // clusters there hold, behind a buffer of the copy.
+  logic whole_block_n;
+
+  BUFx2_ASAP7_75t_R u_whole_block_buffer (
+    .A(~cfg_whole_block),
+    .Y(whole_block_n)
+  );
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_mask
+    AO22x1_ASAP7_75t_R u_mask (
+      .A1(rows[bit_index]),
+      .A2(whole_block_n),
+      .B1(1'b0),
+      .B2(1'b0),
+      .Y(sched_rows[bit_index])
+    );
+  end
+
+  assign sched_rows[9:8] = rows[9:8] & {2{whole_block_n}};
+  assign revision0 = 1'b1;
+
+endmodule

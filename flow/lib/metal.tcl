@@ -1,0 +1,389 @@
+# A metal-only change: the gates of a patch netlist are taken from the grid spares of a routed design and wired
+# to its nets. No cell is added, removed, moved or resized.
+
+# instances of a flat gate-level netlist: {name master {pin net ...}}, and its assigns as {left right}
+proc read_gate_netlist {file_name} {
+  set channel [open $file_name]
+  set text [read $channel]
+  close $channel
+  regsub -all {/\*.*?\*/} $text {} text
+  regsub -all {//[^\n]*} $text {} text
+  set instances {}
+  set assigns {}
+  foreach statement [split $text ";"] {
+    set statement [string trim [regsub -all {\s+} $statement " "]]
+    if {[regexp {^assign (\S+) = (\S+)$} $statement -> left right]} {
+      lappend assigns [list $left $right]
+    } elseif {[regexp {^(\w+_ASAP7_75t_\w+) (\S+) \((.*)\)$} $statement -> master name body]} {
+      set pins {}
+      foreach {match pin net} [regexp -all -inline {\.(\w+)\(\s*([^)]*?)\s*\)} $body] {
+        lappend pins $pin $net
+      }
+      lappend instances [list [string trimleft $name \\] $master $pins]
+    }
+  }
+  return [list $instances $assigns]
+}
+
+# brackets in a pattern stand for the escaped brackets of the instance name, * and ? are wildcards
+proc find_instance {pattern} {
+  set pattern [string map [list "\[" "\\\\\\\[" "\]" "\\\\\\\]"] $pattern]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal: [llength $found] instances match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# the net behind an input port as gates see it: the output of its port buffer where it has one
+proc port_gate_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach term [$net getITerms] {
+    if {[string match port_buffer* [[$term getInst] getName]]} {
+      return [[[$term getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# a pin's own shape where it has one, so that a block's pins are told apart
+proc iterm_point {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_points {net} {
+  set points {}
+  foreach term [$net getITerms] {
+    lappend points [iterm_point $term]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+# every connection change goes through here, so that the touched nets are known
+proc move_term {term net} {
+  global metal_touched
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    dict set metal_touched [$old getName] 1
+    $term disconnect
+  }
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+    dict set metal_touched [$net getName] 1
+    $term connect $net
+  }
+}
+
+# The patch netlist's ports map onto the design: inputs {port NAME}, {flop PATTERN} (the flop's QN net),
+# {net_of PATTERN PIN}, {takeover_port NAME} (the value that drove an output port, whose loads but the port
+# move to a net of their own) and {takeover_pin PATTERN PIN} (the net that the pin leaves); outputs
+# {port NAME}, {pin PATTERN PIN} and {loads PATTERN PIN} (every load of that pin's net). Patch instances
+# that match a key of near take their place at that pin ({INSTANCE PIN}) instead of among their nets.
+proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
+  global metal_touched
+  set metal_touched [dict create]
+  set block [ord::get_db_block]
+  lassign [read_gate_netlist $netlist] instances assigns
+
+  # design nets of the patch's inputs, and the places that anchor its gates
+  set nets [dict create]
+  set anchors [dict create]
+  set sinks [dict create]
+  dict for {port source} $inputs {
+    lassign $source kind a b
+    switch $kind {
+      port {
+        set net [port_gate_net $a]
+      }
+      flop {
+        set net [[[find_instance $a] findITerm QN] getNet]
+      }
+      net_of {
+        set net [[[find_instance $a] findITerm $b] getNet]
+      }
+      takeover_port {
+        set port_net [[$block findBTerm $a] getNet]
+        set net [odb::dbNet_create $block metal_${a}_old]
+        foreach term [$port_net getITerms] {
+          move_term $term $net
+        }
+      }
+      takeover_pin {
+        set net [[[find_instance $a] findITerm $b] getNet]
+      }
+      default {
+        error "metal: unknown source $kind for $port"
+      }
+    }
+    if {$net eq "NULL"} {
+      error "metal: no net for patch input $port"
+    }
+    dict set nets $port $net
+    dict set anchors $port [net_points $net]
+  }
+  dict for {port sink} $outputs {
+    lassign $sink kind a b
+    switch $kind {
+      port {
+        set net [[$block findBTerm $a] getNet]
+        dict set sinks $port [list port $net]
+        dict set anchors $port [net_points $net]
+      }
+      pin {
+        set term [[find_instance $a] findITerm $b]
+        dict set sinks $port [list pin $term]
+        dict set anchors $port [list [iterm_point $term]]
+      }
+      loads {
+        set driver [[find_instance $a] findITerm $b]
+        set loads {}
+        foreach term [[$driver getNet] getITerms] {
+          if {$term ne $driver} {
+            lappend loads $term
+          }
+        }
+        dict set sinks $port [list loads $driver $loads]
+        dict set anchors $port [lmap term $loads {iterm_point $term}]
+      }
+    }
+  }
+
+  # a tie-low cell of the patch stands for the constant, which every spare takes from its own cluster
+  set kept {}
+  set low_nets {}
+  foreach instance $instances {
+    lassign $instance name master pins
+    if {[string match TIELO* $master]} {
+      lappend low_nets [dict get $pins L]
+    } else {
+      lappend kept $instance
+    }
+  }
+  set instances {}
+  foreach instance $kept {
+    lassign $instance name master pins
+    set mapped {}
+    foreach {pin net} $pins {
+      lappend mapped $pin [expr {$net in $low_nets ? "1'b0" : $net}]
+    }
+    lappend instances [list $name $master $mapped]
+  }
+
+  # assigns tie a patch output to an input or a constant
+  foreach assign $assigns {
+    lassign $assign left right
+    if {![dict exists $outputs $left]} {
+      error "metal: assign to $left, which is no patch output"
+    }
+    if {$right in {1'h1 1'b1}} {
+      lappend instances [list metal_tie_$left TIEHIx1_ASAP7_75t_R [list H $left]]
+    } elseif {[dict exists $nets $right]} {
+      error "metal: patch output $left repeats input $right"
+    } else {
+      error "metal: patch output $left takes $right"
+    }
+  }
+
+  # A gate's place is the mean of what it connects to, found by a few passes over the patch. A flop's place
+  # counts its inputs alone, and nets that reach more than four pins of the patch count for nothing, since a
+  # flop or a broadcast net drives a long wire more easily than a gate's own inputs reach one.
+  set fanout [dict create]
+  foreach instance $instances {
+    foreach {pin net} [lindex $instance 2] {
+      dict incr fanout $net
+    }
+  }
+  set places [dict create]
+  set fixed [dict create]
+  foreach instance $instances {
+    set name [lindex $instance 0]
+    dict for {pattern pin} $near {
+      if {[string match $pattern $name]} {
+        dict set places $name [iterm_point [[find_instance [lindex $pin 0]] findITerm [lindex $pin 1]]]
+        dict set fixed $name 1
+      }
+    }
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach instance $instances {
+      lassign $instance name master pins
+      if {[dict exists $fixed $name]} {
+        continue
+      }
+      set points {}
+      foreach {pin net} $pins {
+        if {[dict get $fanout $net] > 4 || ([string match DFF* $master] && $pin in {QN CLK})} {
+          continue
+        }
+        if {[dict exists $anchors $net]} {
+          lappend points {*}[dict get $anchors $net]
+        }
+        foreach other $instances {
+          lassign $other other_name other_master other_pins
+          if {$other_name ne $name && $net in [dict values $other_pins] && [dict exists $places $other_name]} {
+            lappend points [dict get $places $other_name]
+          }
+        }
+      }
+      if {[llength $points]} {
+        set sx 0.0
+        set sy 0.0
+        foreach point $points {
+          set sx [expr {$sx + [lindex $point 0]}]
+          set sy [expr {$sy + [lindex $point 1]}]
+        }
+        dict set places $name [list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]]
+      }
+    }
+  }
+
+  # spares by master, flops by their clock
+  set spares [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match grid_spare_* [$inst getName]]} {
+      continue
+    }
+    set key [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      set key "$key [clock_origin [$inst findITerm CLK]]"
+    }
+    dict lappend spares $key $inst
+  }
+
+  # nearest free spare for each gate, the closest pairs first
+  set pairs {}
+  foreach instance $instances {
+    lassign $instance name master pins
+    set key $master
+    if {[string match DFF* $master]} {
+      set key "SDFHx1_ASAP7_75t_R [dict get $clocks [dict get $pins CLK]]"
+    }
+    if {![dict exists $spares $key]} {
+      error "metal: no spare for $name ($key)"
+    }
+    if {![dict exists $places $name]} {
+      error "metal: $name connects to nothing placed"
+    }
+    lassign [dict get $places $name] x y
+    foreach spare [dict get $spares $key] {
+      lassign [$spare getLocation] sx sy
+      lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $name [$spare getName]]
+    }
+  }
+  set chosen [dict create]
+  set taken [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance name spare
+    if {[dict exists $chosen $name] || [dict exists $taken $spare]} {
+      continue
+    }
+    dict set chosen $name [list $spare $distance]
+    dict set taken $spare 1
+  }
+
+  # patch wires: inputs and outputs map as above, flop outputs onto the spare flop's own QN net, the rest
+  # onto new nets
+  foreach instance $instances {
+    lassign $instance name master pins
+    set spare [$block findInst [lindex [dict get $chosen $name] 0]]
+    if {[dict exists $pins QN]} {
+      set qn [[$spare findITerm QN] getNet]
+      if {$qn eq "NULL"} {
+        set qn [odb::dbNet_create $block [$spare getName]_qn]
+        [$spare findITerm QN] connect $qn
+      }
+      dict set nets [dict get $pins QN] $qn
+    }
+  }
+  dict for {port sink} $sinks {
+    set kind [lindex $sink 0]
+    if {$kind eq "port"} {
+      dict set nets $port [lindex $sink 1]
+    } else {
+      dict set nets $port [odb::dbNet_create $block metal_[regsub -all {\W} $port _]]
+    }
+  }
+  foreach instance $instances {
+    lassign $instance name master pins
+    foreach {pin net} $pins {
+      if {$pin ne "CLK" && ![dict exists $nets $net] && ![string match *'* $net]} {
+        dict set nets $net [odb::dbNet_create $block metal_[regsub -all {\W} $net _]]
+      }
+    }
+  }
+
+  # the spares take their pins; clocks, scan inputs and the enable stay as the tree and chains left them
+  set lines {}
+  foreach instance $instances {
+    lassign $instance name master pins
+    lassign [dict get $chosen $name] spare_name distance
+    set spare [$block findInst $spare_name]
+    $spare setDoNotTouch 0
+    foreach {pin net} $pins {
+      if {$pin in {CLK QN}} {
+        continue
+      }
+      if {$net in {1'h0 1'b0}} {
+        continue
+      }
+      if {[string match *'* $net]} {
+        error "metal: $name/$pin takes the constant $net"
+      }
+      move_term [$spare findITerm $pin] [dict get $nets $net]
+    }
+    lappend lines [format "%-28s %-26s %8.1f um from its place" $spare_name $master [expr {$distance / 1000.0}]]
+  }
+
+  # the pins and loads that change hands
+  dict for {port sink} $sinks {
+    lassign $sink kind a b
+    switch $kind {
+      pin {
+        move_term $a [dict get $nets $port]
+      }
+      loads {
+        foreach term $b {
+          move_term $term [dict get $nets $port]
+        }
+        set old [$a getNet]
+        move_term $a NULL
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+          odb::dbNet_destroy $old
+        }
+      }
+    }
+  }
+
+  set file [open [file dirname $report_file]/../spares_used.txt w]
+  foreach instance $instances {
+    puts $file [lindex [dict get $chosen [lindex $instance 0]] 0]
+  }
+  close $file
+
+  set file [open $report_file w]
+  puts $file "spare cells used [llength $instances]"
+  set by_master [dict create]
+  foreach instance $instances {
+    dict incr by_master [lindex $instance 1]
+  }
+  dict for {master count} $by_master {
+    puts $file "  $master $count"
+  }
+  foreach line $lines {
+    puts $file $line
+  }
+  close $file
+  puts "metal: [llength $instances] spare cells wired, [dict size $metal_touched] nets touched"
+  return [dict keys $metal_touched]
+}
