@@ -161,9 +161,9 @@ proc spare_grid_spots {spans step width site limit} {
 }
 
 # Spare clusters on the grid of spare_grid_spots. A cluster holds the cells of the recipe side by side, gate
-# inputs and flop data on its own tie-low cell. Its flops are on the ungated first clock port, the last one
-# on another clock port where that clock's registers lie within reach, so that the tree gives each a leaf of
-# its own domain. The stitch puts the flops on the scan chains.
+# inputs and flop data on its own tie-low cell. Its flops are on the ungated first clock port, or all on
+# another clock port where that clock's registers lie within reach, so that the tree gives each a leaf of its
+# own domain. The stitch puts the flops on the scan chains.
 proc add_spare_grid {pitch reach recipe clocks halo} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -187,7 +187,7 @@ proc add_spare_grid {pitch reach recipe clocks halo} {
   foreach spot $spots {
     lassign $spot x y orient
     set prefix grid_spare_$index
-    # flops on the first clock; the last one on another clock whose registers lie within reach
+    # flops on the first clock, or all on another clock whose registers lie within reach
     set flop_clocks {}
     foreach {master count} $cells {
       if {[[$db findMaster $master] isSequential]} {
@@ -198,7 +198,7 @@ proc add_spare_grid {pitch reach recipe clocks halo} {
       foreach place [expr {[dict exists $registers $clock] ? [dict get $registers $clock] : {}}] {
         lassign $place rx ry
         if {abs($rx - $x - $width / 2) + abs($ry - $y) <= $reach_dbu} {
-          lset flop_clocks end $clock
+          set flop_clocks [lrepeat [llength $flop_clocks] $clock]
           break
         }
       }
