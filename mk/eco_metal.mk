@@ -60,6 +60,7 @@ $(METAL_TOP)/6_final.def: $(METAL_TOP)/5_scratch_routed.def
 	python3 scripts/metal_nets.py compare $(ECO_DIR)/avu/6_final.def $@.tmp $(@D)/changed_nets.txt \
 	  > $(@D)/reports/metal_nets.rpt || { cat $(@D)/reports/metal_nets.rpt; rm -f $@.tmp; exit 1; }
 	tail -n 1 $(@D)/reports/metal_nets.rpt
+	python3 scripts/metal_nets.py layers $(ECO_DIR)/avu/6_final.def $@.tmp $(@D)/changed_nets.txt > $(@D)/reports/metal_layers.rpt
 	mv $@.tmp $@
 
 $(METAL_TOP)/6_final.odb: $(METAL_TOP)/6_final.def

@@ -4,6 +4,7 @@
 scratch PATCHED TECH_LEF CHANGED OUT   every net but the changed ones becomes fixed special wiring
 splice PATCHED ROUTED CHANGED OUT      the changed nets take their wiring from the routed scratch DEF
 compare BEFORE AFTER CHANGED           nets other than the changed ones whose wiring differs, clocks first
+layers BEFORE AFTER CHANGED            wire and via count of the changed nets on each layer, before and after
 """
 import re
 import sys
@@ -212,6 +213,34 @@ def compare(before_path, after_path, changed_path):
     return 1 if failures else 0
 
 
+def layer_counts(path, names):
+    nets = statements(sections(open(path).read())["NETS"].group(1))
+    counts = {}
+    for name in names:
+        if name not in nets:
+            continue
+        routed = re.search(r"\+ ROUTED (.*?);\s*$", nets[name], re.S)
+        if not routed:
+            continue
+        for piece in re.split(r"\s+NEW\s+", routed.group(1).strip()):
+            tokens = piece.split()
+            layer = tokens[0]
+            via = [token for token in tokens if token.startswith("VIA")]
+            key = via[0][:5] if via else layer
+            counts[key] = counts.get(key, 0) + 1
+    return counts
+
+
+def layers(before_path, after_path, changed_path):
+    names = read_names(changed_path)[0]
+    before = layer_counts(before_path, names)
+    after = layer_counts(after_path, names)
+    print("%-8s %8s %8s" % ("layer", "before", "after"))
+    for key in sorted(set(before) | set(after)):
+        print("%-8s %8d %8d" % (key, before.get(key, 0), after.get(key, 0)))
+    return 0
+
+
 if __name__ == "__main__":
     command = sys.argv[1] if len(sys.argv) > 1 else ""
     if command == "scratch" and len(sys.argv) == 6:
@@ -220,5 +249,7 @@ if __name__ == "__main__":
         splice(*sys.argv[2:])
     elif command == "compare" and len(sys.argv) == 5:
         sys.exit(compare(*sys.argv[2:]))
+    elif command == "layers" and len(sys.argv) == 5:
+        sys.exit(layers(*sys.argv[2:]))
     else:
         sys.exit(__doc__)

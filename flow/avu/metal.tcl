@@ -40,10 +40,16 @@ for {set bit 0} {$bit < 10} {incr bit} {
 }
 set METAL_CLOCKS {clk clk pclk pclk}
 
-# The clk copy stands beside the start pulse that loads it, in the west strip, and its buffer at the
-# scheduler's row-count pins drives the mask there. With the copy at the pins its load path from the west
-# missed setup by 130 ps on estimates.
-set METAL_NEAR {cfg_whole_block* {u_control.cfg_start$* QN} u_whole_block_buffer {u_sched vw_rows[5]}}
+# The clk copy and its select stand beside the start pulse that loads it, in the west strip, and its buffer
+# at the scheduler's row-count pins drives the mask there. With the copy at the pins its load path from the
+# west missed setup by 130 ps on estimates, and with its select left to find its own place, by 53 ps.
+set METAL_NEAR {
+  cfg_whole_block* {u_control.cfg_start$* QN}
+  u_whole_block_start {u_control.cfg_start$* QN}
+  u_whole_block_select {u_control.cfg_start$* QN}
+  u_whole_block_reset {u_control.cfg_start$* QN}
+  u_whole_block_buffer {u_sched vw_rows[5]}
+}
 
 if {$::env(STAGE) eq "patch"} {
   set ::clock_tree_built 1

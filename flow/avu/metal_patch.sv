@@ -67,15 +67,34 @@ module avu_metal_patch (
     end
   end
 
-  // clk copy, taken with the configuration
+  // The clk copy, taken with the configuration, is cleared by the clk reset. Its select and reset stand as
+  // cells, so that they can sit beside the copy: the select of the complements gives the complement.
   logic cfg_whole_block;
+  logic cfg_start;
+  logic whole_block_next_n;
+  logic whole_block_next;
+
+  INVx1_ASAP7_75t_R u_whole_block_start (
+    .A(cfg_start_n),
+    .Y(cfg_start)
+  );
+
+  AO22x1_ASAP7_75t_R u_whole_block_select (
+    .A1(cfg_start),
+    .A2(~issue_whole_block),
+    .B1(cfg_start_n),
+    .B2(~cfg_whole_block),
+    .Y(whole_block_next_n)
+  );
+
+  NOR2x1_ASAP7_75t_R u_whole_block_reset (
+    .A(whole_block_next_n),
+    .B(clk_rst_sync_n_n),
+    .Y(whole_block_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (clk_rst_sync_n_n) begin
-      cfg_whole_block <= 1'b0;
-    end else if (!cfg_start_n) begin
-      cfg_whole_block <= issue_whole_block;
-    end
+    cfg_whole_block <= whole_block_next;
   end
 
   // The mask sits at the scheduler's pins, one AO22 a bit with its second pair tied low, as many as the

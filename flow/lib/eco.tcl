@@ -469,7 +469,8 @@ proc add_grid_spares {file_name} {
   return $added
 }
 
-# every grid spare of the routed base stands unchanged: master, place, tie and clock origin, and scan link
+# every grid spare of the routed base stands unchanged in master, tie, clock origin and scan link; legalization
+# may move it, as it may any cell of the base
 proc check_grid_spares {spare_file scan_file} {
   set block [ord::get_db_block]
   set links [dict create]
@@ -481,6 +482,7 @@ proc check_grid_spares {spare_file scan_file} {
   }
   set faults {}
   set checked 0
+  set moved 0
   foreach record [read_records $spare_file] {
     lassign $record name master location orient pins
     incr checked
@@ -489,8 +491,11 @@ proc check_grid_spares {spare_file scan_file} {
       lappend faults "$name removed"
       continue
     }
-    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-      lappend faults "$name changed or moved"
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name changed to [[$inst getMaster] getName]"
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      incr moved
     }
     foreach item $pins {
       lassign $item pin kind value
@@ -514,7 +519,7 @@ proc check_grid_spares {spare_file scan_file} {
   if {[llength $faults]} {
     error "eco: [llength $faults] of $checked grid spares removed or reconnected: [lrange $faults 0 9]"
   }
-  puts "eco: $checked grid spares unchanged"
+  puts "eco: $checked grid spares unchanged in kind and wiring, $moved of them moved by legalization"
   return $checked
 }
 

@@ -342,7 +342,7 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
       }
       move_term [$spare findITerm $pin] [dict get $nets $net]
     }
-    lappend lines [format "%-28s %-26s %8.1f um from its place" $spare_name $master [expr {$distance / 1000.0}]]
+    lappend lines [format "%-28s %-26s %-34s %8.1f um from its place" $spare_name $master $name [expr {$distance / 1000.0}]]
   }
 
   # the pins and loads that change hands
