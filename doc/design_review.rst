@@ -387,3 +387,143 @@ sign-off. None of them has run yet, and a finding counts as closed when its chec
        issue.
      - write-read assertion of the slice in ``+test=early_issue``, ``+test=value_stall`` and
        ``+test=random``
+
+Release 1.2
+===========
+
+The plan for release 1.2, spare cells at every level and a metal-only third revision with an
+early-issue off switch, was read by one reviewer who had the requirements, the plan and the
+landed design of release 1.1. Each finding was checked against the design and the cell library,
+and the plan was corrected before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 31 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-14
+     - serious
+     - A spare flop on the nearest leaf beside the walker takes a leaf of the mask buffers, which
+       are clocked only while ingress writes. A late fix that uses it as a walker register
+       freezes whenever that gate is off, and a metal-only change cannot move its clock pin.
+       Spare flops stitched before the tree also have no clock net to chain by.
+     - Spare flops are connected to their domain's ungated clock port before the tree is
+       built, and are never behind a clock gate (Specification, section Spare cells).
+     - ``make check-floorplan`` (``spare_clock``, with its bad case) and ``make check-routed``
+       on every level, ``make scan-shift``
+   * - DR-15
+     - serious
+     - The ECO stage reads the scan source of every scan flop in the routed base, spare flops
+       included, and fails on flops missing from the synthesized ECO netlist. Its reuse of
+       nearby spares by master would take spare flops, cut their chain and change the
+       clock-tree sinks that its frozen check compares.
+     - Grid spares are named ``grid_spare_*``, which the reuse of late-change spares does not
+       match. The ECO stage adds them to the changed netlist with their ties, clocks and chain
+       links, and fails on a grid spare removed, changed in kind or reconnected.
+     - the ECO revision's build in ``make signoff`` (its report gives the grid spares left
+       unchanged), ``make check-eco-spares-bad``, the ECO sign-off's frozen check
+   * - DR-16
+     - serious
+     - The switch was argued as a cover for value rows out of key order. Rows are written at
+       their arrival count in every revision, so a row out of order is stored at the wrong
+       address at either setting. What the switch restores is the base revision's issue order
+       and a value link that the walk never holds.
+     - The specification states that purpose, and that both settings need rows in key order
+       (section Early-issue switch, Interface section Values, and the integration notes).
+     - ``make bench-metal``: results against the model at both settings, no row held in the
+       top with the bit set (assertion ``whole_block_no_hold`` in ``avu``)
+   * - DR-17
+     - serious
+     - Routing the changed nets also moves neighbouring wires and clock trunks, which the frozen
+       checks do not see. The ECO top had +5.3 ps at 1.1 GHz on its value inputs and 34.7 ps
+       of flat skew at FF against 40, and a metal-only stage can neither buffer nor resize.
+     - Only the changed nets are routed, with every other net held as fixed special wiring.
+       The stage compares every other net's wiring with the ECO top's and fails on any
+       difference. The gates come from the nearest spares, and the changed paths are timed
+       before routing.
+     - the metal stage's net comparison (``make metal-compare-bad`` fails it with a changed net
+       left off the list), sign-off timing and ``make check-clock-metal-*`` at both grades
+   * - DR-18
+     - minor
+     - The library has no 2:1 mux cell, so a cluster that lists MUX2 fails to build, and spare
+       tie cells with open outputs are taken out by the flow's cleanup of dangling ties.
+     - Clusters hold AO22, AOI22 and INV for selects, and the cleanup of dangling ties and dead
+       buffers passes over grid spares.
+     - the spare count per level after routing (``make check-routed``, ``spare_cells``)
+
+The specification of late change 3 (section Early-issue switch) was then read by a reviewer who had
+no part in it and was given only the requirements, the specification and the interface document.
+The reading worked concrete cases on paper and gave the findings M3-1 to M3-8. Each was checked
+against the patched RTL before the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 31 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M3-1
+     - serious (not a fault)
+     - An ISSUE access whose setup phase is registered while the APB reset still holds the
+       flops would find ``issue_accepted`` at 0 and answer with the error of an unmapped
+       address, where THRESH in the same slot answers without one.
+     - No change of function. ``issue_accepted`` loads with the same decode term as the
+       existing error flop, and an access in its access phase when the reset ends is decoded
+       again one cycle later, because ``pending`` is then 0. The specification now says so.
+       Busy is sampled at that decode for both.
+     - ``+test=issue_reset`` (first-cycle read and write after ``presetn`` and after
+       ``rst_n``), ``+test=issue_register``
+   * - M3-2
+     - serious
+     - The plan listed four spare flops and a tie-high cell, but the late-change spares were
+       combinational only and the cited section did not exist.
+     - Section Spare cells gives the grid spares of every level, flops and tie cells included,
+       and section Sites, cells and flops separates them from the late-change spares.
+     - ``make check-routed`` (``spare_cells``), the metal stage's report of the spares used
+   * - M3-3
+     - serious
+     - The wrapper ``avu_tie`` changes the base netlist after RTL freeze, so the base and ECO
+       layouts of release 1.1 no longer match their RTL.
+     - The specification names the change and its reason, and release 1.2 lays out, proves and
+       signs off both revisions again.
+     - ``make signoff`` (equivalence and sign-off of every revision)
+   * - M3-4
+     - serious
+     - No testbench selected the metal revision, and no equivalence proof, sign-off
+       configuration or hand-off of it was defined.
+     - Section Checks of the metal revision defines them, and the testbench expects the metal
+       ``ID`` and a mapped ``0x028`` by default.
+     - ``make bench-metal``, ``make equiv-metal`` and ``equiv-metal-bad``, ``avu_metal_eco`` and
+       ``avu_metal_eco_1100mhz``, ``make handoff``
+   * - M3-5
+     - minor
+     - The reason given for the old setting in the cycle of ``cfg_start`` was that the count is
+       0 between jobs, but after a normal end it is 1,024 until START.
+     - Reworded. Both 0 and 1,024 have bits 9:0 at 0, so the old setting masks nothing.
+     - the testbench's row-count monitor in every run, jobs at alternating settings in
+       ``+test=issue_traffic`` and ``+test=issue_reset``
+   * - M3-6
+     - minor
+     - The start-up figure at 1 had no pass criterion.
+     - At 1 the figure must lie within one tile of the base revision's, and with rows in
+       every cycle it must equal 2,137 (3,160 with one MAC row).
+     - ``+test=whole_block``
+   * - M3-7
+     - minor
+     - The clears of ``issue_accepted`` and ``issue_read`` on a counter read's value and on a
+       ``clk`` reset error never change an outcome, since both flops load 0 at the decode of any
+       other access.
+     - Removed from the RTL and the patch netlist, which saves spare gates.
+     - ``make equiv-metal``, ``+test=issue_register``
+   * - M3-8
+     - minor
+     - Statements for "both revisions" are ambiguous with three.
+     - Reworded to name the revisions or "every revision".
+     - none needed

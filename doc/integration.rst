@@ -184,12 +184,12 @@ the outcome at each port.
 Revisions
 ---------
 
-The base revision is the frozen RTL. The ECO revision carries the two late changes of the
-specification (section Late changes): a tile is issued as soon as its own 16 value rows are
-written, and a 16-bit count of skipped pair-tiles is readable at APB offset ``0x024``. Only
-``avu_sched`` and the top change; ``avu_slice`` is the same in both. No port of any level
-changes. In the ECO revision ``val_ready`` can stay low while the walk reads the macro being
-loaded (Interface, section Values), ``ID`` reads 0x41565502 instead of 0x41565501, and the
+There are three revisions of the design. The base revision is the frozen RTL. The ECO revision
+carries the two late changes of the specification (section Late changes): a tile is issued as
+soon as its own 16 value rows are written, and a 16-bit count of skipped pair-tiles is readable
+at APB offset ``0x024``. Only ``avu_sched`` and the top change; ``avu_slice`` is the same in every
+revision. No port of any level changes. In the ECO revision ``val_ready`` can stay low while
+the walk reads the macro being loaded (Interface, section Values), ``ID`` reads 0x41565502 instead of 0x41565501, and the
 partitions' clock trees, pins and outlines are those of the base revision. The ECO revision's
 figures come from the same run (release_6). At 1.0 GHz: ``avu_sched`` setup +150.6 ps and
 ``avu`` setup +96.3 ps; at 1.1 GHz +59.6 ps and +5.3 ps; hold +5.7 ps and +8.5 ps at both grades;
@@ -199,3 +199,58 @@ with the worst partition on VDD). On the flat ECO design the setup slack is +96.
 partitions' registers lie 10.4 to 20.8 ps before the top's. The top's chains 24 and 25 grow to 334
 and 80 flops, and chain 16 to 1,197; the scheduler's chains reach 985. Its scheduler views replace the base's in the ECO top,
 and the slice's views are the base revision's.
+
+The metal revision is the ECO revision with the third late change, an early-issue switch
+(``ISSUE.WHOLE_BLOCK`` at APB offset ``0x028``). It is made by a metal-only change on the ECO
+revision's routed top, from spare cells, and its partitions are those of the ECO revision. Its
+ports are those of the other revisions. No layout figures of the metal revision are given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Base
+     - ECO
+     - Metal
+   * - ``ID``
+     - ``0x41565501``
+     - ``0x41565502``
+     - ``0x41565503``
+   * - tile issue
+     - after all 1,024 value rows are written
+     - as soon as the tile's own 16 rows are written
+     - as ECO with ``WHOLE_BLOCK`` at 0, as base at 1
+   * - ``val_ready`` held low by the walk
+     - never
+     - while the walk reads the macro being loaded
+     - as ECO at 0, never at 1
+   * - job end
+     - last result beat taken
+     - last result beat taken and 1,024th row written
+     - as ECO
+   * - APB ``0x024``
+     - unmapped
+     - ``SKIPPED``
+     - ``SKIPPED``
+   * - APB ``0x028``
+     - unmapped
+     - unmapped
+     - ``ISSUE``
+   * - layouts
+     - all levels from the frozen RTL
+     - ``avu_sched`` and ``avu`` changed by script on the base layouts
+     - ``avu`` changed in metal on the ECO layout, ECO partitions
+
+Firmware tells the revisions apart by the low byte of ``ID``, which is 0x01 in the base, 0x02 in
+the ECO and 0x03 in the metal revision. A probe of ``0x024`` or ``0x028`` does not serve. While
+``CLK_RESET`` is 1 the ECO and metal revisions also answer a read of ``0x024`` with an error, and
+a read of ``0x028`` is answered without error in the metal revision only, so it cannot tell the
+base revision from the ECO revision (Interface, section Register map).
+
+With ``WHOLE_BLOCK`` at 1 the walk never holds the value link. ``val_ready`` then follows the
+base revision's rule and is high while a job is active and fewer than 1,024 rows have been taken
+(Interface, section Values). The value rows must still arrive in key order at both settings,
+because every row is written at the address given by its arrival count. The switch does not
+make any other order work. ``ISSUE`` is written before ``START``, like the other configuration
+registers, and a ``pclk`` reset returns it to 0 for the next job.

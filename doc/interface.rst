@@ -8,6 +8,12 @@ resets and scan enter at the west edge, values at the north, results leave at th
 the through-bus output at the east. The function and the timing budgets of the ports are given
 in the Specification, sections Function and Timing constraints.
 
+The unit exists in three revisions, base, ECO and metal (Specification, section Late changes).
+A statement that names no revision holds for all three. The metal revision carries both
+changes of the ECO revision, so a statement about the ECO revision holds for the metal revision
+too, except for ``ID``, offset ``0x028`` and the behaviour with ``ISSUE.WHOLE_BLOCK`` at 1, which
+are given where they apply.
+
 Top ports
 =========
 
@@ -68,8 +74,10 @@ before ``START``, after the job's last beat, and while the clk domain is in rese
 Ingress may run up to two groups ahead of the walk. The third group's beats wait until the
 first group's last tile has been issued. In the base revision no tile is issued before all
 value rows are loaded, and in the ECO revision no tile is issued before its own 16 value rows
-are loaded (Specification, section Late changes). In both revisions a sender must therefore
-deliver the value rows without waiting for probability beats to be taken or for results.
+are loaded (Specification, section Late changes). The metal revision issues tiles as the ECO
+revision with ``ISSUE.WHOLE_BLOCK`` at 0 and as the base revision with it at 1. In every
+revision a sender must therefore deliver the value rows without waiting for probability beats
+to be taken or for results.
 
 Values
 ------
@@ -86,6 +94,12 @@ the beats of consecutive tiles, pairs and groups can leave without a gap, so ``v
 stay low until the walk stops reading the macro being loaded, at the latest until the end of
 the job's walk. ``val_ready`` still comes from a flop and never depends on ``val_valid`` in the
 same cycle. No row is lost or reordered.
+
+In the metal revision with ``ISSUE.WHOLE_BLOCK`` at 1 no tile is read while rows are being
+written, so no row waits in the top and ``val_ready`` follows the base revision's rule above.
+The setting does not change the order that the rows must arrive in. Every row is written at
+the address given by its arrival count, so a row out of key order is stored at the wrong
+address at either setting, and no other order works.
 
 The first late change is pending confirmation of key-order delivery of the value rows
 (Requirements, section ECOs after netlist freeze). The bound on ``val_ready`` above is part of
@@ -148,15 +162,20 @@ Offset  Name             Access  Reset           Fields
 0x014   ``LAST_GROUP``   RW      0x00000000      [7:0] index of the job's last group (groups = value + 1)
 0x018   ``TILES``        R       0x00000000      [31:0] surviving pair-tiles issued since the last ``START``
 0x01C   ``GROUPS_DONE``  R       0x00000000      [15:0] groups whose walk has ended since the last ``START``
-0x020   ``ID``           R       0x41565501      [31:0] constant, 0x41565502 in the ECO revision
+0x020   ``ID``           R       0x41565501      [31:0] constant, 0x41565502 in the ECO revision, 0x41565503 in the metal revision
 0x024   ``SKIPPED``      R       0x00000000      [15:0] pair-tiles skipped in the last group whose walk has ended (ECO revision)
+0x028   ``ISSUE``        RW      0x00000000      [0] ``WHOLE_BLOCK``, 1 issues no tile before the block is loaded (metal revision)
 ======  ===============  ======  ==============  ==================================================
 
-``SKIPPED`` exists in the ECO revision only. In the base revision offset 0x024 is unmapped and
-gets the response of an unmapped address. Bits 31:8 of ``ID`` hold ``AVU`` in ASCII and bits
-7:0 the revision, 0x01 in the base revision and 0x02 in the ECO revision. Firmware tells the
-revisions apart by ``ID``. A probe of 0x024 does not serve, because while ``CLK_RESET`` is 1 the
-ECO revision also answers it with ``PSLVERR`` and read data 0.
+``SKIPPED`` exists in the ECO and metal revisions, and ``ISSUE`` in the metal revision only.
+Offset 0x024 is unmapped in the base revision, offset 0x028 in the base and ECO revisions, and
+an unmapped offset gets the response of an unmapped address. Bits 31:8 of ``ID`` hold ``AVU`` in ASCII and
+bits 7:0 the revision, 0x01 in the base revision, 0x02 in the ECO revision and 0x03 in the metal
+revision. Firmware tells the revisions apart by ``ID``. A probe of 0x024 does not serve, because
+while ``CLK_RESET`` is 1 the ECO and metal revisions also answer it with ``PSLVERR`` and read
+data 0. A probe of 0x028 does not serve either. A read of it is answered without error in the
+metal revision only, so it cannot tell the base revision from the ECO revision, and a write
+gets ``PSLVERR`` in the metal revision too while the unit is busy.
 
 ``STATUS.BUSY`` is the ``pclk`` side's busy state. It is 1 while the handshake request is high,
 while the synchronized acknowledge is high, or while the synchronized ``clk`` busy is high.
@@ -189,6 +208,15 @@ gives either the count of the group before or that of the new group. Each group 
 the count, so a group's count can be read only until the next group ends. The definition and
 its reasons are in the Specification, section Late changes.
 
+``ISSUE.WHOLE_BLOCK`` sets when the tiles of a job may issue. At 0 the metal revision behaves
+exactly as the ECO revision. At 1 no tile of the block is issued before all 1,024 value rows have
+been written to the slices, as in the base revision, and the walk never holds ``val_ready`` low
+(section Values). A group or pair without a surviving tile is not held back at either setting,
+so ``GROUPS_DONE`` and ``SKIPPED`` can change, and the results of rows whose pair has no
+surviving tile can leave, before the block is loaded. The job ends as in the ECO revision. Bits 31:1 read 0 and
+are ignored on write. In the metal revision ``ISSUE`` is one of the configuration registers and
+is captured at ``START`` with the others.
+
 The configuration registers read back what was last written. Because writes are refused while
 busy, they hold the configuration of the running job, except after a ``pclk`` reset during a
 job, which returns them to their reset values while the job goes on with the captured ones.
@@ -201,7 +229,7 @@ Access                                                           Result
 ===============================================================  ==============================================
 read or write of an unmapped address                             ``PSLVERR``, read data 0, write ignored
 write of ``STATUS``, ``ID`` or a counter                          ``PSLVERR``, no effect
-write of ``THRESH``, ``CAUSAL``, ``QBASE``, ``LAST_GROUP``       ``PSLVERR`` while busy, register unchanged
+write of a configuration register                                ``PSLVERR`` while busy, register unchanged
 write of ``CTRL`` with bit 0 = 1                                 ``PSLVERR`` while busy, no job started
 write of ``CTRL`` with bit 0 = 1 while ``CLK_RESET`` is 1        ``PSLVERR`` at once, no job started
 write of ``CTRL`` with bit 0 = 0                                 accepted, no effect, also while busy
@@ -209,9 +237,10 @@ read of a counter while ``CLK_RESET`` is 1                       ``PSLVERR`` at 
 read of ``CTRL``                                                 read data 0, no error
 ===============================================================  ==============================================
 
-The counters are ``TILES``, ``GROUPS_DONE`` and, in the ECO revision, ``SKIPPED``. In an error
-response the read data is 0. A read without error returns the register. ``STATUS``
-and the configuration registers are read at once at any time.
+The configuration registers are ``THRESH``, ``CAUSAL``, ``QBASE``, ``LAST_GROUP`` and, in the
+metal revision, ``ISSUE``. The counters are ``TILES``, ``GROUPS_DONE`` and, in the ECO revision,
+``SKIPPED``. In an error response the read data is 0. A read without error returns the register.
+``STATUS`` and the configuration registers are read at once at any time.
 
 Clock-domain crossing
 ---------------------
@@ -224,7 +253,9 @@ and then raises the acknowledge. The ``pclk`` side drops the request when it see
 acknowledge, and for a read it takes the holding register into ``apb_prdata`` and completes.
 The ``clk`` side drops the acknowledge when it sees the request low. ``START`` completes on the
 bus at once, while the handshake goes on behind it. In the ECO revision the opcode selects one
-of three counters, and ``SKIPPED`` crosses in the same way, with no synchronizer added.
+of three counters, and ``SKIPPED`` crosses in the same way, with no synchronizer added. In the
+metal revision ``ISSUE`` is captured one ``clk`` cycle after the rest of the configuration, while
+the request is still high, and it too crosses without a synchronizer.
 
 Where requests meet
 ===================
@@ -240,7 +271,9 @@ Where requests meet
        issue only after all 1,024 rows are loaded, so no write follows a read in the job. In the
        ECO revision the read goes first. The top never sends a ``vw_`` write in the cycle in
        which it sends an operand beat with the same ``op_key[9:8]``, and the write waits in the
-       top with ``val_ready`` low until no beat of its macro is sent.
+       top with ``val_ready`` low until no beat of its macro is sent. In the metal revision with
+       ``ISSUE.WHOLE_BLOCK`` at 1 no tile is read before the last row is written, as in the base
+       revision.
    * - write of a tile's last value row and the walker's advance of that tile (ECO revision)
      - The write comes first. The advance comes at least three cycles after the write leaves
        the top, and the tile's first read reaches the value store at least ten cycles after
@@ -346,7 +379,7 @@ After a reset ends:
 Partition ports
 ===============
 
-The partition ports are the same in both revisions. Every partition input is registered at its
+The partition ports are the same in every revision. Every partition input is registered at its
 pin inside the partition, and every output comes straight from a flop. The ports of each group
 below share a prefix: ``op_`` operand bus, ``vw_`` value write, ``dr_`` drain read, ``dc_`` drain command, ``pi_`` probability ingress,
 ``cfg_`` configuration. Each partition also has ``clk``, ``rst_n`` (synchronous, already
@@ -429,7 +462,9 @@ the cycle of ``cfg_start`` and stay stable until the next one. ``vw_rows`` count
 top has sent in the job, and the top clears it at ``START``. In the base
 revision ``u_sched`` issues no tile before ``vw_rows`` is 1024. In the ECO revision it advances
 to tile ``t`` only once ``vw_rows`` is at least 16t + 16, and a row held in the top is counted
-only when it is written.
+only when it is written. In the metal revision with ``ISSUE.WHOLE_BLOCK`` at 1 the top sends
+``vw_rows`` as 0 until the 1,024th row has been written and as 1024 from then on, so ``u_sched``
+advances no tile before the block is complete.
 
 Probability ingress. After each reset the top holds ``PI_CREDITS`` credits, spends one per
 ``pi_valid`` beat and regains one per ``pi_credit`` pulse. The FIFO in ``u_sched`` holds

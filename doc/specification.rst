@@ -53,7 +53,7 @@ scheduler and 11,000 for the top, 125,000 placed in all. With ``MAC_ROWS`` at 2,
 accepted range, the slice stays below its estimate and the scheduler above it, so the function
 is kept and the sizes follow the measurement: 55,126 unique cells synthesized and 129,509
 placed. The top's placed count includes its clock tree, scan and repair buffers. The
-shared wrappers (``avu_sync2``, ``avu_reset_sync``, ``avu_clock_gate``, ``avu_sram_256x128``,
+shared wrappers (``avu_sync2``, ``avu_reset_sync``, ``avu_clock_gate``, ``avu_tie``, ``avu_sram_256x128``,
 ``avu_rf_128x64``) are in ``rtl/common/``, and the package ``avu_pkg`` holds the sizes below.
 
 .. list-table::
@@ -441,7 +441,7 @@ eight selection steps of two cycles remain after the last beat. ``L`` is 37 cycl
 The drain needs 512 cycles per group at one result beat per cycle, so it is never the limit for
 groups of 32 or more pair-tiles.
 
-The rates above hold for both revisions. They assume that every value row is loaded before the
+The rates above hold for every revision. They assume that every value row is loaded before the
 walk needs it. This is true in every group when the value rows arrive at one per cycle
 from the start of the job, because the first group's first operand beat can leave ``u_sched`` no
 earlier than 1,024 + ``L`` = 1,061 cycles after the start. In the ECO revision a walk that
@@ -855,6 +855,9 @@ from this point on.
      - not a target
      - 26,274 of its own
 
+The spare grid of section Spare cells adds 16 cells a cluster to these counts: 352 in a slice,
+608 in ``u_sched`` and 864 in the top, none of them counted in the table.
+
 The partitions sit at (11.664, 10.800) for ``u_sched``, (143.856, 158.760) and (297.216,
 158.760) for ``u_slice0`` and ``u_slice1``, and (143.856, 11.880) and (297.216, 11.880),
 mirrored about the x axis, for ``u_slice2`` and ``u_slice3``. Channels are 11.664 um wide
@@ -898,35 +901,153 @@ The static IR limit of 3% per rail is shared out because the drops of the levels
 partition may drop 0.5% on its own grid, from its M5 pins to its cells, and the top 2.5%, from
 the bumps to the partitions' pins and its own cells. Both limits hold on each rail.
 
+Spare cells
+-----------
+
+Every level carries spare cells for a late fix that changes metal layers only. A metal-only fix
+can neither move a cell nor buffer a long wire, so a spare must lie close to the logic that it
+patches. The limit is 40 um of Manhattan distance from any placed logic cell to the centre of a
+spare cluster, so the detour of a patched path through a spare and back stays under about 80 um of
+wire.
+
+A cluster holds the cells below, side by side in one row. Flops are the scan flop of the levels'
+own flop type. The gates are the kinds that late fixes need, and the library has no 2:1 mux, so a
+select costs an AO22 and an INV. Every gate input and every flop's data input is tied to the
+cluster's own tie-low cell, and the outputs stay open. Each cluster also holds a tie-high cell for
+a constant 1. A cluster takes 2.03 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - register, on a scan chain and an ungated clock leaf
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - logic, inversion
+   * - ``AO22x1``
+     - 2
+     - select (with an INV), AND or OR with its second pair tied
+   * - ``BUFx2``, ``AOI22x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - buffering, compound gates, compare
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants
+
+Clusters stand on a square grid. In a partition the pitch follows from the 40 um limit, since a
+cell in the middle of a grid square lies one pitch from the nearest grid point. Each grid point
+moves along its row or its column to the nearest free place that holds a cluster, clear of macros,
+blocks and their keep-outs, and a place within half a pitch of an earlier cluster is dropped. At
+the top the logic lies in strips and channels 12 um wide, so a channel gets a cluster wherever a
+grid line crosses it, and the pitch along a channel may reach about 68 um (34 um along it and 6 um
+across). Where the grid leaves a free place farther than 34 um from every cluster, at channel
+crossings and beside macros, a cluster is added there, which keeps 6 um in hand for legalization.
+The grid is placed after global placement by ``flow/lib/spare_grid.tcl``, which finds the rows,
+macros, blocks and blockages by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 18 20 20
+
+   * - Level
+     - Pitch
+     - Clusters
+     - Spare flops
+     - Spare area
+     - Share of the cell area (routed)
+   * - ``avu_slice``
+     - 36 um
+     - 22
+     - 44 on ``clk``
+     - 44.6 um2
+     - 1.61%
+   * - ``avu_sched``
+     - 32 um
+     - 38
+     - 76 on ``clk``
+     - 77.0 um2
+     - 1.50%
+   * - ``avu``
+     - 56 um
+     - 54
+     - 108, 6 of them on ``pclk``
+     - 109.4 um2
+     - 2.79%
+
+The spare flops are connected to their domain's ungated clock port before the clock tree is built,
+so the tree gives each of them a leaf, and a fix that uses one needs no new clock branch. A spare
+flop is never placed behind a clock gate (review finding DR-14). A gated leaf, such as the mask
+buffers or the MAC pipeline, stops whenever its enable is low, and a register of a late fix there
+would freeze. At the top both flops of a cluster are on ``pclk`` where ``pclk`` registers lie
+within 40 um of it, and on ``clk`` everywhere else. The ``pclk`` registers stand close together
+in the west strip, so only a few clusters qualify, and each of those gives two flops. The scan
+stitch puts the spare flops on the chains of their clock like any other flop, so the chains
+still hold at most 1,200 flops.
+
+Repair must leave the spares as they are. The gates, the tie cells and the tie-low nets are marked
+dont_touch when the grid is placed, and the flops once they are on their chains. The clock stage
+releases the flops while the tree builder runs, since it stops at a dont_touch flop, and marks
+them again afterwards. The scan stitch's removal of dangling tie cells and dead buffers passes
+over the grid spares (review finding DR-18).
+
+Grid spares are named ``grid_spare_<cluster>_<position>_<cell>``. The late-change spares of the
+ECO revision (section Sites, cells and flops) keep their own names, which the ECO stage's reuse
+of spares matches, and that reuse never takes a grid spare. The ECO stage carries every grid spare
+into the changed netlist with its tie, its clock and its scan link, and fails when a grid spare of
+the routed base is missing, of another kind or reconnected after the ECO (review finding DR-15).
+Legalization may move a grid spare by a few sites, as it may any cell of the base, and the stage
+reports how many moved.
+The floorplan check (``make check-floorplan``, and ``make check-routed`` on the routed layouts)
+holds every cluster to its contents, every logic cell to the 40 um limit, every spare input to its
+tie-low cell and every spare flop's clock to a port reached through buffers and inverters alone.
+The sizes in this document and the targets table give the spare cells apart from the function's
+cells. The shares in the table are of each level's placed cell area in the routed base revision,
+spares included (run release_7). The top's share lies above 2%, because its logic fills 12 um
+channels some 2,900 um long in all, where the 40 um limit needs a cluster every 56 um or closer,
+while its own cells take little area.
+
 Late changes
 ============
 
-Two changes are applied after netlist freeze, as scripts on the routed databases
-(Requirements, section ECOs after netlist freeze). Clock trees and existing placement are
-frozen, and new flops join existing clock leaves and scan chains. At most 1% of a level's cells
-may move, counted from the placed cells of the routed base in the table of section Levels and
-names: 184 of 18,482 in a slice, 293 of 29,307 in ``u_sched`` and 262 of 26,274 in the top.
-Neither change touches the slice.
+Three changes are applied after netlist freeze. Changes 1 and 2 are scripts on the routed
+databases (Requirements, section ECOs after netlist freeze), and change 3 is a metal-only
+change on the top. Clock trees and existing placement are frozen, and new flops join existing
+clock leaves and scan chains. At most 1% of a level's cells may move, counted from the placed
+cells of the routed base in the table of section Levels and names: 184 of 18,482 in a slice,
+293 of 29,307 in ``u_sched`` and 262 of 26,274 in the top. No change touches the slice.
 
-The base revision is the frozen RTL and the layouts built from it. The ECO revision carries
-both changes. Its RTL is the base RTL with a patch applied to a copy, so that the base still
-rebuilds unchanged, and the netlist change of each changed level is a script on that level's
-routed database, proved equivalent to the patched RTL. Each revision has its own sign-off
-configuration with the same limits, and both are signed off and handed over. A statement in
-this document or in the Interface document that names no revision holds for both.
+The design therefore exists in three revisions. The base revision is the frozen RTL and the
+layouts built from it. The ECO revision carries changes 1 and 2. Its RTL is the base RTL with a
+patch applied to a copy, so that the base still rebuilds unchanged, and the netlist change of
+each changed level is a script on that level's routed database, proved equivalent to the
+patched RTL. The base and ECO revisions each have their own sign-off configuration with the
+same limits, and both are signed off and handed over. The metal revision is the ECO revision
+with change 3, made on the ECO revision's routed top by a metal-only change that uses spare
+cells. Its partitions are those of the ECO revision.
 
-Only ``u_sched`` and the top change. ``avu_slice`` is the same in both revisions. No partition
-port and no top port changes. The first change uses the existing ``vw_rows`` input of
-``u_sched`` and taps the operand bus in the top, and the second counts from the operand bus
-inside the top.
+A statement in this document or in the Interface document that names no revision holds for
+all three. The metal revision carries both ECO changes, so a statement about the ECO revision
+holds for the metal revision as well. The exceptions are ``ID``, offset ``0x028`` and the
+behaviour with ``ISSUE.WHOLE_BLOCK`` at 1, which section Early-issue switch gives.
+
+Only ``u_sched`` and the top change, and change 3 changes the top alone. ``avu_slice`` is the
+same in every revision. No partition port and no top port changes. The first change uses the
+existing ``vw_rows`` input of ``u_sched`` and taps the operand bus in the top, the second
+counts from the operand bus inside the top, and the third masks the row count that the top
+sends to ``vw_rows`` and adds one APB register.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 46 46
 
    * - Change
-     - Base revision
-     - ECO revision
+     - Without the change
+     - With the change
    * - 1
      - No group is walked before ``vw_rows`` is 1024.
      - Tile ``t`` is advanced once ``vw_rows`` is at least 16t + 16. The top holds back a value
@@ -936,6 +1057,10 @@ inside the top.
      - APB offset ``0x024`` is unmapped. ``ID`` reads ``0x41565501``.
      - ``SKIPPED`` at ``0x024`` holds the count of skipped pair-tiles of the last group. ``ID``
        reads ``0x41565502``.
+   * - 3
+     - APB offset ``0x028`` is unmapped. ``ID`` reads ``0x41565502``.
+     - ``ISSUE`` at ``0x028``. With ``WHOLE_BLOCK`` at 1 no tile is issued before the block is
+       loaded. ``ID`` reads ``0x41565503``.
 
 Early tile issue
 ----------------
@@ -1179,9 +1304,10 @@ Sites, cells and flops
 
 Each changed level keeps spare cells and free placement space next to the sites of the late
 changes from its first floorplan, and placement pads the cells of every site by two sites on
-either side. The spare cells are combinational only, four each of NAND2, NOR2, INV, BUF, AO22
-and OAI21 and two of XOR2 at every site, with their inputs tied low. There are no spare flops,
-so every new flop is a new cell.
+either side. These late-change spares are combinational only, four each of NAND2, NOR2, INV, BUF, AO22
+and OAI21 and two of XOR2 at every site, with their inputs tied low. Changes 1 and 2 use no spare
+flop, so every new flop of theirs is a new cell. The grid spares of section Spare cells are apart
+from these and stay unused in the ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -1303,6 +1429,220 @@ checks the chains and the timing of the new top path.
 
 ``+test=random`` offers value rows with idle cycles, so in the ECO revision its value writes
 can meet reads of their macro.
+
+Early-issue switch
+------------------
+
+Change 3 makes early issue switchable. Early issue changes what the fabric sees on the value
+link, because in the ECO revision ``val_ready`` can stay low while the walk reads the macro that
+is being loaded (Interface, section Values). The switch lets firmware return a part that
+carries the early-issue logic to the base revision's issue order and value-link behaviour.
+
+The switch is bit 0 (``WHOLE_BLOCK``) of the register ``ISSUE`` at APB offset ``0x028``, which
+exists in the metal revision only. In the base and ECO revisions ``0x028`` stays unmapped. At 0,
+the reset value, the unit behaves exactly as the ECO revision. At 1 no tile of a block is issued
+before all 1,024 of its value rows have been written to the slices, as in the base revision.
+The setting is captured at ``START`` and holds for the whole job. Its access rules are those of
+the other configuration registers (Interface, sections Register map and Error responses).
+
+The switch does not relax the order of the value rows. In every revision a row is written at
+the address given by its arrival count, so a row that arrives out of key order is stored at the
+wrong address at either setting. Value rows must arrive in key order with ``WHOLE_BLOCK`` at 0
+and at 1, and the switch does not make any other order work.
+
+Row count seen by the scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made in the top only. The top sends ``u_sched`` its row count with bits 9:0
+masked by the job's setting, ``vw_rows`` = {``rows[10]``, ``rows[9:0]`` AND NOT
+``cfg_whole_block``}. With the bit set, the count that ``u_sched`` sees stays 0 until the
+1,024th row has been written and then steps to 1,024. The value ingress keeps its own row
+counter, its key, the held-row logic and the job-end rule as they are. The job end uses the
+top's own count, whose bit 10 is not masked.
+
+With the bit set, the early-issue compare of the ECO scheduler finds no written tile until the
+block is complete, and the walker stalls before its first advance. The pair load is not stalled,
+as in the ECO revision. No tile is read while rows are being written, so an operand beat never
+meets a write to its macro and no row is ever held in the top. The walk therefore never holds
+``val_ready`` low, and the value link behaves as in the base revision. The results, their order
+and the drain are unchanged.
+
+A pair without a surviving tile has no advance to wait for. As in the ECO revision, it is
+passed without waiting for the value rows, and a group without a surviving tile is walked to its
+end. The group end of such a group (``GROUPS_DONE``, ``SKIPPED``) and the results of rows whose
+pair has no surviving tile can therefore come before the block is complete, as far as row order
+allows. In the base revision they wait for the block. The job still ends only when its 1,024th
+row has been written (section End of a job).
+
+The mask adds one gate to the path from the top's row counter to the ``vw_rows`` pins of
+``u_sched``, which must still meet the 550 ps of section Partition port budgets.
+
+Setting in the clk domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ISSUE`` is a ``pclk`` register. The ``clk`` side keeps its own copy, ``cfg_whole_block`` in
+the job control, which the ``clk`` reset clears to 0. The copy is loaded from ``ISSUE`` in the
+cycle in which ``cfg_start`` is high, that is in the cycle after ``START`` is taken. Because it
+loads from the registered start pulse, it follows the other configuration registers by one
+cycle. ``ISSUE`` is taken through the same ``START`` handshake as the rest of the configuration
+and stays stable while the request is high, because writes are refused while busy. No
+synchronizer is added, and the crossing is covered by the bound on every path between ``clk``
+and ``pclk`` (section Timing constraints, Exceptions). A ``START`` that completed before a
+``pclk`` reset meets a stable register for at least two ``pclk`` cycles (section Reset
+distribution), which also covers the extra ``clk`` cycle.
+
+The copy is in place before any row is counted. With cycle 0 the cycle in which ``START`` is
+taken, the ``clk`` busy rises in cycle 1 and the value ingress registers ``in_ready`` high in
+cycle 2 at the earliest. The first row then passes ``vw_valid`` in cycle 3 and the row counter
+in cycle 4, while the copy holds the job's setting from cycle 2. In the cycle of ``cfg_start`` the copy
+still holds the previous job's setting. Between jobs the count is 0 after a ``clk`` reset and 1,024
+after a job that ended normally, until ``START`` clears it, so its bits 9:0 are 0 and the old
+setting masks nothing.
+
+APB register
+~~~~~~~~~~~~
+
+``ISSUE`` is built beside the existing access logic, so that the existing registers do not
+change. Their decode still answers ``0x028`` as an unmapped address, with an error and read data
+0, and three new ``pclk`` flops correct that answer. All three are cleared by the APB reset.
+``issue_accepted`` and ``issue_read`` load in the cycle in which the existing error and read-data
+flops take the decode of an access (``setup``), which samples the address, the direction and
+busy. An access that is in its access phase when the APB reset ends is decoded again one cycle
+later, because ``pending`` is then 0, so all of them load together (Interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Flop
+     - Loaded with
+     - Also cleared
+   * - ``issue_whole_block``
+     - ``pwdata[0]``, when an access to ``0x028`` completes as a write without error
+     -
+   * - ``issue_accepted``
+     - at the decode of every access, the address equal to ``0x028`` on all 12 bits and not a
+       write while busy
+     - 
+   * - ``issue_read``
+     - at the decode of every access, the address equal to ``0x028``, a read, and
+       ``issue_whole_block``
+     - 
+
+``PSLVERR`` is the existing error flop AND NOT ``issue_accepted``, and bit 0 of ``PRDATA`` is bit
+0 of the existing read-data register OR ``issue_read``. Neither flop needs a clear where a counter
+read or a ``clk`` reset rewrites the existing error and read-data flops, because both load 0 at
+the decode of any access to another address. The change thus needs only a few gates around three
+flops and leaves the existing access logic untouched, which is what lets it be built from spare
+cells.
+
+Resets
+~~~~~~
+
+A ``pclk`` reset alone clears ``ISSUE`` and the two other new ``pclk`` flops, but not
+``cfg_whole_block``. A running job keeps the setting it captured at its ``START``, and the next
+``START`` takes the new value, 0. A ``clk`` reset alone clears ``cfg_whole_block`` and ends any
+running job, as in the other revisions. ``ISSUE`` keeps its value, and the next job takes it
+again. An access to ``ISSUE`` in the first cycle after either reset ends behaves as one to the
+other configuration registers (Interface, section Resets).
+
+Mask to first value read at each setting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 0 the 9-cycle bound of section Pipeline is counted as in the ECO revision. At 1 the rule is
+the same. The count starts from the later of the mask load and the cycle after the one in which
+the search compare for the pair's first tile first succeeds. With the bit set, that compare can
+first succeed only in cycle C+2, where C is the cycle in which the write of the 1,024th row leaves
+the top. For a pair loaded before the block is complete the count therefore starts in cycle
+C+3. The assertion in ``u_sched`` is unchanged. It sees the count as sent, so at 1 it also checks
+that no tile is advanced before the block is complete.
+
+Start-up at each setting
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the workload of section Start-up gain the metal revision must give the ECO revision's figures
+with ``WHOLE_BLOCK`` at 0. At 1 the walk again begins only when the block is loaded, so the figure
+lies within one tile (16 cycles) of the base revision's. It is 5 cycles lower, because the first
+pair is loaded before the block is complete and only its advance waits. With value rows offered in
+every cycle the block is loaded before the first operand beat could leave, so both settings give
+the base revision's 2,137 cycles (3,160 with one MAC row). The testbench run ``+test=whole_block``
+checks all three and prints the figure at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - ``MAC_ROWS``
+     - Base (cycles)
+     - ECO, and metal at 0 (cycles)
+     - Metal at 1 (cycles)
+   * - 2
+     - 5,182
+     - 4,169
+     - 5,177
+   * - 1
+     - 6,205
+     - 4,184
+     - 6,200
+
+Cells and identification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Change 3 is built from the spare cells that every level carries (section Spare cells of the
+Floorplan chapter). It adds no cell and moves none, and changes only the wiring of the ECO
+revision's routed top. The planned use is given below, and the final count will come from the
+report of the metal stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Use
+     - Spare cells (planned)
+   * - ``issue_whole_block``, ``issue_accepted``, ``issue_read``
+     - three scan flops on ``pclk``
+   * - ``cfg_whole_block``
+     - one scan flop on ``clk``
+   * - APB decode and response, load of ``cfg_whole_block``
+     - about 30 gates
+   * - mask of ``vw_rows[9:0]``
+     - ten two-input AND functions (AO22 with its second pair tied low, or NOR2 on inverted
+       inputs)
+   * - revision byte of ``ID``
+     - one tie-high cell
+
+The low byte of ``ID``, the revision, comes from eight tie cells, one for each bit, each behind
+the wrapper ``avu_tie`` in ``rtl/common/``. Synthesis keeps them, so a metal-only change can
+alter the revision. The metal revision connects the reader of bit 0 to a spare tie-high cell,
+and ``ID`` reads ``0x41565503``. The base and ECO revisions read ``0x41565501`` and
+``0x41565502`` as before. The wrapper is a change of the base RTL after RTL freeze (section
+Fixed outlines). Its reason is that a metal-only revision must be able to identify itself
+without new base layers. It changes no function, but it changes the base netlist, so release 1.2
+lays out the base and ECO revisions again, proves them equal to their RTL and signs them off
+again at both grades. The spare grid of section Spare cells comes with the same new layouts.
+
+Checks of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, model and testbench changes of change 3 stand as patches on top of the ECO revision's,
+applied to a copy of the ECO copy. The patch netlist of the metal stage (``flow/avu/metal_patch.sv``)
+writes the same logic over the signals that the routed ECO top carries. Synthesis maps it onto the
+cell kinds of the spare clusters, and the stage takes each gate from the nearest free grid spare
+of its kind, and each flop from the nearest spare flop of its clock. It changes the wiring
+alone. No cell is added, removed, moved or resized, fill and the clock tree stay, and the clock
+nets keep their wiring. Only the nets whose pins change are routed, in a session where every
+other net stands as fixed special wiring, and their new wiring is then spliced into the design.
+The stage compares every other net's wiring with the ECO top's, clock nets first, and fails on
+any difference. The changed paths are timed on placement estimates before routing.
+
+The routed netlist is proved equal to the patched RTL (``make equiv-metal``), and the ECO top must
+fail against it (``make equiv-metal-bad``). The testbench of the metal revision runs the ECO runs
+with the metal ``ID`` and adds directed runs at both settings (``make bench-metal``). The
+sign-off configurations ``avu_metal_eco`` and ``avu_metal_eco_1100mhz`` hold the top's limits and a
+frozen table started from the ECO top's routed layout, which keeps the base layers, the clock
+tree, the pins and the outline. The project's own checks run on the metal top as on the ECO
+top: the routed-layout check, scan shift, the four-state reset check, flat timing, the clock
+check and the IR sum, the last three at both grades.
 
 Checks and budgets
 ==================
