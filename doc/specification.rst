@@ -977,7 +977,7 @@ macros, blocks and blockages by query.
      - 54
      - 108, 6 of them on ``pclk``
      - 109.4 um2
-     - 2.79%
+     - 2.74%
 
 The spare flops are connected to their domain's ungated clock port before the clock tree is built,
 so the tree gives each of them a leaf, and a fix that uses one needs no new clock branch. A spare

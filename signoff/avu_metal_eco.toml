@@ -102,6 +102,12 @@ scheme = "qualified"
 from = ["u_control.counter_value*"]
 reason = "holding register of a counter read, loaded before the acknowledge rises and taken by pclk on the synchronized acknowledge"
 
+# ISSUE.WHOLE_BLOCK, which the metal stage built on this spare flop (reports/metal_cells.rpt of the metal top)
+[[crossing]]
+scheme = "qualified"
+from = ["grid_spare_23_1_SDFHx1"]
+reason = "ISSUE.WHOLE_BLOCK, held while the request is high, since writes are refused while busy, and taken by clk into its copy on cfg_start"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
