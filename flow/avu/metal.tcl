@@ -40,15 +40,20 @@ for {set bit 0} {$bit < 10} {incr bit} {
 }
 set METAL_CLOCKS {clk clk pclk pclk}
 
-# The clk copy and its select stand beside the start pulse that loads it, in the west strip, and its buffer
-# at the scheduler's row-count pins drives the mask there. With the copy at the pins its load path from the
-# west missed setup by 130 ps on estimates, and with its select left to find its own place, by 53 ps.
+# The clk copy, its select and the buffer of its mask stand at the scheduler's row-count pins, and the
+# repeaters of its inputs at their sources in the west strip. With the copy in the west, its output missed
+# setup at 1.0 GHz by 11 ps and the slew limit over the 130 um to the pins (run release_7).
 set METAL_NEAR {
-  cfg_whole_block* {u_control.cfg_start$* QN}
-  u_whole_block_start {u_control.cfg_start$* QN}
-  u_whole_block_select {u_control.cfg_start$* QN}
-  u_whole_block_reset {u_control.cfg_start$* QN}
+  cfg_whole_block* {u_sched vw_rows[5]}
+  u_whole_block_start {u_sched vw_rows[5]}
+  u_whole_block_select {u_sched vw_rows[5]}
+  u_whole_block_reset {u_sched vw_rows[5]}
   u_whole_block_buffer {u_sched vw_rows[5]}
+  u_start_repeater {u_control.cfg_start$* QN}
+  u_reset_repeater {u_clk_reset_sync.rst_out_n$* QN}
+  u_issue_repeater {u_apb.pending$* QN}
+  u_prdata_buffer {port apb_prdata[0]}
+  u_pslverr_buffer {port apb_pslverr}
 }
 
 if {$::env(STAGE) eq "patch"} {

@@ -48,8 +48,16 @@ module avu_metal_patch (
   logic issue_accepted;
   logic issue_read;
 
-  assign pslverr = error_old & ~issue_accepted;
-  assign prdata0 = read_data0_old | issue_read;
+  // the ports keep a buffer of their own, as every port has one
+  BUFx2_ASAP7_75t_R u_pslverr_buffer (
+    .A(error_old & ~issue_accepted),
+    .Y(pslverr)
+  );
+
+  BUFx2_ASAP7_75t_R u_prdata_buffer (
+    .A(read_data0_old | issue_read),
+    .Y(prdata0)
+  );
 
   always_ff @(posedge pclk) begin
     if (!preset_q_n) begin
@@ -69,27 +77,48 @@ module avu_metal_patch (
 
   // The clk copy, taken with the configuration, is cleared by the clk reset. Its select and reset stand as
   // cells, so that they can sit beside the copy: the select of the complements gives the complement.
+  // The copy stands at the scheduler's pins, and the start pulse, the reset and ISSUE reach it over some
+  // 130 um through repeaters at their sources, which the gates of a cluster could not drive within the
+  // slew limit.
   logic cfg_whole_block;
   logic cfg_start;
+  logic cfg_start_far_n;
+  logic reset_far_n;
+  logic issue_far_n;
   logic whole_block_next_n;
   logic whole_block_next;
 
-  INVx1_ASAP7_75t_R u_whole_block_start (
+  BUFx2_ASAP7_75t_R u_start_repeater (
     .A(cfg_start_n),
+    .Y(cfg_start_far_n)
+  );
+
+  BUFx2_ASAP7_75t_R u_reset_repeater (
+    .A(clk_rst_sync_n_n),
+    .Y(reset_far_n)
+  );
+
+  BUFx2_ASAP7_75t_R u_issue_repeater (
+    .A(~issue_whole_block),
+    .Y(issue_far_n)
+  );
+
+  INVx1_ASAP7_75t_R u_whole_block_start (
+    .A(cfg_start_far_n),
     .Y(cfg_start)
   );
 
   AO22x1_ASAP7_75t_R u_whole_block_select (
     .A1(cfg_start),
-    .A2(~issue_whole_block),
-    .B1(cfg_start_n),
+    .A2(issue_far_n),
+    .B1(cfg_start_far_n),
     .B2(~cfg_whole_block),
     .Y(whole_block_next_n)
   );
 
   NOR2x1_ASAP7_75t_R u_whole_block_reset (
     .A(whole_block_next_n),
-    .B(clk_rst_sync_n_n),
+    .B(reset_far_n),
     .Y(whole_block_next)
   );
 

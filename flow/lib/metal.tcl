@@ -195,55 +195,28 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
     }
   }
 
-  # A gate's place is the mean of what it connects to, found by a few passes over the patch. A flop's place
-  # counts its inputs alone, and nets that reach more than four pins of the patch count for nothing, since a
-  # flop or a broadcast net drives a long wire more easily than a gate's own inputs reach one.
+  # A gate's place is the mean of what it connects to. A flop's place counts its inputs alone, and nets that
+  # reach more than four pins of the patch count for nothing, since a flop or a broadcast net drives a long
+  # wire more easily than a gate's own inputs reach one.
   set fanout [dict create]
+  set members [dict create]
   foreach instance $instances {
     foreach {pin net} [lindex $instance 2] {
       dict incr fanout $net
+      dict lappend members $net [lindex $instance 0]
     }
   }
-  set places [dict create]
   set fixed [dict create]
   foreach instance $instances {
     set name [lindex $instance 0]
     dict for {pattern pin} $near {
       if {[string match $pattern $name]} {
-        dict set places $name [iterm_point [[find_instance [lindex $pin 0]] findITerm [lindex $pin 1]]]
-        dict set fixed $name 1
-      }
-    }
-  }
-  for {set pass 0} {$pass < 8} {incr pass} {
-    foreach instance $instances {
-      lassign $instance name master pins
-      if {[dict exists $fixed $name]} {
-        continue
-      }
-      set points {}
-      foreach {pin net} $pins {
-        if {[dict get $fanout $net] > 4 || ([string match DFF* $master] && $pin in {QN CLK})} {
-          continue
+        if {[lindex $pin 0] eq "port"} {
+          set box [[$block findBTerm [lindex $pin 1]] getBBox]
+          dict set fixed $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+          dict set fixed $name [iterm_point [[find_instance [lindex $pin 0]] findITerm [lindex $pin 1]]]
         }
-        if {[dict exists $anchors $net]} {
-          lappend points {*}[dict get $anchors $net]
-        }
-        foreach other $instances {
-          lassign $other other_name other_master other_pins
-          if {$other_name ne $name && $net in [dict values $other_pins] && [dict exists $places $other_name]} {
-            lappend points [dict get $places $other_name]
-          }
-        }
-      }
-      if {[llength $points]} {
-        set sx 0.0
-        set sy 0.0
-        foreach point $points {
-          set sx [expr {$sx + [lindex $point 0]}]
-          set sy [expr {$sy + [lindex $point 1]}]
-        }
-        dict set places $name [list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]]
       }
     }
   }
@@ -260,9 +233,7 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
     }
     dict lappend spares $key $inst
   }
-
-  # nearest free spare for each gate, the closest pairs first
-  set pairs {}
+  set keys [dict create]
   foreach instance $instances {
     lassign $instance name master pins
     set key $master
@@ -272,24 +243,78 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
     if {![dict exists $spares $key]} {
       error "metal: no spare for $name ($key)"
     }
-    if {![dict exists $places $name]} {
-      error "metal: $name connects to nothing placed"
-    }
-    lassign [dict get $places $name] x y
-    foreach spare [dict get $spares $key] {
-      lassign [$spare getLocation] sx sy
-      lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $name [$spare getName]]
-    }
+    dict set keys $name $key
   }
+
+  # One gate at a time takes the free spare nearest to its place, the closest pair first, and the places of
+  # the gates still open are found again around it, so that the gates of a cone stay together.
   set chosen [dict create]
   set taken [dict create]
-  foreach pair [lsort -integer -index 0 $pairs] {
-    lassign $pair distance name spare
-    if {[dict exists $chosen $name] || [dict exists $taken $spare]} {
-      continue
+  set places [dict create]
+  while {[dict size $chosen] < [llength $instances]} {
+    for {set pass 0} {$pass < 6} {incr pass} {
+      foreach instance $instances {
+        lassign $instance name master pins
+        if {[dict exists $chosen $name]} {
+          continue
+        }
+        if {[dict exists $fixed $name]} {
+          dict set places $name [dict get $fixed $name]
+          continue
+        }
+        set points {}
+        foreach {pin net} $pins {
+          if {[dict get $fanout $net] > 4 || ([string match DFF* $master] && $pin in {QN CLK})} {
+            continue
+          }
+          if {[dict exists $anchors $net]} {
+            lappend points {*}[dict get $anchors $net]
+          }
+          foreach other [dict get $members $net] {
+            if {$other ne $name && [dict exists $places $other]} {
+              lappend points [dict get $places $other]
+            }
+          }
+        }
+        if {[llength $points]} {
+          set sx 0.0
+          set sy 0.0
+          foreach point $points {
+            set sx [expr {$sx + [lindex $point 0]}]
+            set sy [expr {$sy + [lindex $point 1]}]
+          }
+          dict set places $name [list [expr {round($sx / [llength $points])}] [expr {round($sy / [llength $points])}]]
+        }
+      }
     }
-    dict set chosen $name [list $spare $distance]
-    dict set taken $spare 1
+    set best ""
+    foreach instance $instances {
+      set name [lindex $instance 0]
+      if {[dict exists $chosen $name]} {
+        continue
+      }
+      if {![dict exists $places $name]} {
+        error "metal: $name connects to nothing placed"
+      }
+      lassign [dict get $places $name] x y
+      foreach spare [dict get $spares [dict get $keys $name]] {
+        if {[dict exists $taken [$spare getName]]} {
+          continue
+        }
+        lassign [$spare getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $name $spare]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "metal: spares ran out"
+    }
+    lassign $best distance name spare
+    dict set chosen $name [list [$spare getName] $distance]
+    dict set taken [$spare getName] 1
+    dict set places $name [$spare getLocation]
   }
 
   # patch wires: inputs and outputs map as above, flop outputs onto the spare flop's own QN net, the rest
