@@ -41,7 +41,7 @@ diff -ruN a/rtl/top/avu.sv b/rtl/top/avu.sv
      .tiles(tiles),
      .groups_done(groups_done),
      .skipped(skipped),
-@@ -198,6 +203,14 @@
+@@ -198,6 +203,16 @@
  
    assign val_ready = val_ready_q & clk_rst_sync_n;
  
@@ -52,11 +52,13 @@ diff -ruN a/rtl/top/avu.sv b/rtl/top/avu.sv
 +
 +  // no walk before the block is loaded, so no operand beat can meet a row write
 +  whole_block_no_hold: assert property (@(posedge clk) disable iff (clk_rst_sync_n !== 1'b1) cfg_whole_block |-> ~u_value_ingress.held);
++  whole_block_no_beat: assert property (@(posedge clk) disable iff (clk_rst_sync_n !== 1'b1) cfg_whole_block && ~vw_rows[10] |-> ~op_valid);
++  whole_block_masked: assert property (@(posedge clk) disable iff (clk_rst_sync_n !== 1'b1) sched_vw_rows == (cfg_whole_block && ~vw_rows[10] ? 11'd0 : vw_rows));
 +
    // scheduler
    logic [7:0] op_prob_a;
    logic [7:0] op_prob_b;
-@@ -230,7 +243,7 @@
+@@ -230,7 +245,7 @@
      .pi_data(pi_data),
      .pi_scale(pi_scale),
      .pi_credit(pi_credit),
