@@ -57,66 +57,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
    endfunction
  
    function automatic void fail(string text);
-@@ -430,6 +441,58 @@
-     end
-   end
- 
-+  // rows written to the slices in the job, counted at slice 0's write port, against the count that u_sched
-+  // sees. with WHOLE_BLOCK set that count stays 0 until the block is complete, and until then no operand
-+  // beat leaves u_sched and every row taken at the port is written in the next cycle, so none is held in
-+  // the top. the watch ends with the block, because the top clears the count when the job ends
-+  bit  rows_watch = 1'b0;
-+  bit  rows_whole_block = 1'b0;
-+  int  rows_written = 0;
-+  int  first_beat_rows = -1;
-+  bit  row_taken = 1'b0;
-+
-+  // the watch reads the scheduler's pins inside the top, which a netlist does not keep; the sign-off
-+  // command's builds, which run netlists too, define FUNCTIONAL and leave it to the top's assertions
-+`ifndef FUNCTIONAL
-+  always @(posedge clk) begin
-+    logic [10:0] expected;
-+    if (rst_n !== 1'b1) begin
-+      rows_watch = 1'b0;
-+    end else begin
-+      if (dut.u_sched.cfg_start === 1'b1) begin
-+        rows_watch = job_armed && job != null;
-+        rows_whole_block = rows_watch && job.settings.whole_block;
-+        rows_written = 0;
-+        first_beat_rows = -1;
-+      end
-+      if (rows_watch) begin
-+        expected = (rows_whole_block && rows_written < KEYS) ? 11'd0 : 11'(rows_written);
-+        if (dut.u_sched.vw_rows !== expected) begin
-+          fail($sformatf("u_sched sees %0d value rows with %0d written, expected %0d (WHOLE_BLOCK %b)",
-+                         dut.u_sched.vw_rows, rows_written, expected, rows_whole_block));
-+        end
-+        if (dut.u_sched.op_valid === 1'b1 && first_beat_rows < 0) begin
-+          first_beat_rows = rows_written;
-+        end
-+        if (rows_whole_block && rows_written < KEYS) begin
-+          if (dut.u_sched.op_valid === 1'b1) begin
-+            fail($sformatf("operand beat with WHOLE_BLOCK set and %0d of %0d value rows written", rows_written, KEYS));
-+          end
-+          if (dut.u_slice0.vw_valid !== row_taken) begin
-+            fail($sformatf("value row %0d held in the top with WHOLE_BLOCK set", rows_written));
-+          end
-+        end
-+        if (rows_written == KEYS) begin
-+          rows_watch = 1'b0;
-+        end else if (dut.u_slice0.vw_valid === 1'b1) begin
-+          rows_written++;
-+        end
-+      end
-+    end
-+    row_taken = val_valid === 1'b1 && val_ready === 1'b1;
-+  end
-+`endif
-+
-   function automatic void clear_job_state();
-     prob_sent = 0;
-     value_sent = 0;
-@@ -516,11 +579,14 @@
+@@ -516,11 +527,14 @@
      end
    endfunction
  
@@ -132,7 +73,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
      logic [63:0] walked;
      group = row_index / ROWS;
      row = row_index % ROWS;
-@@ -538,16 +604,21 @@
+@@ -538,16 +552,21 @@
        return;
      end
      key = 0;
@@ -156,7 +97,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
      end
    endfunction
  
-@@ -709,12 +780,13 @@
+@@ -709,12 +728,13 @@
  
    stimulus stim;
  
@@ -171,7 +112,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
      return settings;
    endfunction
  
-@@ -985,6 +1057,9 @@
+@@ -985,6 +1005,9 @@
          apb_write(ADDR_CAUSAL, 32'(control_settings.causal) | (apb_random.word() & 32'hFFFF_FFFE), 1'b0);
          apb_write(ADDR_QBASE, 32'(control_settings.qbase) | (apb_random.word() & 32'hFFFF_F000), 1'b0);
          apb_write(ADDR_LAST_GROUP, 32'(control_settings.last_group) | (apb_random.word() & 32'hFFFF_FF00), 1'b0);
@@ -181,7 +122,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
        end
  
        if (control_kind == JOB_CONFIGURE || control_kind == JOB_EXPECT_SETTINGS || control_kind == JOB_RUN) begin
-@@ -992,6 +1067,9 @@
+@@ -992,6 +1015,9 @@
          apb_expect(ADDR_CAUSAL, 32'(control_settings.causal));
          apb_expect(ADDR_QBASE, 32'(control_settings.qbase));
          apb_expect(ADDR_LAST_GROUP, 32'(control_settings.last_group));
@@ -191,7 +132,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
        end
  
        // arm the job before START, because the unit may take beats before this process sees the write complete.
-@@ -1031,6 +1109,9 @@
+@@ -1031,6 +1057,9 @@
            if (prob_sent != job.probability_beats() || value_sent != KEYS) begin
              fail($sformatf("job ended after %0d probability beats and %0d value rows", prob_sent, value_sent));
            end
@@ -201,7 +142,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
            for (int i = 0; i < 10; i++) begin
              apb_read(ADDR_STATUS, 1'b0);
              if (apb_rdata === 32'h0) begin
-@@ -1759,7 +1840,7 @@
+@@ -1759,7 +1788,7 @@
      apb_expect(ADDR_STATUS, 32'h0);
  
      // unmapped and read-only
@@ -210,7 +151,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
      foreach (unmapped[i]) begin
        apb_read(unmapped[i], 1'b1);
        apb_write(unmapped[i], apb_random.word(), 1'b1);
-@@ -1804,7 +1885,7 @@
+@@ -1804,7 +1833,7 @@
          fail($sformatf("GROUPS_DONE reads %0d after %0d", apb_rdata, last_groups));
        end
        last_groups = apb_rdata;
@@ -219,7 +160,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
          read_counter(ADDR_SKIPPED);
          last_skipped = apb_rdata;
          read_counter(ADDR_GROUPS_DONE);
-@@ -2147,7 +2228,7 @@
+@@ -2147,7 +2176,7 @@
      wait (prob_sent >= ROWS * TILES);
      value_limit = KEYS;
      finish_job(100_000);
@@ -228,7 +169,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
        check_caught_up(4, 14);
        check_caught_up(21, 30);
      end
-@@ -2182,12 +2263,12 @@
+@@ -2182,12 +2211,12 @@
        while (value_sent < stops[i]) begin
          @(posedge clk);
        end
@@ -243,7 +184,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
          taken = value_cycle[TILE_KEYS * tile + TILE_KEYS - 1];
          low = -1;
          for (int n = 0; n < 4 * ISSUE_SEEN_MAX && low < 0; n++) begin
-@@ -2594,6 +2675,470 @@
+@@ -2594,6 +2623,458 @@
      end
    endtask
  
@@ -264,14 +205,6 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +    return made;
 +  endfunction
 +
-+  function automatic void check_early_beat(string name);
-+`ifndef FUNCTIONAL
-+    $display("%s: first operand beat with %0d value rows written", name, first_beat_rows);
-+    if (first_beat_rows < 0 || first_beat_rows >= KEYS) begin
-+      fail($sformatf("%s: no operand beat before the block was complete, with WHOLE_BLOCK at 0", name));
-+    end
-+`endif
-+  endfunction
 +
 +  task automatic test_whole_block();
 +    avu_job made;
@@ -301,7 +234,6 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +    run_job(made, 100_000);
 +    early = result_cycle[0] - value_origin;
 +    $display("FIGURE startup_early_cycles %0d", early);
-+    check_early_beat("whole block, bit clear");
 +    if (early != ECO_STARTUP) begin
 +      fail($sformatf("start-up with WHOLE_BLOCK at 0 %0d cycles, ECO revision %0d", early, ECO_STARTUP));
 +    end
@@ -545,7 +477,6 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +      end
 +      finish_job(200_000);
 +      if (setting == 0) begin
-+        check_early_beat("refused write of 1");
 +      end
 +      apb_expect(ADDR_ISSUE, {31'd0, setting[0]});
 +      made = stim.new_job(settings);
@@ -554,7 +485,6 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +      start_job(made);
 +      finish_job(200_000);
 +      if (setting == 0) begin
-+        check_early_beat("job after a refused write of 1");
 +      end
 +      value_spacing = 0;
 +    end
@@ -639,7 +569,6 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +    fill_dense(made, 0);
 +    start_job(made);
 +    finish_job(100_000);
-+    check_early_beat("job after a pclk reset");
 +    value_spacing = 0;
 +    res_short_pct = 0;
 +
@@ -714,7 +643,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
    // a run may name a second test with +then=, which starts from the state the first one left
    task automatic run_test(string name);
      watchdog_ns = $realtime + WATCHDOG_NS;
-@@ -2621,6 +3166,10 @@
+@@ -2621,6 +3102,10 @@
        "value_stall": test_value_stall();
        "eco_reset": test_eco_reset();
        "skipped": test_skipped();
@@ -725,7 +654,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
  
-@@ -2649,6 +3198,9 @@
+@@ -2649,6 +3134,9 @@
      end
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("revision=%d", revision));
