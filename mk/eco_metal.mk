@@ -101,15 +101,16 @@ bench-metal: BENCH_RUNS = $(METAL_BENCH_RUNS)
 bench-metal: $(METAL_BENCH_DIR)/avu_tb
 	$(call bench_runs,$<,$(<D))
 
-# the routed netlist against the changed RTL, in the copy; the ECO top, which answers 0x028 with an error, must
-# fail at PSLVERR
+# the routed netlist against the changed RTL, in the copy; the ECO top, which answers 0x028 with an error and
+# read data 0, must fail at PSLVERR or at PRDATA[0], whichever the checker reports
 equiv-metal: $(METAL_TOP)/6_final.odb $(METAL_SRC)/.patched
 	cd $(METAL_SRC) && $(PROVE) avu build/avu/6_final.v build/avu/equiv_final
 
 equiv-metal-bad: $(ECO_DIR)/avu/6_final.odb $(METAL_SRC)/.patched
 	@if cd $(METAL_SRC) && $(PROVE) avu $(abspath $(ECO_DIR)/avu/6_final.v) build/avu/equiv_bad > build/avu/equiv_bad.log 2>&1; then \
 	  echo "equiv-metal-bad: the ECO top passed against the metal RTL"; exit 1; fi
-	@cd $(METAL_SRC) && $(PROOF_FAILED_AT) build/avu/equiv_bad 'apb_pslverr'
+	@cd $(METAL_SRC) && { $(PROOF_FAILED_AT) build/avu/equiv_bad 'apb_pslverr' 2> /dev/null \
+	  || $(PROOF_FAILED_AT) build/avu/equiv_bad 'apb_prdata[0]'; }
 	@echo "equiv-metal-bad: the ECO top differs from the metal RTL, as it must"
 
 # The project's own checks on the metal revision, as on the ECO revision's: the routed top, scan shift through
