@@ -8,7 +8,9 @@ modes ``func`` and ``shift`` (``make handoff``, one folder for each revision and
 serves two speed grades of ``clk``, 1.0 GHz and 1.1 GHz; the functional constraints come once for
 each (``LEVEL_func_1000mhz.sdc``, ``LEVEL_func_1100mhz.sdc``), the shift constraints once
 (``LEVEL_shift.sdc``). The
-figures below come from run release_6 of the base revision unless a revision or grade is named. Every
+figures below come from run release_6 of release 1.1, the last signed-off and released build, unless a
+revision, grade or run is named; the layouts of release 1.2 (run release_7, with the spare grid) differ
+slightly, and the README gives their figures. Every
 figure that rests on the memories' typical-only views (with a 10% derate) or on a partition's
 abstract is an estimate; the flat timing run of the same build confirms the timing ones.
 
@@ -191,19 +193,19 @@ at APB offset ``0x024``. Only ``avu_sched`` and the top change; ``avu_slice`` is
 revision. No port of any level changes. In the ECO revision ``val_ready`` can stay low while
 the walk reads the macro being loaded (Interface, section Values), ``ID`` reads 0x41565502 instead of 0x41565501, and the
 partitions' clock trees, pins and outlines are those of the base revision. The ECO revision's
-figures come from the same run (release_6). At 1.0 GHz: ``avu_sched`` setup +150.6 ps and
-``avu`` setup +96.3 ps; at 1.1 GHz +59.6 ps and +5.3 ps; hold +5.7 ps and +8.5 ps at both grades;
-the top has 27,313 placed cells and 1.712% IR drop at 1.0 GHz, 1.880% at 1.1 GHz (2.074% summed
-with the worst partition on VDD). On the flat ECO design the setup slack is +96.7 ps at 1.0 GHz and
-+5.7 ps at 1.1 GHz, hold +8.5 ps at FF, the skew 27.6 ps at SS and 34.7 ps at FF, and the
-partitions' registers lie 10.4 to 20.8 ps before the top's. The top's chains 24 and 25 grow to 334
-and 80 flops, and chain 16 to 1,197; the scheduler's chains reach 985. Its scheduler views replace the base's in the ECO top,
-and the slice's views are the base revision's.
+figures in run release_7 (release 1.2, signed off for the base and ECO revisions): at 1.0 GHz
+``avu_sched`` setup +151.1 ps and ``avu`` setup +122.7 ps; at 1.1 GHz +60.1 ps and +31.7 ps; hold
++7.4 ps and +9.6 ps at both grades; the top has 27,158 placed cells and 1.724% IR drop at 1.0 GHz,
+1.893% at 1.1 GHz (2.248% summed with the worst partition on VDD). On the flat ECO design the setup
+slack is +122.7 ps at 1.0 GHz and +31.7 ps at 1.1 GHz, hold +7.3 ps at FF, and the skew 18.1 ps at
+SS and 19.6 ps at FF. Its scheduler views replace the base's in the ECO top, and the slice's views
+are the base revision's.
 
 The metal revision is the ECO revision with the third late change, an early-issue switch
 (``ISSUE.WHOLE_BLOCK`` at APB offset ``0x028``). It is made by a metal-only change on the ECO
 revision's routed top, from spare cells, and its partitions are those of the ECO revision. Its
-ports are those of the other revisions. No layout figures of the metal revision are given here.
+ports are those of the other revisions. The metal revision is not yet signed off (README), so no
+layout figures of it are given here.
 
 .. list-table::
    :header-rows: 1

@@ -9,121 +9,124 @@ in ASAP7 at the slow corner as a top level (`avu`) with two hardened partitions,
 `avu_sched` and the value slice `avu_slice`, which is placed four times. It holds 28 SRAM macros.
 One layout serves two speed grades of `clk`, 1.0 GHz and 1.1 GHz.
 
-![The routed top laid out for 909 ps: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_6)](runs/avu_final.png)
+Every level carries a grid of spare cells for late fixes in metal alone, and the design exists
+in three revisions: the base revision, the ECO revision with two late changes, and the metal
+revision, which adds an early-issue off switch to the ECO revision by a change of its wiring
+alone, built from the top's spare cells.
 
-**Release 1.1 is signed off and released at both speed grades, in both revisions:** one
-`make signoff` from a clean checkout of commit c5d8ce1 (run release_6) laid every level out once,
-for 909 ps, and gave SIGNOFF PASS at all ten configurations: `avu_slice`, `avu_sched`, `avu`,
-`avu_sched_eco` and `avu_eco` at 1.0 GHz, and each of them at 1.1 GHz (`_1100mhz`), on the same
-layouts, with every project check passing at both grades. `make release` on that build
-(`signoff run --release` on the ten configurations, part of run release_6) then gave SIGNOFF PASS
-at all ten, with each level's figures equal to its recorded ones. Nothing stands in
-`signoff/pending`. No RTL changed: the faster grade came from synthesis against 909 ps and from
-the top's routing stage (runs grade_1100mhz_1, top_inputs_1100mhz_1, eco_1100mhz_1).
+![The routed top laid out for 909 ps: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_7)](runs/avu_final.png)
 
-**Release 1.0** is commit e7b4571 (run release_5, 1.0 GHz only, both revisions). To rebuild it,
-check that commit out into a clean folder with an empty `build/` and run
-`make signoff THREADS=8 SIGNOFF_JOBS=8`, then `make release SIGNOFF_JOBS=8`; its README and
-`runs/release_5.rst` give its figures. The landed repository holds no tag for it.
+**Release 1.2 is in progress and not signed off as a whole.** One `make signoff` from a clean
+checkout of commit 310d682 (run release_7) laid every level out again with the spare grid and the
+revision byte's tie cells, for 909 ps, and gave SIGNOFF PASS at all eight configurations of the base
+and ECO revisions at both grades, with every project check passing on both. The metal revision's
+layout, equivalence proof, testbench and own checks were built in the same run, but its two
+sign-off configurations failed (see Status). A second attempt at the metal stage (commit bc9a1cc)
+passes the command's slack check at 1.0 GHz and is left with the slow-corner slew limit on 18 pins.
+`make release` has not run for release 1.2.
+
+**Release 1.1** is commit c5d8ce1 (run release_6, both revisions at 1.0 and 1.1 GHz; its records
+follow up to commit f29234a). **Release 1.0** is commit e7b4571 (run release_5, 1.0 GHz only,
+both revisions). To rebuild either, check its commit out into a clean folder with an empty
+`build/` and run `make signoff THREADS=8 SIGNOFF_JOBS=8`, then `make release SIGNOFF_JOBS=8`; that
+commit's README and `runs/release_6.rst` or `runs/release_5.rst` give its figures. The landed
+repository holds no tags for them.
 
 ## Targets and results
 
-Every figure comes from run release_6 (record in `runs/release_6.rst`, figures of the sign-off
-command in `runs/signoff.csv`) on the routed layouts, except where a row names CI. Both grades
-judge the same layouts, so figures that do not depend on the clock (layout, cells, scan, cycles)
-are given once. The ECO revision's `avu_slice` is the base revision's. Every timing figure that
-touches an SRAM rests on the macros' typical-only views with a 10% derate and is an estimate.
+Every figure comes from run release_7 (record in `runs/release_7.rst`, figures of the sign-off
+command in `runs/signoff.csv`) on the routed layouts, except where a row names another run. Both
+grades judge the same layouts, so figures that do not depend on the clock (layout, cells, scan,
+cycles) are given once. The ECO and metal revisions' `avu_slice` is the base revision's, and the
+metal revision's `avu_sched` the ECO revision's. Each cell gives the 1.0 GHz figure, then the
+1.1 GHz one. Every timing figure that touches an SRAM rests on the macros' typical-only views
+with a 10% derate and is an estimate.
 
-| Target (Requirements) | Required | Base, 1.0 GHz | Base, 1.1 GHz | ECO, 1.0 GHz | ECO, 1.1 GHz |
-|---|---|---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +120.9, scheduler +158.2, top +108.4; flat +105.7 | slice +29.9, scheduler +67.2, top +17.4; flat +14.7 | scheduler +150.6, top +96.3; flat +96.7 | scheduler +59.6, top +5.3; flat +5.7 |
-| hold at SS and FF, 8 ps | >= 0 ps | slice +10.2, scheduler +9.6, top +7.7 (worst of SS and FF); flat +7.7 at FF | the same (hold does not depend on the period) | scheduler +5.7, top +8.5; flat +8.5 at FF | the same as at 1.0 GHz |
-| modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes | the same, at 909 ps | the same at both changed levels | the same, at 909 ps |
-| utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.77% / 48.08% | (same layout) | scheduler 48.14% | (same layout) |
-| outlines fixed at RTL freeze | within 0.2% | 19,129 / 34,105 / 137,714 um2 (goals pass) | (same layout) | unchanged (frozen check: outline, pins, clock tree) | (same layout) |
-| top channels | at most 12 um | no gap over 12 um (check-routed) | (same layout) | the same | (same layout) |
-| pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 752 (slice), 985 (scheduler), 1,196 (top); scan shift passes on 4, 8 and 26 chains | (same layout) | pass; longest chain 985 (scheduler), 1,197 (top); scan shift passes on 8 and 26 chains | (same layout) |
-| SLVT share | at most 25% of cells | slice 8.0%, scheduler 3.4%, top 9.2% | (same layout) | scheduler 3.4%, top 8.9% | (same layout) |
-| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.21%, scheduler 0.16%, top 1.711% fed at the bumps; top and worst partition 1.888% (VDD), 1.852% (VSS) | slice 0.23%, scheduler 0.18%, top 1.879%; summed 2.073% (VDD), 2.033% (VSS) | scheduler 0.16%, top 1.712%; summed 1.889% (VDD), 1.852% (VSS) | scheduler 0.18%, top 1.880%; summed 2.074% (VDD), 2.034% (VSS) |
-| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 27.5 ps at SS, 33.7 ps at FF; partitions within 20.8 ps of the top's registers | the same (flat check at 909 ps) | 27.6 ps at SS, 34.7 ps at FF; partitions within 20.8 ps | the same |
-| dense group | 8,192 cycles (2 MAC rows) | 8,192 (16,384 with one MAC row in CI's `make bench-mac1`) | the same (cycles) | 8,192 | the same |
-| one pair-tile per 16 cycles | 16.5 cycles a pair-tile, groups of 64 or more | back-to-back 16.04, review case 2 16.0, mirrored 8-tile 16.36, 9-tile 16.10, 32-tile stall 32 cycles (bound 64) | the same (cycles) | the same figures | the same |
-| through-bus | exactly two cycles | checked every cycle of every bench run | the same | the same | the same |
-| mask to first value read | at most 9 cycles | asserted in the RTL in every bench run (6 in the scheduler, 3 after it); the bench cannot observe it (run bench_mutants_2) | the same | the same assertion | the same |
-| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,602, 24,946, 14,578; placed 18,482, 29,307, 26,274 (fill, decap and taps aside); the specification's planned sizes follow these | (same layout) | synthesis 25,076 and 15,181; placed 29,411 and 27,313 | (same layout) |
-| late changes on the routed base | at most 1% of a level's cells moved, new flops on existing leaves and chains | (base) | (base) | moved 68 of 293 allowed (scheduler) and 90 of 262 (top); 1 and 34 new registers on existing clock leaves and chains; both netlists proved equal to the patched RTL | (same layout) |
-| ECO start-up gain (START to first result beat) | stated | 5,182 cycles (two MAC rows), 6,205 (one) | the same (cycles) | 4,169 cycles (two MAC rows), 4,184 (one); `make startup-gain` | the same |
+| Target (Requirements) | Required | Base (1.0 / 1.1 GHz) | ECO (1.0 / 1.1 GHz) | Metal (1.0 / 1.1 GHz) |
+|---|---|---|---|---|
+| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +130.3 / +39.3, scheduler +177.2 / +86.2, top +123.2 / +32.2; flat +123.5 / +32.5 | scheduler +151.1 / +60.1, top +122.7 / +31.7; flat +122.7 / +31.7 | top +121.7 / +30.7 (run metal_eco_1); -11.4 at 1.0 GHz in run release_7 |
+| hold at SS and FF, 8 ps | >= 0 ps | slice +7.3, scheduler +8.9, top +6.3; flat +6.3 at FF | scheduler +7.4, top +9.6; flat +7.3 at FF | top +9.6 (run metal_eco_1) |
+| modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes, both grades | the same at both changed levels | the same (run release_7) |
+| electrical limits (slew, load, fanout, port buffers) | Liberty's and the SDC's | pass | pass | not met: 27 pins over the slew limit in run release_7, 18 at SS in run metal_eco_1 (worst 0.410 ns against 0.320) |
+| utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.98% / 48.55% | scheduler 48.61% | (the ECO partitions) |
+| outlines fixed at RTL freeze | within 0.2% | 19,129 / 34,105 / 137,714 um2 (goals pass) | unchanged (frozen check: outline, pins, clock tree) | unchanged; frozen base layers, clock tree, pins and outline against the ECO top (run release_7) |
+| top channels | at most 12 um | no gap over 12 um (check-routed) | the same | the same |
+| pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 763 (slice), 995 (scheduler), 1,196 (top); scan shift passes on 4, 8 and 26 chains | pass; scan shift passes on 8 and 26 chains | pass; scan shift passes on 26 chains |
+| SLVT share | at most 25% of cells | slice 7.5%, scheduler 3.8%, top 7.2% | see `runs/release_7.rst` | see `runs/release_7.rst` |
+| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.20% / 0.22%, scheduler 0.32% / 0.36%, top 1.724% / 1.892%; summed 2.047% / 2.248% (VDD), 1.879% / 2.063% (VSS) | top 1.724% / 1.893%; summed 2.048% / 2.248% (VDD), 1.880% / 2.064% (VSS) | METAL_IR |
+| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 18.5 ps at SS, 13.8 ps at FF; partitions within 5.7 ps of the top's registers | 18.1 ps at SS, 19.6 ps at FF | METAL_SKEW |
+| spare cells | about 1 to 2% of a level's cell area, a cluster within 40 um of every logic cell | slice 22 clusters (1.61%, farthest cell 34.5 um), scheduler 38 (1.50%, 32.4 um), top 54 (2.74%, 38.1 um) | all 1,824 grid spares unchanged in kind and wiring after the ECO stages (one moved by legalization) | 66 of the top's 864 grid spares wired by the metal stage (run metal_eco_1) |
+| dense group, rate, through-bus, mask to first read | as in release 1.1 | unchanged: 8,192 cycles, 16.04 cycles a pair-tile back to back, through-bus checked every cycle, the 9-cycle bound asserted | the same | the same; with `WHOLE_BLOCK` at 1 no tile before the 1,024th row (bench monitor) |
+| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,602, 24,946, 14,563; placed 18,793, 30,822, 26,545, of which grid spares 352, 608 and 864 | synthesis 25,076 and 15,230; placed 30,922 and 27,158 | synthesis 15,266 (the changed RTL, for the proof); no cell added |
+| late changes on the routed base | at most 1% of a level's cells moved, new flops on existing leaves and chains | (base) | moved 82 of 293 allowed (scheduler) and 162 of 262 (top); 1 and 34 new registers on existing leaves and chains; both netlists proved equal to the patched RTL | metal only: no cell added, removed or moved; 110 nets rewired in run release_7 (116 in run metal_eco_1), every other net's wiring unchanged; proved equal to the patched RTL |
+| start-up (START to first result beat) | stated | 5,182 cycles (two MAC rows), 6,205 (one) | 4,169 and 4,184; `make startup-gain` | 4,169 and 4,184 with `WHOLE_BLOCK` at 0, 5,177 and 6,200 at 1 (`+test=whole_block`) |
 
-The hold figures are the same at both grades because hold is checked on one edge; the 1.1 GHz
-power differs (slice 50.2 mW against 45.7, scheduler 70.0 against 63.8, top 296.4 against 270.0
-at TT), and so does the IR drop.
+The hold figures are the same at both grades because hold is checked on one edge. The spare
+shares are of each level's placed cell area, spares included; the top's lies above 2% because its
+logic fills narrow channels, where the 40 um reach needs a cluster every 56 um (Specification,
+section Spare cells).
 
 ## Status
 
-All figures above come from run release_6, one `make signoff` from a clean checkout of commit
-c5d8ce1, and `make release` on its build; `runs/release_6.rst` gives each configuration's figures,
-the release bars' verdicts and the own checks on both revisions at both grades, and
-`runs/drc_review_1.rst` three further window draws of the design-rule deck on the same layouts.
-`runs/grade_1100mhz_1.rst` sorts release 1.0's failing paths at 909 ps by class, `runs/top_inputs_1100mhz_1.rst` gives the seven attempts on the top's value inputs, and
-`runs/eco_1100mhz_1.rst` the ECO revision on the new base.
+All figures above come from run release_7, one `make signoff` from a clean checkout of commit
+310d682 (record in `runs/release_7.rst`), except the metal revision's second attempt, run
+metal_eco_1 (`runs/metal_eco_1.rst`). Earlier records stay in `runs/` with the release they
+belong to.
 
 Closed:
 
-- Specification, interface and review table in `doc/`, a bit-exact reference model, the RTL of
-  every level, and a self-checking testbench of twelve runs that passes with one and with two
-  MAC rows, in Verilator and four-state. RTL freeze is declared in the specification; release
-  1.1 changed no RTL, so the mutant and coverage figures are those of the same RTL (the whole
-  runs repeat them: the same survivors as in release 1.0).
-- Constraints for both modes at every level, with the functional period from `CLK_PERIOD` so
-  that one file serves both grades; synthesis, floorplans, power grids (the top's fed at its
-  bumps), scan swap and stitching, a placed scan-enable tree, clock trees, hold repair with delay
-  cells where the port budgets need a delay, routing with a repair on the extracted design and,
-  at the top, the hold cells that a late path can spare swapped or taken out; GDS and the
-  partitions' views (LEF, and Liberty for each corner from a session of its own).
-- The ECO revision (early tile issue, and the skipped pair-tile count `SKIPPED` at APB 0x024),
-  its review findings in the review table, its patches in `eco/` (unchanged for release 1.1),
-  its layout stages on the routed base laid out for 909 ps, its equivalence proofs with a bad
-  case, and the start-up gain (`make startup-gain`).
-- Whole sign-off of both revisions at both grades from one clean `make signoff` (run release_6):
-  SIGNOFF PASS at all ten configurations, with nothing pending; then `make release` on the same
-  build: SIGNOFF PASS with `--release` at all ten (the record check passing at each).
-- Own checks on both revisions, each with a bad case that it fails (run with the base revision):
-  flat timing at SS and FF in both modes, with the top's port budgets counted from its own
-  registers, clock skew and insertion, and the IR sum, each at both grades (the IR sum from each
-  grade's sign-off runs); routed utilization, channels, layers, chains and SLVT share, scan shift
-  through every chain, and the four-state reset check (which reads the revision's ID) read no
-  clock period and run once for both grades of a revision; the bump feed points (base top).
-- `make handoff` (GDS, LEF, Liberty and SPEF at SS, TT and FF, routed netlist, the functional SDC
-  of each grade and the shift SDC, for both revisions at every level) and the integration notes;
-  CI with coverage of the top.
+- Specification, interface and review record in `doc/` (the review adds DR-14 to DR-18 of the
+  release 1.2 plan and M3-1 to M3-8 of a reading of the changed specification), a bit-exact
+  reference model, the RTL of every level and a self-checking testbench of twelve runs that passes
+  with one and with two MAC rows. The one base RTL change since RTL freeze is the revision byte of
+  `ID`, which now comes from eight kept tie cells behind `avu_tie`, so that a metal-only revision
+  can change it; it changes no function.
+- Spare cells at every level (Specification, section Spare cells): clusters of two scan flops,
+  eleven gates and two tie cells on a grid of 36, 32 and 56 um, filled in where a free place lies
+  over 34 um from a cluster; flops on their domain's ungated clock and on the scan chains;
+  held by dont_touch through repair and cleanup. The floorplan check holds every cluster to its
+  contents, every logic cell to 40 um, every spare input to its tie and every spare flop's clock
+  to a port, with a bad case that it fails on each.
+- The ECO revision rebuilt on the new base: its stage carries every grid spare into the changed
+  netlist and fails on one removed, changed in kind or reconnected (`make check-eco-spares-bad`),
+  and gives the revision byte's swapped tie cells their names back.
+- The base and ECO revisions at both grades from one clean `make signoff` (run release_7): SIGNOFF
+  PASS at all eight configurations, nothing pending, and every own check passing on both
+  revisions at both grades with its bad case.
+- The metal revision's stage (`make metal-layout`): the patch netlist mapped onto grid spares,
+  only the changed nets routed with every other net held, every other net's wiring compared with
+  the ECO top (`make metal-compare-bad` fails the comparison); its netlist proved equal to the
+  patched RTL (`make equiv-metal`, with `equiv-metal-bad`); its testbench (`make bench-metal`).
+- CI (`bash .ci/run`), which builds the slice's grid and checks it.
 
-Open, and weaknesses listed rather than mended:
+Open:
 
-- At 1.1 GHz the narrowest paths are the top's value inputs: +17.4 ps in the base top and
-  +5.3 ps in the ECO top, where the held row's load enable puts a multiplexer on each; they
-  carry the delay cells that hold at FF needs (runs top_inputs_1100mhz_1 and eco_1100mhz_1).
-- The flat clock skew grew with the new trees: 27.5 ps at SS and 33.7 ps at FF against 40 ps
-  (34.7 ps at FF in the ECO revision), from 18.5 and 20.1 ps in release 1.0; the partitions' registers lie up to 20.8 ps before the
-  top's at FF (limit 30 ps).
-- The routed repair's own hold pass reads hold about 12 ps harder than the extracted timing of
-  the flow's session, and its hold buffers are taken out again afterwards (run
-  top_inputs_1100mhz_1); the trim judges removals by the hold paths' delays with 15 ps of margin.
-- Mutants survive within the bars: slice 6, 106, 107; scheduler 27, 30, 99, 105; top 96; in the
-  ECO revision the scheduler's 3, 27, 30, 99, 105 and the top's 97 (the base's 96, renumbered).
-  Each is argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2); the ECO
-  scheduler's 3 keeps `u_pairing.paired_valid` out of reset, which can only leave it high in the
-  first cycle of a reset, when its one reader, the walker, is in reset on the same synchronized
-  reset. The 9-cycle mask-to-read rule is checked only by an assertion in `avu_sched`, which the
-  mutant runs leave out; its start is not visible at any port.
-- The sign-off command's design-rule deck runs on a drawn fifth of each die's 10 um windows (42
-  of 210 in the slice, 76 of 377 in the scheduler, 286 of 1,426 at the top); the release runs drew
-  the same windows as the sign-off runs. Three further draws (`--seed` 1 to 3) on each of the five
-  layouts passed too (run drc_review_1); their overlap was not counted, so at most four fifths of
-  each die's windows were checked, and the rest by no run.
+- **The metal revision is not signed off.** In run release_7 its sign-off failed setup at 1.0 GHz
+  by 11.4 ps, the slew and load limits on 27 patch pins, the port buffer at `apb_prdata[0]`, the
+  `ISSUE` crossing (unlisted), the testbench's run count and its reach inside the design, and the
+  builds that the testbench broke (mutants, coverage, gate simulation, power and IR). The second
+  attempt (commits bc9a1cc to d141151, run metal_eco_1) meets setup and hold at both grades and
+  lists the crossing, but 18 pins of the `0x028` decode still exceed the slow-corner slew limit
+  (worst 0.410 ns against 0.320): the top's clusters hold two NAND2 and two NOR2 each, and the
+  decode's 28 such gates spread over clusters up to 150 um apart. Its whole sign-off at both grades
+  has not been run since, and neither have its own checks at the second attempt.
+- `make release` has not run for release 1.2, and `make signoff` has not yet given SIGNOFF PASS
+  at all twelve configurations.
+- The top's spares take 2.74% of its cell area, above the 1 to 2% asked for, because its logic
+  lies in 12 um channels where the 40 um reach needs a cluster every 56 um.
+- The metal testbench no longer watches the scheduler's pins; the top's assertions
+  (`whole_block_masked`, `whole_block_no_beat`, `whole_block_no_hold`) and the start-up figures at
+  both settings stand in.
+- Mutants survive within the bars as in release 1.1: slice 6, 106, 107; scheduler 27, 30 (and
+  their partners); top 96; in the ECO revision the scheduler's 3 and 27 and the top's 97. Each is
+  argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). The metal RTL's
+  mutants have not run to the end (run release_7's mutant build failed).
+- The sign-off command's design-rule deck checks a drawn fifth of each die's 10 um windows;
+  run release_7 drew the default windows only.
 - The sign-off command's SS and FF parasitics are one extraction (its note: one set of RC rules
   serves the slow and the fast corner).
-- Many of the top's cells are buffers on nets into and over the partitions, which carry the
-  partitions' slew limits (about 3,400 in release 1.0; not counted again for release 1.1).
+- The sign-off command builds no simulation model for the kit's tie cells, so every
+  configuration lists the project's own (`[sim] models`).
 
 ## Building and testing
 
@@ -141,17 +144,20 @@ are used as installed on the ASAP7 design machine.
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis, then floorplan, global and detailed placement of `avu_slice`, `avu_sched` or `avu` |
 | `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, GDS and hand-off views of a partition |
 | `make scan-shift`, `make xcheck` | scan shift through every chain, and the four-state reset check |
-| `make check-floorplan`, `make check-routed` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers of a placed or routed level, and the SLVT share of the routed netlists |
+| `make check-floorplan`, `make check-routed` | utilization, keep-outs, pin sides, macro orientation, chains, channels, routing layers and the spare clusters of a placed or routed level, and the SLVT share of the routed netlists |
 | `make flat-timing`, `make check-clock` | every level's routed netlist and parasitics timed together at SS and FF in both modes; skew and partition insertion on the flat design (at `CLK_PERIOD`, 909 ps unless given); `make flat-timing-1000mhz`, `make flat-timing-1100mhz` and the same for `check-clock` run them at one grade, each in its own folder |
 | `make check-ir-1000mhz`, `make check-ir-1100mhz`, `make check-bumps` | the top's and the worst partition's IR drop summed on each rail, from the sign-off runs of one grade; the bump feed points on their straps |
-| `make signoff` | every level of the base revision rebuilt to GDS and views (laid out for 909 ps), the sign-off command on each level at both grades with `--record`, all the checks above and their bad cases (timing, clock and IR sum at each grade), then the ECO revision (layout, sign-off of its two changed levels at both grades, equivalence, testbench, its own checks) and the hand-off views |
+| `make signoff` | every level of the base revision rebuilt to GDS and views (laid out for 909 ps), the sign-off command on each level at both grades with `--record`, all the checks above and their bad cases (timing, clock and IR sum at each grade), then the ECO revision (layout, sign-off of its two changed levels at both grades, equivalence, testbench, its own checks), the metal revision (the same on its top) and the hand-off views |
 | `make eco-layout`, `make bench-eco`, `make equiv-eco` | the ECO revision: the patches of `eco/` applied to a copy, synthesized and laid onto the base revision's routed databases; its testbench; its routed netlists proved against the patched RTL (with `equiv-eco-bad`) |
+| `make metal-layout`, `make bench-metal`, `make equiv-metal` | the metal revision: the patches of `eco/metal/` applied to the ECO copy, the patch netlist wired from grid spares on the ECO revision's routed top with only the changed nets routed, and the other nets compared with the ECO top (`metal-compare-bad` fails the comparison); its testbench; its routed netlist proved against the patched RTL (with `equiv-metal-bad`) |
+| `make check-routed-metal`, `make scan-shift-metal`, `make xcheck-metal`, `make flat-timing-metal-GRADE`, `make check-clock-metal-GRADE`, `make check-ir-metal-GRADE` | the project's own checks on the metal revision's top |
+| `make check-eco-spares-bad` | the ECO stage's check of the grid spares, which must fail on a reconnected spare |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, routed netlist, the functional SDC of each grade and the shift SDC, for each revision and level, in `build/handoff/` |
 | `make check-routed-eco`, `make scan-shift-eco`, `make xcheck-eco`, `make flat-timing-eco-GRADE`, `make check-clock-eco-GRADE`, `make check-ir-eco-GRADE` | the project's own checks on the ECO revision's routed layouts; GRADE is `1000mhz` or `1100mhz` |
 | `make startup-gain` | the start-up figure (START to the first result beat) of both revisions with one and two MAC rows |
 | `make eco-diff` | cells added, removed, resized and moved and nets rerouted by the ECO stage, from the routed DEFs of both revisions |
-| `make release` | `signoff run --release` on each of the ten configurations, after `make signoff` |
-| `signoff run signoff/CONFIG.toml` | the whole sign-off of a configuration (after `make final-LEVEL`): `avu_slice`, `avu_sched`, `avu` and the ECO revision's `avu_sched_eco` and `avu_eco` at 1.0 GHz, and each with `_1100mhz` at 1.1 GHz, on the same layout |
+| `make release` | `signoff run --release` on each of the twelve configurations, after `make signoff` |
+| `signoff run signoff/CONFIG.toml` | the whole sign-off of a configuration (after `make final-LEVEL`): `avu_slice`, `avu_sched`, `avu`, the ECO revision's `avu_sched_eco` and `avu_eco` and the metal revision's `avu_metal_eco` at 1.0 GHz, and each with `_1100mhz` at 1.1 GHz, on the same layout |
 
 `build/` holds every result and is never committed. Each stage saves a database and a DEF, and
 make redoes a stage when one of its inputs changes. The constraints read the functional period
