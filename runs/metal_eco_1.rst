@@ -1,15 +1,15 @@
 Metal revision: late change 3 from the top's grid spares, run metal_eco_1
-========================================================================
+=========================================================================
 
 The metal stage (``make metal-layout``) on the ECO top of the working build that run release_7
 reproduces, at commit 9329361 (its layout is that of commit bc9a1cc). The stage synthesizes the
 patch netlist (``flow/avu/metal_patch.sv``) into the spare clusters' cell kinds, takes each gate
 from the nearest free grid spare of its kind and each flop from the nearest spare flop of its
 clock, rewires the nets, routes the changed nets alone with every other net held as fixed special
-wiring, splices their wiring back and compares every other net with the ECO top. The sign-off
-figures below come from ``signoff run signoff/avu_metal_eco.toml --only slack,electrical`` and
-``signoff run signoff/avu_metal_eco_1100mhz.toml --only slack`` on that layout, each with its own
-``--out``.
+wiring, splices their wiring back and compares every other net with the ECO top. The stage was then
+run again in run release_7's clean clone, brought to commit 9f1fed6, on that run's ECO top, with
+the same result, followed by ``make signoff-avu_metal_eco``, ``make signoff-avu_metal_eco_1100mhz``
+and the metal revision's own checks. The figures below come from that build.
 
 Spare cells used
 ----------------
@@ -60,10 +60,31 @@ Figure                 ECO top         metal, 1.0 GHz  metal, 1.1 GHz
 =====================  ==============  ==============  ==============
 setup, SS              +122.7 / +31.7  +121.7          +30.7
 hold (worst corner)    +9.6            +9.6            +9.6
-slew limit, SS         met             18 pins over    not run
+slew limit, SS         met             18 pins over    18 pins over
+IR drop, top           1.724 / 1.893%  1.724%          1.893%
 =====================  ==============  ==============  ==============
 
-The ECO column gives run release_7's figures at 1.0 and 1.1 GHz.
+The ECO column gives run release_7's figures at 1.0 and 1.1 GHz. The verdicts:
+
+.. code-block:: text
+
+   avu_metal_eco:          SIGNOFF FAIL, 28 passed; failed: electrical, goals
+   avu_metal_eco_1100mhz:  SIGNOFF FAIL, 28 passed; failed: electrical, goals
+     fail slew/func/SS: 18 pins over; worst grid_spare_29_8_BUFx2/A 0.4101 ns (at most 0.32)
+     fail cells_added: 1 (at most 0)
+     fail cells_removed: 1 (at most 0)
+   PASS  frozen      4 of 4 items passed
+   PASS  mutants     survivor 97 (control), the ECO top's
+
+The goals count one cell added and one removed although the frozen check (base layers, clock tree,
+pins, outline) passes and the instance lists of the start and final netlists agree; a guess is that
+the figures count the old tie-low cell of ID bit 0, now without loads, and the tie-high spare that
+took its place, but this was not confirmed. Own checks: ``equiv-metal``, ``equiv-metal-bad``,
+``bench-metal``, ``check-routed-metal``, ``scan-shift-metal``, ``xcheck-metal``,
+``metal-compare-bad`` and, at 1.0 GHz, flat timing (setup +121.7 ps, hold +7.3 ps at FF), the clock
+(skew 19.3 ps at SS, 21.8 ps at FF) and the IR sum (2.048% VDD, 1.880% VSS) all pass; at 1.1 GHz
+flat timing (setup +30.7 ps), the clock (the same skew) and the IR sum (2.248% VDD, 2.064%
+VSS) pass too.
 
 What failed on the way
 ----------------------
@@ -91,4 +112,5 @@ What failed on the way
 
 Still open: 18 pins of the ``0x028`` decode exceed the slow-corner slew limit of 0.320 ns (worst
 0.410 ns at ``grid_spare_29_8_BUFx2/A``), because the decode's NAND2 and NOR2 gates spread over
-clusters up to 150 um apart; the whole sign-off of the metal revision has not passed.
+clusters up to 150 um apart, and the two goals above; the whole sign-off of the metal revision has
+not passed. Two attempts have been made.

@@ -1,5 +1,5 @@
 Release 1.2: spare cells at every level and three revisions from one clean make signoff, run release_7
-=====================================================================================================
+======================================================================================================
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=12`` on a clean clone of commit 310d682, in a build folder that
 started empty. It laid every level of the base revision out again, with the spare grid and the

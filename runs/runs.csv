@@ -44,3 +44,10 @@ drc_review_1,avu_sched,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on 
 drc_review_1,avu,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on the release_6 layout: no judged marker"
 drc_review_1,avu_sched_eco,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on the release_6 layout: no judged marker"
 drc_review_1,avu_eco,6_final,,,,,0,,"design-rule deck at --seed 1, 2 and 3 on the release_6 layout: no judged marker"
+release_7,avu_slice,6_final,39.3,0.0,7.3,,0,,"make signoff at 310d682: SIGNOFF PASS at 1.0 GHz (+130.3) and 1.1 GHz (the figures here); 22 spare clusters"
+release_7,avu_sched,6_final,86.2,0.0,8.9,,0,,"make signoff at 310d682: SIGNOFF PASS at 1.0 GHz (+177.2) and 1.1 GHz; 38 spare clusters"
+release_7,avu,6_final,32.2,0.0,6.3,,0,,"make signoff at 310d682: SIGNOFF PASS at 1.0 GHz (+123.2) and 1.1 GHz; 54 spare clusters; every own check passes at both grades"
+release_7,avu_sched_eco,6_final,60.1,0.0,7.4,,0,,"make signoff at 310d682: SIGNOFF PASS at 1.0 GHz (+151.1) and 1.1 GHz"
+release_7,avu_eco,6_final,31.7,0.0,9.6,,0,,"make signoff at 310d682: SIGNOFF PASS at 1.0 GHz (+122.7) and 1.1 GHz; every own check passes at both grades"
+release_7,avu_metal_eco,6_final,,,,,,,"make signoff at 310d682: SIGNOFF FAIL (setup -11.4 ps at 1.0 GHz, slew, crossings, bench); first metal attempt"
+metal_eco_1,avu_metal_eco,6_final,30.7,0.0,9.6,,0,,"second metal attempt at 9f1fed6 on release_7's ECO top: SIGNOFF FAIL at both grades on slew (18 pins at SS) and the goals cells_added/removed; own checks pass"

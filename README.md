@@ -21,9 +21,11 @@ checkout of commit 310d682 (run release_7) laid every level out again with the s
 revision byte's tie cells, for 909 ps, and gave SIGNOFF PASS at all eight configurations of the base
 and ECO revisions at both grades, with every project check passing on both. The metal revision's
 layout, equivalence proof, testbench and own checks were built in the same run, but its two
-sign-off configurations failed (see Status). A second attempt at the metal stage (commit bc9a1cc)
-passes the command's slack check at 1.0 GHz and is left with the slow-corner slew limit on 18 pins.
-`make release` has not run for release 1.2.
+sign-off configurations failed (see Status). A second attempt at the metal stage (commits bc9a1cc to
+9f1fed6, run metal_eco_1, on run release_7's ECO top) passes 28 of the command's checks at each
+grade and every own check, and fails two: the slow-corner slew limit on 18 pins of the patch, and
+the goals of no cell added or removed, which count one each while the frozen base-layer check
+passes. `make release` has not run for release 1.2.
 
 **Release 1.1** is commit c5d8ce1 (run release_6, both revisions at 1.0 and 1.1 GHz; its records
 follow up to commit f29234a). **Release 1.0** is commit e7b4571 (run release_5, 1.0 GHz only,
@@ -44,8 +46,8 @@ with a 10% derate and is an estimate.
 
 | Target (Requirements) | Required | Base (1.0 / 1.1 GHz) | ECO (1.0 / 1.1 GHz) | Metal (1.0 / 1.1 GHz) |
 |---|---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +130.3 / +39.3, scheduler +177.2 / +86.2, top +123.2 / +32.2; flat +123.5 / +32.5 | scheduler +151.1 / +60.1, top +122.7 / +31.7; flat +122.7 / +31.7 | top +121.7 / +30.7 (run metal_eco_1); -11.4 at 1.0 GHz in run release_7 |
-| hold at SS and FF, 8 ps | >= 0 ps | slice +7.3, scheduler +8.9, top +6.3; flat +6.3 at FF | scheduler +7.4, top +9.6; flat +7.3 at FF | top +9.6 (run metal_eco_1) |
+| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +130.3 / +39.3, scheduler +177.2 / +86.2, top +123.2 / +32.2; flat +123.5 / +32.5 | scheduler +151.1 / +60.1, top +122.7 / +31.7; flat +122.7 / +31.7 | top +121.7 / +30.7, flat +121.7 / +30.7 (run metal_eco_1); -11.4 at 1.0 GHz in run release_7 |
+| hold at SS and FF, 8 ps | >= 0 ps | slice +7.3, scheduler +8.9, top +6.3; flat +6.3 at FF | scheduler +7.4, top +9.6; flat +7.3 at FF | top +9.6; flat +7.3 at FF (run metal_eco_1) |
 | modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes, both grades | the same at both changed levels | the same (run release_7) |
 | electrical limits (slew, load, fanout, port buffers) | Liberty's and the SDC's | pass | pass | not met: 27 pins over the slew limit in run release_7, 18 at SS in run metal_eco_1 (worst 0.410 ns against 0.320) |
 | utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.98% / 48.55% | scheduler 48.61% | (the ECO partitions) |
@@ -53,12 +55,12 @@ with a 10% derate and is an estimate.
 | top channels | at most 12 um | no gap over 12 um (check-routed) | the same | the same |
 | pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 763 (slice), 995 (scheduler), 1,196 (top); scan shift passes on 4, 8 and 26 chains | pass; scan shift passes on 8 and 26 chains | pass; scan shift passes on 26 chains |
 | SLVT share | at most 25% of cells | slice 7.5%, scheduler 3.8%, top 7.2% | see `runs/release_7.rst` | see `runs/release_7.rst` |
-| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.20% / 0.22%, scheduler 0.32% / 0.36%, top 1.724% / 1.892%; summed 2.047% / 2.248% (VDD), 1.879% / 2.063% (VSS) | top 1.724% / 1.893%; summed 2.048% / 2.248% (VDD), 1.880% / 2.064% (VSS) | METAL_IR |
-| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 18.5 ps at SS, 13.8 ps at FF; partitions within 5.7 ps of the top's registers | 18.1 ps at SS, 19.6 ps at FF | METAL_SKEW |
-| spare cells | about 1 to 2% of a level's cell area, a cluster within 40 um of every logic cell | slice 22 clusters (1.61%, farthest cell 34.5 um), scheduler 38 (1.50%, 32.4 um), top 54 (2.74%, 38.1 um) | all 1,824 grid spares unchanged in kind and wiring after the ECO stages (one moved by legalization) | 66 of the top's 864 grid spares wired by the metal stage (run metal_eco_1) |
+| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.20% / 0.22%, scheduler 0.32% / 0.36%, top 1.724% / 1.892%; summed 2.047% / 2.248% (VDD), 1.879% / 2.063% (VSS) | top 1.724% / 1.893%; summed 2.048% / 2.248% (VDD), 1.880% / 2.064% (VSS) | top 1.724% / 1.893%; summed 2.048% / 2.248% (VDD), 1.880% / 2.064% (VSS) (run metal_eco_1) |
+| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 18.5 ps at SS, 13.8 ps at FF; partitions within 5.7 ps of the top's registers | 18.1 ps at SS, 19.6 ps at FF | 19.3 ps at SS, 21.8 ps at FF (run metal_eco_1) |
+| spare cells | about 1 to 2% of a level's cell area, a cluster within 40 um of every logic cell | slice 22 clusters (1.61%, farthest cell 34.5 um), scheduler 38 (1.50%, 32.4 um), top 54 (2.74%, 38.1 um) | all 608 and 864 grid spares of the changed levels unchanged in kind and wiring after the ECO stages (one moved by legalization) | 68 of the top's 864 grid spares wired by the metal stage (run metal_eco_1) |
 | dense group, rate, through-bus, mask to first read | as in release 1.1 | unchanged: 8,192 cycles, 16.04 cycles a pair-tile back to back, through-bus checked every cycle, the 9-cycle bound asserted | the same | the same; with `WHOLE_BLOCK` at 1 no tile before the 1,024th row (bench monitor) |
 | cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,602, 24,946, 14,563; placed 18,793, 30,822, 26,545, of which grid spares 352, 608 and 864 | synthesis 25,076 and 15,230; placed 30,922 and 27,158 | synthesis 15,266 (the changed RTL, for the proof); no cell added |
-| late changes on the routed base | at most 1% of a level's cells moved, new flops on existing leaves and chains | (base) | moved 82 of 293 allowed (scheduler) and 162 of 262 (top); 1 and 34 new registers on existing leaves and chains; both netlists proved equal to the patched RTL | metal only: no cell added, removed or moved; 110 nets rewired in run release_7 (116 in run metal_eco_1), every other net's wiring unchanged; proved equal to the patched RTL |
+| late changes on the routed base | at most 1% of a level's cells moved, new flops on existing leaves and chains | (base) | moved 82 of 293 allowed (scheduler) and 162 of 262 (top); 1 and 34 new registers on existing leaves and chains; both netlists proved equal to the patched RTL | metal only: no cell moved or resized and the frozen base layers pass, though the command counts one cell added and one removed; 110 nets rewired in run release_7 (117 in run metal_eco_1), every other net's wiring unchanged; proved equal to the patched RTL |
 | start-up (START to first result beat) | stated | 5,182 cycles (two MAC rows), 6,205 (one) | 4,169 and 4,184; `make startup-gain` | 4,169 and 4,184 with `WHOLE_BLOCK` at 0, 5,177 and 6,200 at 1 (`+test=whole_block`) |
 
 The hold figures are the same at both grades because hold is checked on one edge. The spare
@@ -105,13 +107,16 @@ Open:
   by 11.4 ps, the slew and load limits on 27 patch pins, the port buffer at `apb_prdata[0]`, the
   `ISSUE` crossing (unlisted), the testbench's run count and its reach inside the design, and the
   builds that the testbench broke (mutants, coverage, gate simulation, power and IR). The second
-  attempt (commits bc9a1cc to d141151, run metal_eco_1) meets setup and hold at both grades and
-  lists the crossing, but 18 pins of the `0x028` decode still exceed the slow-corner slew limit
-  (worst 0.410 ns against 0.320): the top's clusters hold two NAND2 and two NOR2 each, and the
-  decode's 28 such gates spread over clusters up to 150 um apart. Its whole sign-off at both grades
-  has not been run since, and neither have its own checks at the second attempt.
+  attempt (run metal_eco_1) passes 28 checks at each grade, among them slack, crossings, frozen,
+  equivalence and mutants (one survivor, the ECO top's 97), and every own check at both grades.
+  Still failing:
+  18 pins of the `0x028` decode exceed the slow-corner slew limit (worst 0.410 ns against 0.320),
+  because the top's clusters hold two NAND2 and two NOR2 each and the decode's 28 such gates
+  spread over clusters up to 150 um apart; and the goals `cells_added` and `cells_removed` count
+  one cell each although the frozen check of the base layers passes, for a reason not yet found.
+  Two attempts have been made.
 - `make release` has not run for release 1.2, and `make signoff` has not yet given SIGNOFF PASS
-  at all twelve configurations.
+  at all twelve configurations from one clean checkout.
 - The top's spares take 2.74% of its cell area, above the 1 to 2% asked for, because its logic
   lies in 12 um channels where the 40 um reach needs a cluster every 56 um.
 - The metal testbench no longer watches the scheduler's pins; the top's assertions
@@ -119,8 +124,8 @@ Open:
   both settings stand in.
 - Mutants survive within the bars as in release 1.1: slice 6, 106, 107; scheduler 27, 30 (and
   their partners); top 96; in the ECO revision the scheduler's 3 and 27 and the top's 97. Each is
-  argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). The metal RTL's
-  mutants have not run to the end (run release_7's mutant build failed).
+  argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). The metal RTL leaves
+  the ECO top's survivor 97 and no new one (run metal_eco_1).
 - The sign-off command's design-rule deck checks a drawn fifth of each die's 10 um windows;
   run release_7 drew the default windows only.
 - The sign-off command's SS and FF parasitics are one extraction (its note: one set of RC rules
