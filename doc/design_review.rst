@@ -527,3 +527,12 @@ against the patched RTL before the change was built.
      - Statements for "both revisions" are ambiguous with three.
      - Reworded to name the revisions or "every revision".
      - none needed
+
+After the reading, the third attempt at the metal stage (run metal_eco_2) changed one condition of
+the register. ``issue_whole_block`` now loads when a write completes whose decode set
+``issue_accepted``, instead of when a write to ``0x028`` completes without ``PSLVERR``. The two agree
+under the APB protocol, since the address and direction hold from setup to completion and the
+decode of ``0x028`` always sets the existing error flop. The change saves the second use of the
+address decode in the access phase. It was not read again by the reviewer. It is covered by
+``+test=issue_register`` (writes while idle and while busy, reads back) and ``make equiv-metal``,
+which proves the routed netlist against the RTL with this condition.

@@ -1518,7 +1518,8 @@ later, because ``pending`` is then 0, so all of them load together (Interface, s
      - Loaded with
      - Also cleared
    * - ``issue_whole_block``
-     - ``pwdata[0]``, when an access to ``0x028`` completes as a write without error
+     - ``pwdata[0]``, when a write completes whose decode loaded ``issue_accepted`` with 1, that
+       is a write to ``0x028`` without error, the address being held through the access
      -
    * - ``issue_accepted``
      - at the decode of every access, the address equal to ``0x028`` on all 12 bits and not a
@@ -1530,7 +1531,11 @@ later, because ``pending`` is then 0, so all of them load together (Interface, s
      - 
 
 ``PSLVERR`` is the existing error flop AND NOT ``issue_accepted``, and bit 0 of ``PRDATA`` is bit
-0 of the existing read-data register OR ``issue_read``. Neither flop needs a clear where a counter
+0 of the existing read-data register OR ``issue_read``. The write condition reads ``issue_accepted``
+rather than decoding the address again in the access phase. Both give the same result, because the
+APB protocol holds the address and direction from setup to completion, and the decode of ``0x028``
+always sets the existing error flop, so ``PSLVERR`` is low there exactly when ``issue_accepted``
+is 1. Neither flop needs a clear where a counter
 read or a ``clk`` reset rewrites the existing error and read-data flops, because both load 0 at
 the decode of any access to another address. The change thus needs only a few gates around three
 flops and leaves the existing access logic untouched, which is what lets it be built from spare
@@ -1590,31 +1595,41 @@ Cells and identification
 
 Change 3 is built from the spare cells that every level carries (section Spare cells of the
 Floorplan chapter). It adds no cell and moves none, and changes only the wiring of the ECO
-revision's routed top. The planned use is given below, and the final count will come from the
-report of the metal stage.
+revision's routed top. Where the existing logic of the ECO top already computes a term that the
+change needs, the change takes that net instead of a spare gate. The terms are: the decode strobe
+of the existing error and read-data flops with the APB reset released (``load``) and its hold
+(``hold``), ``busy``, the completion of an access (``psel``, ``penable`` and ``pready``), two parts of
+the address decode that hold at ``0x028`` (``paddr[3]`` with ``paddr[9:6]`` zero, and the OR of
+``paddr[2]``, ``paddr[4]`` and ``paddr[11:10]``), and the start pulse and the ``clk`` reset where
+their existing repeaters pass the ``u_sched`` row-count pins. The clusters beside the APB logic
+hold two of each two-input gate, so a patch of some 45 gates spread up to 150 um from it and broke
+the slow-corner slew limit. Taking these terms leaves about 20 gates there.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 56
 
    * - Use
-     - Spare cells (planned)
+     - Spare cells (from the metal stage's report, run metal_eco_2)
    * - ``issue_whole_block``, ``issue_accepted``, ``issue_read``
      - three scan flops on ``pclk``
    * - ``cfg_whole_block``
      - one scan flop on ``clk``
-   * - APB decode and response, load of ``cfg_whole_block``
-     - about 30 gates
+   * - APB decode, the three flops' next state, ``PSLVERR`` and ``PRDATA[0]``
+     - 5 AO22, 5 NAND2, 6 NOR2, 4 INV and a buffer at each of the two ports
+   * - load of ``cfg_whole_block``
+     - one AO22, one NOR2 and one INV at the copy, and three buffers that carry ``ISSUE`` from the
+       west strip by way of the strip north of ``u_sched`` and the east channel
    * - mask of ``vw_rows[9:0]``
-     - ten two-input AND functions (AO22 with its second pair tied low, or NOR2 on inverted
-       inputs)
+     - eight AO22 with their second pair tied low, two NAND2 and two INV, behind one buffer
    * - revision byte of ``ID``
-     - one tie-high cell
+     - one INV
 
 The low byte of ``ID``, the revision, comes from eight tie cells, one for each bit, each behind
 the wrapper ``avu_tie`` in ``rtl/common/``. Synthesis keeps them, so a metal-only change can
-alter the revision. The metal revision connects the reader of bit 0 to a spare tie-high cell,
-and ``ID`` reads ``0x41565503``. The base and ECO revisions read ``0x41565501`` and
+alter the revision. The metal revision puts a spare inverter between the tie-low cell of bit 0 and
+its reader, and ``ID`` reads ``0x41565503``. The tie cell keeps its load, so that no cell of the ECO
+top is left without a connection. The base and ECO revisions read ``0x41565501`` and
 ``0x41565502`` as before. The wrapper is a change of the base RTL after RTL freeze (section
 Fixed outlines). Its reason is that a metal-only revision must be able to identify itself
 without new base layers. It changes no function, but it changes the base netlist, so release 1.2
@@ -1626,9 +1641,13 @@ Checks of the metal revision
 
 The RTL, model and testbench changes of change 3 stand as patches on top of the ECO revision's,
 applied to a copy of the ECO copy. The patch netlist of the metal stage (``flow/avu/metal_patch.sv``)
-writes the same logic over the signals that the routed ECO top carries. Synthesis maps it onto the
-cell kinds of the spare clusters, and the stage takes each gate from the nearest free grid spare
-of its kind, and each flop from the nearest spare flop of its clock. It changes the wiring
+writes the same logic over the signals that the routed ECO top carries. The terms that the ECO top
+already computes are found by their function (``scripts/metal_share.py``): for each, a net whose
+fan-in cone reaches only the flops and ports that the term names, and whose function equals the
+term's on every value of them, which the search checks exhaustively. It fails on a term that no net
+computes (``make metal-share-bad``). Synthesis maps the patch onto the cell kinds of the spare
+clusters, and the stage takes each gate from the nearest free grid spare of its kind, and each
+flop from the nearest spare flop of its clock. It changes the wiring
 alone. No cell is added, removed, moved or resized, fill and the clock tree stay, and the clock
 nets keep their wiring. Only the nets whose pins change are routed, in a session where every
 other net stands as fixed special wiring, and their new wiring is then spliced into the design.

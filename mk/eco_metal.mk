@@ -36,9 +36,29 @@ $(METAL_TOP)/patch.v: flow/avu/metal_patch.sv tools/synth_patch.tcl
 	$(SYNTHESIZE_PATCH) flow/avu/metal_patch.sv avu_metal_patch $(@D) > $(@D)/logs/patch_synth.log 2>&1 \
 	  || { tail -30 $(@D)/logs/patch_synth.log; exit 1; }
 
+# the terms that the ECO top's access logic already computes, as its nets
+$(METAL_TOP)/shared_nets.tcl: $(ECO_DIR)/avu/6_final.odb scripts/metal_share.py flow/avu/metal_shared.txt
+	@mkdir -p $(@D)/reports
+	python3 scripts/metal_share.py $(ASAP7)/lib/NLDM $(ECO_DIR)/avu/6_final.v flow/avu/metal_shared.txt $@.tmp \
+	  > $(@D)/reports/metal_shared.rpt || { cat $(@D)/reports/metal_shared.rpt; rm -f $@.tmp; exit 1; }
+	cat $(@D)/reports/metal_shared.rpt
+	mv $@.tmp $@
+
+# the search must fail on a term that no net computes
+.PHONY: metal-share-bad
+metal-share-bad: $(ECO_DIR)/avu/6_final.odb
+	@mkdir -p build/layout
+	@{ cat flow/avu/metal_shared.txt; echo 'term missing paddr[2] ^ paddr[3] ^ paddr[4]'; } > build/layout/metal_shared_bad.txt
+	@if python3 scripts/metal_share.py $(ASAP7)/lib/NLDM $(ECO_DIR)/avu/6_final.v build/layout/metal_shared_bad.txt \
+	    build/layout/metal_shared_bad.tcl > build/layout/metal_share_bad.log 2>&1; then \
+	  echo "metal-share-bad: a term that no net computes was found"; exit 1; fi
+	@grep -q "^metal_share: no net computes missing = " build/layout/metal_share_bad.log \
+	  || { echo "metal-share-bad: the missing term was not named"; cat build/layout/metal_share_bad.log; exit 1; }
+	@echo "metal-share-bad: the search fails on a term that no net computes, as it must"
+
 # spares wired on the routed ECO top, the changed nets unrouted; the changed paths timed on estimates
 METAL_LIBRARY = flow/avu/metal.tcl flow/lib/metal.tcl flow/lib/eco.tcl flow/lib/scan.tcl tools/layout_hooks.tcl
-$(METAL_TOP)/5_patch.def: $(ECO_DIR)/avu/6_final.odb $(METAL_TOP)/patch.v $(METAL_LIBRARY)
+$(METAL_TOP)/5_patch.def: $(ECO_DIR)/avu/6_final.odb $(METAL_TOP)/patch.v $(METAL_TOP)/shared_nets.tcl $(METAL_LIBRARY)
 	@mkdir -p $(@D)/logs
 	BLOCK_ROOT=$(ECO_DIR) BUILD_DIR=$(@D) STAGE=patch $(LAYOUT) flow/avu/metal.tcl > $(@D)/logs/5_patch.log 2>&1 \
 	  || { tail -n 30 $(@D)/logs/5_patch.log; exit 1; }
@@ -120,7 +140,7 @@ METAL_CHECK_DIR = $(METAL_DIR)/checks
 METAL_RTL = $(addprefix $(METAL_SRC)/,$(BENCH_RTL))
 METAL_RTL_PARTITIONS = $(addprefix $(METAL_SRC)/,$(RTL_PARTITIONS))
 METAL_FLAT = FLAT_FROM=signoff FLAT_DIR=$(METAL_CHECK_DIR)/timing FLAT_FOLDER_avu=avu_metal_eco FLAT_FOLDER_avu_sched=avu_sched_eco
-METAL_OWN_CHECKS = check-routed-metal scan-shift-metal xcheck-metal metal-compare-bad \
+METAL_OWN_CHECKS = check-routed-metal scan-shift-metal xcheck-metal metal-compare-bad metal-share-bad \
   $(foreach grade,$(GRADES),flat-timing-metal-$(grade) check-clock-metal-$(grade) check-ir-metal-$(grade))
 
 .PHONY: $(METAL_OWN_CHECKS)

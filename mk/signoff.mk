@@ -2,8 +2,9 @@
 # in turn (each level at the 1.0 GHz and the 1.1 GHz grade, on the same layout), then the project's own checks
 # on the routed layouts. Every step runs, and build/signoff/steps.txt keeps each verdict; only SIGNOFF PASS
 # counts for a configuration. Each run writes its figures to runs/signoff.csv, which is committed with the
-# run's record.
+# run's record. 'make release' is the same flow with the release bars in place of the recording.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_RUN_FLAGS ?= --record
 SIGNOFF_LEVELS = avu_slice avu_sched avu
 # a partition's configurations come before the top's, whose levels check and power read their runs
 SIGNOFF_CONFIGS = $(foreach level,$(SIGNOFF_LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
@@ -20,7 +21,7 @@ signoff-layout:
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) > build/signoff/$*.log 2>&1; \
 	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
 
 # the ECO revision after the base: its layout on the base's routed databases, the command on each
@@ -38,7 +39,7 @@ METAL_STEPS = metal-layout metal-synth $(addprefix signoff-,$(METAL_SIGNOFF_CONF
 
 $(addprefix signoff-,$(ECO_SIGNOFF_CONFIGS) $(METAL_SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) > build/signoff/$*.log 2>&1; \
 	  verdict=$$(tail -n 1 build/signoff/$*.log); echo "$*: $$verdict"; case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
 
 signoff:
@@ -81,20 +82,15 @@ check-bumps-bad: tests/cases/bumps/swapped_rails.def scripts/bump_sources.py
 	  || { echo "bad case: the missing VDD feed point was not found"; exit 1; }
 	@echo "check-bumps fails the bad case, as it must"
 
-# the release bars on every configuration of the three revisions, one run at a time, after 'make signoff' has
-# written the figures that they are compared with
+# The release bars on every configuration of the three revisions: the whole flow of 'make signoff' from a clean
+# checkout, each configuration run with --release instead of --record, so that its main figures are compared
+# with those that runs/signoff.csv holds from the last recording, and nothing may stand open. The own checks
+# and the other steps run as in 'make signoff'. release-NAME runs one configuration on the current build.
 RELEASE_CONFIGS = $(SIGNOFF_CONFIGS) $(ECO_SIGNOFF_CONFIGS) $(METAL_SIGNOFF_CONFIGS)
 
 .PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
 release:
-	@mkdir -p build/signoff
-	@rm -f build/signoff/release.txt
-	@for config in $(RELEASE_CONFIGS); do \
-	  if $(MAKE) --no-print-directory release-$$config; then echo "pass release-$$config" >> build/signoff/release.txt; \
-	  else echo "fail release-$$config" >> build/signoff/release.txt; fi; \
-	done
-	@cat build/signoff/release.txt
-	@! grep -q '^fail' build/signoff/release.txt
+	@$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release
 
 $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
 	@mkdir -p build/signoff

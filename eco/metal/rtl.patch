@@ -92,7 +92,7 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
  
    // revision byte of ID
    logic [7:0] revision;
-@@ -248,10 +250,38 @@
+@@ -248,10 +250,40 @@
      end
    end
  
@@ -118,7 +118,9 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
 +
 +      // a counter read loads both with 0 at its setup, so they need no clear where read_data_q is replaced
 +
-+      if (complete & pending & pwrite & ~pslverr & issue_word) begin
++      // the write is the completion of an access whose decode set issue_accepted, the address being held
++      // through the access
++      if (complete & pending & pwrite & issue_accepted) begin
 +        issue_whole_block <= pwdata[0];
 +      end
 +    end

@@ -12,22 +12,22 @@ file mkdir $BUILD_DIR/reports
 # late change 3 on the ECO revision's routed top, from the patch netlist
 set METAL_INPUTS {
   preset_q_n_n {flop preset_q_n$*}
-  clk_rst_sync_n_n {flop u_clk_reset_sync.rst_out_n$*}
   pending_n {flop u_apb.pending$*}
-  request_n {flop u_apb.request$*}
-  acknowledge_sync_n {flop u_apb.u_sync_acknowledge.q$*}
-  busy_sync_n {flop u_apb.u_sync_busy.q$*}
-  cfg_start_n {flop u_control.cfg_start$*}
-  psel {port apb_psel}
-  penable {port apb_penable}
   pwrite {port apb_pwrite}
   pwdata0 {port apb_pwdata[0]}
-  pready {port apb_pready}
+  paddr0 {port apb_paddr[0]}
+  paddr1 {port apb_paddr[1]}
+  paddr5 {port apb_paddr[5]}
   error_old {takeover_port apb_pslverr}
   read_data0_old {takeover_port apb_prdata[0]}
+  revision0_old {net_of u_apb.g_revision[0].u_tie.g_*.u_tie L}
 }
-for {set bit 0} {$bit < 12} {incr bit} {
-  dict set METAL_INPUTS paddr\[$bit\] [list port apb_paddr\[$bit\]]
+# the terms that the existing logic computes, by the nets that scripts/metal_share.py found: the first of
+# each term's nets, or the one with a pin nearest to the pin named here
+source $BUILD_DIR/shared_nets.tcl
+set METAL_SHARED_NEAR {
+  start {u_sched vw_rows[5]}
+  reset_n_n {u_sched vw_rows[5]}
 }
 set METAL_OUTPUTS {
   pslverr {port apb_pslverr}
@@ -41,17 +41,20 @@ for {set bit 0} {$bit < 10} {incr bit} {
 set METAL_CLOCKS {clk clk pclk pclk}
 
 # The clk copy, its select and the buffer of its mask stand at the scheduler's row-count pins, and the
-# repeaters of its inputs at their sources in the west strip. With the copy in the west, its output missed
-# setup at 1.0 GHz by 11 ps and the slew limit over the 130 um to the pins (run release_7).
+# repeater of ISSUE beside its flop in the west strip, with relays in the strip north of the scheduler (85, 295)
+# and at the top of the east channel (138, 252). With the copy in the west, its output missed setup at 1.0 GHz
+# by 11 ps and the slew limit over the 130 um to the pins (run release_7); with the repeater where its free
+# buffer lay, 88 um from the flop, the flop's output broke the slew limit (run metal_eco_1), and a buffer
+# beside the flop driving straight over the scheduler reached the pins at 0.40 ns.
 set METAL_NEAR {
   cfg_whole_block* {u_sched vw_rows[5]}
   u_whole_block_start {u_sched vw_rows[5]}
   u_whole_block_select {u_sched vw_rows[5]}
   u_whole_block_reset {u_sched vw_rows[5]}
   u_whole_block_buffer {u_sched vw_rows[5]}
-  u_start_repeater {u_control.cfg_start$* QN}
-  u_reset_repeater {u_clk_reset_sync.rst_out_n$* QN}
-  u_issue_repeater {u_apb.pending$* QN}
+  u_issue_repeater {patch issue_whole_block$*}
+  u_issue_relay_north {at 85 295}
+  u_issue_relay_east {at 138 252}
   u_prdata_buffer {port apb_prdata[0]}
   u_pslverr_buffer {port apb_pslverr}
 }
@@ -65,6 +68,26 @@ if {$::env(STAGE) eq "patch"} {
 
   # every net as extracted; the changed ones lose their parasitics as their pins change
   extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+
+  dict for {name nets} $METAL_SHARED {
+    set net [lindex $nets 0]
+    if {[dict exists $METAL_SHARED_NEAR $name]} {
+      lassign [dict get $METAL_SHARED_NEAR $name] instance pin
+      lassign [iterm_point [[find_instance $instance] findITerm $pin]] x y
+      set best ""
+      foreach candidate $nets {
+        foreach point [net_points [[ord::get_db_block] findNet $candidate]] {
+          set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set net $candidate
+          }
+        }
+      }
+      puts "metal: $name from $net, a pin [expr {$best / 1000.0}] um from $instance/$pin"
+    }
+    dict set METAL_INPUTS $name [list net $net]
+  }
 
   set places [placement_snapshot]
   set touched [apply_metal_patch $BUILD_DIR/patch.v $METAL_INPUTS $METAL_OUTPUTS $METAL_CLOCKS $METAL_NEAR \

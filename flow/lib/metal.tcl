@@ -85,11 +85,48 @@ proc move_term {term net} {
   }
 }
 
+# The place that a near entry names: {INSTANCE PIN}, {port NAME}, {at X Y} (in um), {patch PATTERN} (the spare
+# that a patch instance took, once it has one) or {mid SPEC SPEC} (halfway between two such places); {} while
+# unknown
+proc near_point {spec chosen} {
+  set block [ord::get_db_block]
+  switch [lindex $spec 0] {
+    at {
+      set units [$block getDbUnitsPerMicron]
+      return [list [expr {round([lindex $spec 1] * $units)}] [expr {round([lindex $spec 2] * $units)}]]
+    }
+    port {
+      set box [[$block findBTerm [lindex $spec 1]] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    patch {
+      dict for {other spare} $chosen {
+        if {[string match [lindex $spec 1] $other]} {
+          return [[$block findInst [lindex $spare 0]] getLocation]
+        }
+      }
+      return {}
+    }
+    mid {
+      set a [near_point [lindex $spec 1] $chosen]
+      set b [near_point [lindex $spec 2] $chosen]
+      if {$a eq {} || $b eq {}} {
+        return {}
+      }
+      return [list [expr {([lindex $a 0] + [lindex $b 0]) / 2}] [expr {([lindex $a 1] + [lindex $b 1]) / 2}]]
+    }
+    default {
+      return [iterm_point [[find_instance [lindex $spec 0]] findITerm [lindex $spec 1]]]
+    }
+  }
+}
+
 # The patch netlist's ports map onto the design: inputs {port NAME}, {flop PATTERN} (the flop's QN net),
-# {net_of PATTERN PIN}, {takeover_port NAME} (the value that drove an output port, whose loads but the port
-# move to a net of their own) and {takeover_pin PATTERN PIN} (the net that the pin leaves); outputs
-# {port NAME}, {pin PATTERN PIN} and {loads PATTERN PIN} (every load of that pin's net). Patch instances
-# that match a key of near take their place at that pin ({INSTANCE PIN}) instead of among their nets.
+# {net_of PATTERN PIN}, {net NAME}, {takeover_port NAME} (the value that drove an output port, whose loads
+# but the port move to a net of their own) and {takeover_pin PATTERN PIN} (the net that the pin leaves);
+# outputs {port NAME}, {pin PATTERN PIN} and {loads PATTERN PIN} (every load of that pin's net; the driver
+# keeps its net where that net is also a patch input). Patch instances that match a key of near take their
+# place there (near_point) instead of among their nets.
 proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
   global metal_touched
   set metal_touched [dict create]
@@ -121,6 +158,9 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
       }
       takeover_pin {
         set net [[[find_instance $a] findITerm $b] getNet]
+      }
+      net {
+        set net [$block findNet $a]
       }
       default {
         error "metal: unknown source $kind for $port"
@@ -209,14 +249,9 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
   set fixed [dict create]
   foreach instance $instances {
     set name [lindex $instance 0]
-    dict for {pattern pin} $near {
+    dict for {pattern spec} $near {
       if {[string match $pattern $name]} {
-        if {[lindex $pin 0] eq "port"} {
-          set box [[$block findBTerm [lindex $pin 1]] getBBox]
-          dict set fixed $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        } else {
-          dict set fixed $name [iterm_point [[find_instance [lindex $pin 0]] findITerm [lindex $pin 1]]]
-        }
+        dict set fixed $name $spec
       }
     }
   }
@@ -259,7 +294,10 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
           continue
         }
         if {[dict exists $fixed $name]} {
-          dict set places $name [dict get $fixed $name]
+          set place [near_point [dict get $fixed $name] $chosen]
+          if {$place ne {}} {
+            dict set places $name $place
+          }
           continue
         }
         set points {}
@@ -294,6 +332,9 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
         continue
       }
       if {![dict exists $places $name]} {
+        if {[dict exists $fixed $name]} {
+          continue
+        }
         error "metal: $name connects to nothing placed"
       }
       lassign [dict get $places $name] x y
@@ -382,9 +423,11 @@ proc apply_metal_patch {netlist inputs outputs clocks near report_file} {
           move_term $term [dict get $nets $port]
         }
         set old [$a getNet]
-        move_term $a NULL
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-          odb::dbNet_destroy $old
+        if {$old ni [dict values $nets]} {
+          move_term $a NULL
+          if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+          }
         }
       }
     }
