@@ -105,6 +105,68 @@ avu_eco_1100mhz,setup_slack_ns,0.031739
 avu_eco_1100mhz,synth_cells,15230
 avu_eco_1100mhz,timed_endpoints,23826
 avu_eco_1100mhz,wire_length_um,583949
+avu_metal_eco,bench_backpressure_beats,1536
+avu_metal_eco,bench_backtoback_cycles_per_tile,16.044
+avu_metal_eco,bench_case2_cycles_per_tile,16
+avu_metal_eco,bench_caught_up_cycles_per_tile_21_30,32
+avu_metal_eco,bench_caught_up_cycles_per_tile_4_14,32
+avu_metal_eco,bench_dense_group_cycles,8192
+avu_metal_eco,bench_mac_rows,2
+avu_metal_eco,bench_mirror8_cycles_per_tile,16.359
+avu_metal_eco,bench_mirror9_cycles_per_tile,16.097
+avu_metal_eco,bench_mirror_group_cycles,4096
+avu_metal_eco,bench_mirror_stall_cycles,32
+avu_metal_eco,bench_short_group_cycles,1024
+avu_metal_eco,bench_startup_cycles,4169
+avu_metal_eco,bench_startup_early_cycles,4169
+avu_metal_eco,bench_startup_full_rate_cycles,2137
+avu_metal_eco,bench_value_hold_cycles,20336
+avu_metal_eco,bench_whole_block_value_hold_cycles,0
+avu_metal_eco,cell_area_um2,4105.32
+avu_metal_eco,core_area_um2,137471
+avu_metal_eco,dense_throughput_cycles,16384
+avu_metal_eco,die_area_um2,137714
+avu_metal_eco,excepted_endpoints,727
+avu_metal_eco,exceptions,17
+avu_metal_eco,hold_slack_ns,0.009574
+avu_metal_eco,max_delays_ns,11
+avu_metal_eco,period_ns,1
+avu_metal_eco,power_mw,272.759
+avu_metal_eco,setup_slack_ns,0.121827
+avu_metal_eco,synth_cells,15245
+avu_metal_eco,timed_endpoints,23834
+avu_metal_eco,wire_length_um,586497
+avu_metal_eco_1100mhz,bench_backpressure_beats,1536
+avu_metal_eco_1100mhz,bench_backtoback_cycles_per_tile,16.044
+avu_metal_eco_1100mhz,bench_case2_cycles_per_tile,16
+avu_metal_eco_1100mhz,bench_caught_up_cycles_per_tile_21_30,32
+avu_metal_eco_1100mhz,bench_caught_up_cycles_per_tile_4_14,32
+avu_metal_eco_1100mhz,bench_dense_group_cycles,8192
+avu_metal_eco_1100mhz,bench_mac_rows,2
+avu_metal_eco_1100mhz,bench_mirror8_cycles_per_tile,16.359
+avu_metal_eco_1100mhz,bench_mirror9_cycles_per_tile,16.097
+avu_metal_eco_1100mhz,bench_mirror_group_cycles,4096
+avu_metal_eco_1100mhz,bench_mirror_stall_cycles,32
+avu_metal_eco_1100mhz,bench_short_group_cycles,1024
+avu_metal_eco_1100mhz,bench_startup_cycles,4169
+avu_metal_eco_1100mhz,bench_startup_early_cycles,4169
+avu_metal_eco_1100mhz,bench_startup_full_rate_cycles,2137
+avu_metal_eco_1100mhz,bench_value_hold_cycles,20336
+avu_metal_eco_1100mhz,bench_whole_block_value_hold_cycles,0
+avu_metal_eco_1100mhz,cell_area_um2,4105.32
+avu_metal_eco_1100mhz,core_area_um2,137471
+avu_metal_eco_1100mhz,dense_throughput_cycles,16384
+avu_metal_eco_1100mhz,die_area_um2,137714
+avu_metal_eco_1100mhz,excepted_endpoints,727
+avu_metal_eco_1100mhz,exceptions,17
+avu_metal_eco_1100mhz,hold_slack_ns,0.009574
+avu_metal_eco_1100mhz,max_delays_ns,11.909
+avu_metal_eco_1100mhz,period_ns,0.909
+avu_metal_eco_1100mhz,power_mw,299.423
+avu_metal_eco_1100mhz,setup_slack_ns,0.030827
+avu_metal_eco_1100mhz,synth_cells,15245
+avu_metal_eco_1100mhz,timed_endpoints,23834
+avu_metal_eco_1100mhz,wire_length_um,586497
 avu_sched,bench_backpressure_beats,1536
 avu_sched,bench_backtoback_cycles_per_tile,16.044
 avu_sched,bench_case2_cycles_per_tile,16
@@ -247,65 +309,3 @@ avu_slice_1100mhz,setup_slack_ns,0.039296
 avu_slice_1100mhz,synth_cells,15602
 avu_slice_1100mhz,timed_endpoints,16581
 avu_slice_1100mhz,wire_length_um,168043
-avu_metal_eco,bench_backpressure_beats,1536
-avu_metal_eco,bench_backtoback_cycles_per_tile,16.044
-avu_metal_eco,bench_case2_cycles_per_tile,16
-avu_metal_eco,bench_caught_up_cycles_per_tile_21_30,32
-avu_metal_eco,bench_caught_up_cycles_per_tile_4_14,32
-avu_metal_eco,bench_dense_group_cycles,8192
-avu_metal_eco,bench_mac_rows,2
-avu_metal_eco,bench_mirror8_cycles_per_tile,16.359
-avu_metal_eco,bench_mirror9_cycles_per_tile,16.097
-avu_metal_eco,bench_mirror_group_cycles,4096
-avu_metal_eco,bench_mirror_stall_cycles,32
-avu_metal_eco,bench_short_group_cycles,1024
-avu_metal_eco,bench_startup_cycles,4169
-avu_metal_eco,bench_startup_early_cycles,4169
-avu_metal_eco,bench_startup_full_rate_cycles,2137
-avu_metal_eco,bench_value_hold_cycles,20336
-avu_metal_eco,bench_whole_block_value_hold_cycles,0
-avu_metal_eco,cell_area_um2,4105.32
-avu_metal_eco,core_area_um2,137471
-avu_metal_eco,dense_throughput_cycles,16384
-avu_metal_eco,die_area_um2,137714
-avu_metal_eco,excepted_endpoints,727
-avu_metal_eco,exceptions,17
-avu_metal_eco,hold_slack_ns,0.009574
-avu_metal_eco,max_delays_ns,11
-avu_metal_eco,period_ns,1
-avu_metal_eco,power_mw,272.766
-avu_metal_eco,setup_slack_ns,0.121653
-avu_metal_eco,synth_cells,15266
-avu_metal_eco,timed_endpoints,23834
-avu_metal_eco,wire_length_um,589957
-avu_metal_eco_1100mhz,bench_backpressure_beats,1536
-avu_metal_eco_1100mhz,bench_backtoback_cycles_per_tile,16.044
-avu_metal_eco_1100mhz,bench_case2_cycles_per_tile,16
-avu_metal_eco_1100mhz,bench_caught_up_cycles_per_tile_21_30,32
-avu_metal_eco_1100mhz,bench_caught_up_cycles_per_tile_4_14,32
-avu_metal_eco_1100mhz,bench_dense_group_cycles,8192
-avu_metal_eco_1100mhz,bench_mac_rows,2
-avu_metal_eco_1100mhz,bench_mirror8_cycles_per_tile,16.359
-avu_metal_eco_1100mhz,bench_mirror9_cycles_per_tile,16.097
-avu_metal_eco_1100mhz,bench_mirror_group_cycles,4096
-avu_metal_eco_1100mhz,bench_mirror_stall_cycles,32
-avu_metal_eco_1100mhz,bench_short_group_cycles,1024
-avu_metal_eco_1100mhz,bench_startup_cycles,4169
-avu_metal_eco_1100mhz,bench_startup_early_cycles,4169
-avu_metal_eco_1100mhz,bench_startup_full_rate_cycles,2137
-avu_metal_eco_1100mhz,bench_value_hold_cycles,20336
-avu_metal_eco_1100mhz,bench_whole_block_value_hold_cycles,0
-avu_metal_eco_1100mhz,cell_area_um2,4105.32
-avu_metal_eco_1100mhz,core_area_um2,137471
-avu_metal_eco_1100mhz,dense_throughput_cycles,16384
-avu_metal_eco_1100mhz,die_area_um2,137714
-avu_metal_eco_1100mhz,excepted_endpoints,727
-avu_metal_eco_1100mhz,exceptions,17
-avu_metal_eco_1100mhz,hold_slack_ns,0.009574
-avu_metal_eco_1100mhz,max_delays_ns,11.909
-avu_metal_eco_1100mhz,period_ns,0.909
-avu_metal_eco_1100mhz,power_mw,299.43
-avu_metal_eco_1100mhz,setup_slack_ns,0.030653
-avu_metal_eco_1100mhz,synth_cells,15266
-avu_metal_eco_1100mhz,timed_endpoints,23834
-avu_metal_eco_1100mhz,wire_length_um,589957

@@ -16,28 +16,28 @@ alone, built from the top's spare cells.
 
 ![The routed top laid out for 909 ps: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_7)](runs/avu_final.png)
 
-**Release 1.2 is in progress and not signed off as a whole.** One `make signoff` from a clean
-checkout of commit 310d682 (run release_7) laid every level out again with the spare grid and the
-revision byte's tie cells, for 909 ps, and gave SIGNOFF PASS at all eight configurations of the base
-and ECO revisions at both grades, with every project check passing on both. The metal revision's
-layout, equivalence proof, testbench and own checks were built in the same run, but its two
-sign-off configurations failed (see Status). A second attempt at the metal stage (commits bc9a1cc to
-9f1fed6, run metal_eco_1, on run release_7's ECO top) passes 28 of the command's checks at each
-grade and every own check, and fails two: the slow-corner slew limit on 18 pins of the patch, and
-the goals of no cell added or removed, which count one each while the frozen base-layer check
-passes. `make release` has not run for release 1.2.
+**Release 1.2: every one of the twelve configurations has given SIGNOFF PASS, but not yet from one
+clean run.** One `make signoff` from a clean checkout of commit 310d682 (run release_7) laid every
+level out again with the spare grid and the revision byte's tie cells, for 909 ps, and gave SIGNOFF
+PASS at all eight configurations of the base and ECO revisions at both grades, with every project
+check passing on both. The metal revision failed there. Its third attempt at the metal stage
+(commit e802824, run metal_eco_2, on run release_7's ECO top, whose inputs that commit leaves as
+they were) gives SIGNOFF PASS at both grades, with no cell added, removed, moved or resized, and
+every own check passing. `make release` is now the whole flow of `make signoff` with the release
+bars; it has not yet run from a clean checkout for release 1.2.
 
 **Release 1.1** is commit c5d8ce1 (run release_6, both revisions at 1.0 and 1.1 GHz; its records
 follow up to commit f29234a). **Release 1.0** is commit e7b4571 (run release_5, 1.0 GHz only,
 both revisions). To rebuild either, check its commit out into a clean folder with an empty
-`build/` and run `make signoff THREADS=8 SIGNOFF_JOBS=8`, then `make release SIGNOFF_JOBS=8`; that
-commit's README and `runs/release_6.rst` or `runs/release_5.rst` give its figures. The landed
+`build/` and run `make signoff THREADS=8 SIGNOFF_JOBS=8`, then `make release SIGNOFF_JOBS=8` (at those
+commits `make release` runs the release bars on the build that `make signoff` left); that commit's README and `runs/release_6.rst` or `runs/release_5.rst` give its figures. The landed
 repository holds no tags for them.
 
 ## Targets and results
 
 Every figure comes from run release_7 (record in `runs/release_7.rst`, figures of the sign-off
-command in `runs/signoff.csv`) on the routed layouts, except where a row names another run. Both
+command in `runs/signoff.csv`) on the routed layouts, except the metal revision's, from run
+metal_eco_2 (`runs/metal_eco_2.rst`), and where a row names another run. Both
 grades judge the same layouts, so figures that do not depend on the clock (layout, cells, scan,
 cycles) are given once. The ECO and metal revisions' `avu_slice` is the base revision's, and the
 metal revision's `avu_sched` the ECO revision's. Each cell gives the 1.0 GHz figure, then the
@@ -46,21 +46,21 @@ with a 10% derate and is an estimate.
 
 | Target (Requirements) | Required | Base (1.0 / 1.1 GHz) | ECO (1.0 / 1.1 GHz) | Metal (1.0 / 1.1 GHz) |
 |---|---|---|---|---|
-| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +130.3 / +39.3, scheduler +177.2 / +86.2, top +123.2 / +32.2; flat +123.5 / +32.5 | scheduler +151.1 / +60.1, top +122.7 / +31.7; flat +122.7 / +31.7 | top +121.7 / +30.7, flat +121.7 / +30.7 (run metal_eco_1); -11.4 at 1.0 GHz in run release_7 |
-| hold at SS and FF, 8 ps | >= 0 ps | slice +7.3, scheduler +8.9, top +6.3; flat +6.3 at FF | scheduler +7.4, top +9.6; flat +7.3 at FF | top +9.6; flat +7.3 at FF (run metal_eco_1) |
+| clk setup at SS, 5% OCV, 30 ps | >= 0 ps | slice +130.3 / +39.3, scheduler +177.2 / +86.2, top +123.2 / +32.2; flat +123.5 / +32.5 | scheduler +151.1 / +60.1, top +122.7 / +31.7; flat +122.7 / +31.7 | top +121.8 / +30.8, flat +121.7 / +30.7 (run metal_eco_2) |
+| hold at SS and FF, 8 ps | >= 0 ps | slice +7.3, scheduler +8.9, top +6.3; flat +6.3 at FF | scheduler +7.4, top +9.6; flat +7.3 at FF | top +9.6; flat +7.3 at FF (run metal_eco_2) |
 | modes `func` and `shift`, link budgets, APB 4 ns, through-bus 450 ps | constrained, no helping exception | sdc, constrained and exceptions pass at every level, both modes, both grades | the same at both changed levels | the same (run release_7) |
-| electrical limits (slew, load, fanout, port buffers) | Liberty's and the SDC's | pass | pass | not met: 27 pins over the slew limit in run release_7, 18 at SS in run metal_eco_1 (worst 0.410 ns against 0.320) |
+| electrical limits (slew, load, fanout, port buffers) | Liberty's and the SDC's | pass | pass | pass (run metal_eco_2); 27 pins over the slew limit in run release_7, 18 in run metal_eco_1 |
 | utilization, slice / scheduler | 46% / 48% (within 1 point, routed) | 45.98% / 48.55% | scheduler 48.61% | (the ECO partitions) |
 | outlines fixed at RTL freeze | within 0.2% | 19,129 / 34,105 / 137,714 um2 (goals pass) | unchanged (frozen check: outline, pins, clock tree) | unchanged; frozen base layers, clock tree, pins and outline against the ECO top (run release_7) |
 | top channels | at most 12 um | no gap over 12 um (check-routed) | the same | the same |
 | pin edges, routing layers, scan chains | as the floorplan, chains at most 1,200 flops | pass at every level; longest chain 763 (slice), 995 (scheduler), 1,196 (top); scan shift passes on 4, 8 and 26 chains | pass; scan shift passes on 8 and 26 chains | pass; scan shift passes on 26 chains |
 | SLVT share | at most 25% of cells | slice 7.5%, scheduler 3.8%, top 7.2% | see `runs/release_7.rst` | see `runs/release_7.rst` |
-| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.20% / 0.22%, scheduler 0.32% / 0.36%, top 1.724% / 1.892%; summed 2.047% / 2.248% (VDD), 1.879% / 2.063% (VSS) | top 1.724% / 1.893%; summed 2.048% / 2.248% (VDD), 1.880% / 2.064% (VSS) | top 1.724% / 1.893%; summed 2.048% / 2.248% (VDD), 1.880% / 2.064% (VSS) (run metal_eco_1) |
-| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 18.5 ps at SS, 13.8 ps at FF; partitions within 5.7 ps of the top's registers | 18.1 ps at SS, 19.6 ps at FF | 19.3 ps at SS, 21.8 ps at FF (run metal_eco_1) |
-| spare cells | about 1 to 2% of a level's cell area, a cluster within 40 um of every logic cell | slice 22 clusters (1.61%, farthest cell 34.5 um), scheduler 38 (1.50%, 32.4 um), top 54 (2.74%, 38.1 um) | all 608 and 864 grid spares of the changed levels unchanged in kind and wiring after the ECO stages (one moved by legalization) | 68 of the top's 864 grid spares wired by the metal stage (run metal_eco_1) |
+| static IR drop | 3% a rail (0.5% a partition, 2.5% top) | slice 0.20% / 0.22%, scheduler 0.32% / 0.36%, top 1.724% / 1.892%; summed 2.047% / 2.248% (VDD), 1.879% / 2.063% (VSS) | top 1.724% / 1.893%; summed 2.048% / 2.248% (VDD), 1.880% / 2.064% (VSS) | top 1.724% / 1.893%; summed 2.048% / 2.248% (VDD), 1.880% / 2.064% (VSS) (run metal_eco_2) |
+| skew | 40 ps between registers sharing a path, partitions within 30 ps of the top | 18.5 ps at SS, 13.8 ps at FF; partitions within 5.7 ps of the top's registers | 18.1 ps at SS, 19.6 ps at FF | 20.5 ps at SS, 21.9 ps at FF (run metal_eco_2) |
+| spare cells | about 1 to 2% of a level's cell area, a cluster within 40 um of every logic cell | slice 22 clusters (1.61%, farthest cell 34.5 um), scheduler 38 (1.50%, 32.4 um), top 54 (2.74%, 38.1 um) | all 608 and 864 grid spares of the changed levels unchanged in kind and wiring after the ECO stages (one moved by legalization) | 46 of the top's 864 grid spares wired by the metal stage, median 21.9 um from their place (run metal_eco_2) |
 | dense group, rate, through-bus, mask to first read | as in release 1.1 | unchanged: 8,192 cycles, 16.04 cycles a pair-tile back to back, through-bus checked every cycle, the 9-cycle bound asserted | the same | the same; with `WHOLE_BLOCK` at 1 no tile before the 1,024th row (bench monitor) |
-| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,602, 24,946, 14,563; placed 18,793, 30,822, 26,545, of which grid spares 352, 608 and 864 | synthesis 25,076 and 15,230; placed 30,922 and 27,158 | synthesis 15,266 (the changed RTL, for the proof); no cell added |
-| late changes on the routed base | at most 1% of a level's cells moved, new flops on existing leaves and chains | (base) | moved 82 of 293 allowed (scheduler) and 162 of 262 (top); 1 and 34 new registers on existing leaves and chains; both netlists proved equal to the patched RTL | metal only: no cell moved or resized and the frozen base layers pass, though the command counts one cell added and one removed; 110 nets rewired in run release_7 (117 in run metal_eco_1), every other net's wiring unchanged; proved equal to the patched RTL |
+| cells (estimates) | slice 24,000, scheduler 18,000, top 11,000 | synthesis 15,602, 24,946, 14,563; placed 18,793, 30,822, 26,545, of which grid spares 352, 608 and 864 | synthesis 25,076 and 15,230; placed 30,922 and 27,158 | synthesis 15,245 (the changed RTL, for the proof); no cell added |
+| late changes on the routed base | at most 1% of a level's cells moved, new flops on existing leaves and chains | (base) | moved 82 of 293 allowed (scheduler) and 162 of 262 (top); 1 and 34 new registers on existing leaves and chains; both netlists proved equal to the patched RTL | metal only: no cell added, removed, moved or resized (goals pass) and the frozen base layers, clock tree, pins and outline unchanged; 84 nets rewired, eight of them existing nets whose terms the change takes, every other net's wiring unchanged; proved equal to the patched RTL (run metal_eco_2) |
 | start-up (START to first result beat) | stated | 5,182 cycles (two MAC rows), 6,205 (one) | 4,169 and 4,184; `make startup-gain` | 4,169 and 4,184 with `WHOLE_BLOCK` at 0, 5,177 and 6,200 at 1 (`+test=whole_block`) |
 
 The hold figures are the same at both grades because hold is checked on one edge. The spare
@@ -71,8 +71,9 @@ section Spare cells).
 ## Status
 
 All figures above come from run release_7, one `make signoff` from a clean checkout of commit
-310d682 (record in `runs/release_7.rst`), except the metal revision's second attempt, run
-metal_eco_1 (`runs/metal_eco_1.rst`). Earlier records stay in `runs/` with the release they
+310d682 (record in `runs/release_7.rst`), except the metal revision's, which come from its third
+attempt, run metal_eco_2 at commit e802824 (`runs/metal_eco_2.rst`; the second attempt is
+`runs/metal_eco_1.rst`). Earlier records stay in `runs/` with the release they
 belong to.
 
 Closed:
@@ -95,28 +96,23 @@ Closed:
 - The base and ECO revisions at both grades from one clean `make signoff` (run release_7): SIGNOFF
   PASS at all eight configurations, nothing pending, and every own check passing on both
   revisions at both grades with its bad case.
-- The metal revision's stage (`make metal-layout`): the patch netlist mapped onto grid spares,
-  only the changed nets routed with every other net held, every other net's wiring compared with
-  the ECO top (`make metal-compare-bad` fails the comparison); its netlist proved equal to the
-  patched RTL (`make equiv-metal`, with `equiv-metal-bad`); its testbench (`make bench-metal`).
+- The metal revision (run metal_eco_2): SIGNOFF PASS at both grades with no cell added, removed,
+  moved or resized. Its stage (`make metal-layout`) takes the terms that the ECO top already
+  computes as their nets, found by function (`make metal-share-bad` fails the search on a term
+  that no net computes), maps the rest of the patch onto grid spares, routes only the changed nets
+  with every other net held and compares every other net's wiring with the ECO top (`make
+  metal-compare-bad` fails the comparison); its netlist is proved equal to the patched RTL (`make
+  equiv-metal`, with `equiv-metal-bad`); its testbench (`make bench-metal`) and every own check pass
+  at both grades. Two earlier attempts failed (runs release_7 and metal_eco_1).
 - CI (`bash .ci/run`), which builds the slice's grid and checks it.
 
 Open:
 
-- **The metal revision is not signed off.** In run release_7 its sign-off failed setup at 1.0 GHz
-  by 11.4 ps, the slew and load limits on 27 patch pins, the port buffer at `apb_prdata[0]`, the
-  `ISSUE` crossing (unlisted), the testbench's run count and its reach inside the design, and the
-  builds that the testbench broke (mutants, coverage, gate simulation, power and IR). The second
-  attempt (run metal_eco_1) passes 28 checks at each grade, among them slack, crossings, frozen,
-  equivalence and mutants (one survivor, the ECO top's 97), and every own check at both grades.
-  Still failing:
-  18 pins of the `0x028` decode exceed the slow-corner slew limit (worst 0.410 ns against 0.320),
-  because the top's clusters hold two NAND2 and two NOR2 each and the decode's 28 such gates
-  spread over clusters up to 150 um apart; and the goals `cells_added` and `cells_removed` count
-  one cell each although the frozen check of the base layers passes, for a reason not yet found.
-  Two attempts have been made.
-- `make release` has not run for release 1.2, and `make signoff` has not yet given SIGNOFF PASS
-  at all twelve configurations from one clean checkout.
+- `make release` has not run from a clean checkout for release 1.2, and no one `make signoff`
+  has given SIGNOFF PASS at all twelve configurations: the base and ECO revisions passed in run
+  release_7 and the metal revision in run metal_eco_2, on run release_7's build. On run
+  release_7's build, `make release-avu_slice` gave SIGNOFF PASS under the release bars; the other
+  configurations have not run with them.
 - The top's spares take 2.74% of its cell area, above the 1 to 2% asked for, because its logic
   lies in 12 um channels where the 40 um reach needs a cluster every 56 um.
 - The metal testbench no longer watches the scheduler's pins; the top's assertions
@@ -125,7 +121,7 @@ Open:
 - Mutants survive within the bars as in release 1.1: slice 6, 106, 107; scheduler 27, 30 (and
   their partners); top 96; in the ECO revision the scheduler's 3 and 27 and the top's 97. Each is
   argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). The metal RTL leaves
-  the ECO top's survivor 97 and no new one (run metal_eco_1).
+  the ECO top's survivor 97 and no new one (run metal_eco_2).
 - The sign-off command's design-rule deck checks a drawn fifth of each die's 10 um windows;
   run release_7 drew the default windows only.
 - The sign-off command's SS and FF parasitics are one extraction (its note: one set of RC rules
@@ -154,14 +150,14 @@ are used as installed on the ASAP7 design machine.
 | `make check-ir-1000mhz`, `make check-ir-1100mhz`, `make check-bumps` | the top's and the worst partition's IR drop summed on each rail, from the sign-off runs of one grade; the bump feed points on their straps |
 | `make signoff` | every level of the base revision rebuilt to GDS and views (laid out for 909 ps), the sign-off command on each level at both grades with `--record`, all the checks above and their bad cases (timing, clock and IR sum at each grade), then the ECO revision (layout, sign-off of its two changed levels at both grades, equivalence, testbench, its own checks), the metal revision (the same on its top) and the hand-off views |
 | `make eco-layout`, `make bench-eco`, `make equiv-eco` | the ECO revision: the patches of `eco/` applied to a copy, synthesized and laid onto the base revision's routed databases; its testbench; its routed netlists proved against the patched RTL (with `equiv-eco-bad`) |
-| `make metal-layout`, `make bench-metal`, `make equiv-metal` | the metal revision: the patches of `eco/metal/` applied to the ECO copy, the patch netlist wired from grid spares on the ECO revision's routed top with only the changed nets routed, and the other nets compared with the ECO top (`metal-compare-bad` fails the comparison); its testbench; its routed netlist proved against the patched RTL (with `equiv-metal-bad`) |
+| `make metal-layout`, `make bench-metal`, `make equiv-metal` | the metal revision: the patches of `eco/metal/` applied to the ECO copy, the patch netlist wired from grid spares on the ECO revision's routed top with only the changed nets routed, and the other nets compared with the ECO top (`metal-compare-bad` fails the comparison), the terms that the ECO top already computes taken as its nets (`metal-share-bad` fails the search); its testbench; its routed netlist proved against the patched RTL (with `equiv-metal-bad`) |
 | `make check-routed-metal`, `make scan-shift-metal`, `make xcheck-metal`, `make flat-timing-metal-GRADE`, `make check-clock-metal-GRADE`, `make check-ir-metal-GRADE` | the project's own checks on the metal revision's top |
 | `make check-eco-spares-bad` | the ECO stage's check of the grid spares, which must fail on a reconnected spare |
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, routed netlist, the functional SDC of each grade and the shift SDC, for each revision and level, in `build/handoff/` |
 | `make check-routed-eco`, `make scan-shift-eco`, `make xcheck-eco`, `make flat-timing-eco-GRADE`, `make check-clock-eco-GRADE`, `make check-ir-eco-GRADE` | the project's own checks on the ECO revision's routed layouts; GRADE is `1000mhz` or `1100mhz` |
 | `make startup-gain` | the start-up figure (START to the first result beat) of both revisions with one and two MAC rows |
 | `make eco-diff` | cells added, removed, resized and moved and nets rerouted by the ECO stage, from the routed DEFs of both revisions |
-| `make release` | `signoff run --release` on each of the twelve configurations, after `make signoff` |
+| `make release` | the whole flow of `make signoff` from a clean checkout, each configuration run with `--release` (its figures compared with `runs/signoff.csv`, nothing open) instead of `--record`; `make release-CONFIG` runs one configuration on the current build |
 | `signoff run signoff/CONFIG.toml` | the whole sign-off of a configuration (after `make final-LEVEL`): `avu_slice`, `avu_sched`, `avu`, the ECO revision's `avu_sched_eco` and `avu_eco` and the metal revision's `avu_metal_eco` at 1.0 GHz, and each with `_1100mhz` at 1.1 GHz, on the same layout |
 
 `build/` holds every result and is never committed. Each stage saves a database and a DEF, and
