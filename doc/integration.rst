@@ -204,8 +204,10 @@ are the base revision's.
 The metal revision is the ECO revision with the third late change, an early-issue switch
 (``ISSUE.WHOLE_BLOCK`` at APB offset ``0x028``). It is made by a metal-only change on the ECO
 revision's routed top, from spare cells, and its partitions are those of the ECO revision. Its
-ports are those of the other revisions. The metal revision is not yet signed off (README), so no
-layout figures of it are given here.
+ports are those of the other revisions. In run metal_eco_2 its setup slack is +121.8 ps at 1.0 GHz
+and +30.8 ps at 1.1 GHz, hold +9.6 ps (flat +7.3 ps at FF), and the skew 20.5 ps at SS and 21.9 ps
+at FF. Its outline, pins, clock tree and base layers are the ECO top's; 84 nets are wired anew,
+the ports' among them (``apb_pslverr`` and ``apb_prdata[0]`` keep a port buffer each).
 
 .. list-table::
    :header-rows: 1
