@@ -166,3 +166,13 @@ $(foreach grade,$(GRADES),flat-timing-metal-$(grade) check-clock-metal-$(grade))
 
 $(addprefix check-ir-metal-,$(GRADES)): check-ir-metal-%:
 	@$(MAKE) --no-print-directory IR_REPORTS="$(call ir_reports,avu_metal_eco,avu_slice,avu_sched_eco,$*)" check-ir
+
+# the picture of the change: the top's partitions, every grid spare, the spares wired (red) and the changed
+# nets' wiring on M2-M3 (green), M4-M5 (blue) and M6-M7 (orange)
+.PHONY: picture-metal
+picture-metal: runs/avu_metal.png
+runs/avu_metal.png: $(METAL_TOP)/6_final.def scripts/metal_picture.py
+	klayout -zz -r scripts/metal_picture.py -rd def=$< -rd changed=$(METAL_TOP)/changed_nets.txt \
+	  -rd spares=$(METAL_TOP)/spares_used.txt -rd out=$@ \
+	  -rd lefs="build/avu_slice/abstract/avu_slice.lef $(ECO_DIR)/avu_sched/abstract/avu_sched.lef"
+	@test -s $@

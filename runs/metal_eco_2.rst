@@ -64,6 +64,9 @@ no violation. Wire pieces and vias of the changed nets, before (ECO top) and aft
    M7             18       24        VIA67          35       46
 
 Shapes changed on M2 to M7 and the vias between them; M1, M8, M9 and the base layers stand.
+``runs/avu_metal.png`` (``make picture-metal``) draws the changed nets by layer group and the spares
+that the change wires: the APB side in the west strip, the relays of ``ISSUE`` over the strip north
+of ``u_sched``, and the clk copy with the mask at the row-count pins in the east channel.
 
 Timing and sign-off
 -------------------

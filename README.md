@@ -16,6 +16,8 @@ alone, built from the top's spare cells.
 
 ![The routed top laid out for 909 ps: the through-bus crossing on M6 in two bands around the channel between the slice rows, the value lanes on M7 over the north slices, and the five partitions (run release_7)](runs/avu_final.png)
 
+![The metal revision's change on the ECO top: the partitions' outlines, the 864 grid spares (grey), the 46 that the change wires (red), and the changed nets' wiring on M2-M3 (green), M4-M5 (blue) and M6-M7 (orange); drawn by make picture-metal (scripts/metal_picture.py) from run metal_eco_2's layout](runs/avu_metal.png)
+
 **Release 1.2: every one of the twelve configurations has given SIGNOFF PASS, but not yet from one
 clean run.** One `make signoff` from a clean checkout of commit 310d682 (run release_7) laid every
 level out again with the spare grid and the revision byte's tie cells, for 909 ps, and gave SIGNOFF
