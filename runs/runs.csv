@@ -52,3 +52,6 @@ release_7,avu_eco,6_final,31.7,0.0,9.6,,0,,"make signoff at 310d682: SIGNOFF PAS
 release_7,avu_metal_eco,6_final,,,,,,,"make signoff at 310d682: SIGNOFF FAIL (setup -11.4 ps at 1.0 GHz, slew, crossings, bench); first metal attempt"
 metal_eco_1,avu_metal_eco,6_final,30.7,0.0,9.6,,0,,"second metal attempt at 9f1fed6 on release_7's ECO top: SIGNOFF FAIL at both grades on slew (18 pins at SS) and the goals cells_added/removed; own checks pass"
 metal_eco_2,avu_metal_eco,6_final,30.8,0.0,9.6,,0,,"third metal attempt at e802824 on release_7's ECO top: SIGNOFF PASS at 1.0 GHz (+121.8) and 1.1 GHz; 46 spares, 84 nets rerouted, no cell added or removed; own checks pass"
+release_8,avu,6_final,32.2,0.0,6.3,,0,,"make release at bba48c3: SIGNOFF PASS under the release bars at 1.0 GHz (+123.2) and 1.1 GHz; layouts identical to release_7; every own check passes"
+release_8,avu_eco,6_final,31.7,0.0,9.6,,0,,"make release at bba48c3: SIGNOFF PASS under the release bars at both grades; every own check passes"
+release_8,avu_metal_eco,6_final,30.8,0.0,9.6,,0,,"make release at bba48c3: SIGNOFF PASS under the release bars at 1.0 GHz (+121.8) and 1.1 GHz; every own check passes"

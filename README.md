@@ -18,15 +18,16 @@ alone, built from the top's spare cells.
 
 ![The metal revision's change on the ECO top: the partitions' outlines, the 864 grid spares (grey), the 46 that the change wires (red), and the changed nets' wiring on M2-M3 (green), M4-M5 (blue) and M6-M7 (orange); drawn by make picture-metal (scripts/metal_picture.py) from run metal_eco_2's layout](runs/avu_metal.png)
 
-**Release 1.2: every one of the twelve configurations has given SIGNOFF PASS, but not yet from one
-clean run.** One `make signoff` from a clean checkout of commit 310d682 (run release_7) laid every
-level out again with the spare grid and the revision byte's tie cells, for 909 ps, and gave SIGNOFF
-PASS at all eight configurations of the base and ECO revisions at both grades, with every project
-check passing on both. The metal revision failed there. Its third attempt at the metal stage
-(commit e802824, run metal_eco_2, on run release_7's ECO top, whose inputs that commit leaves as
-they were) gives SIGNOFF PASS at both grades, with no cell added, removed, moved or resized, and
-every own check passing. `make release` is now the whole flow of `make signoff` with the release
-bars; it has not yet run from a clean checkout for release 1.2.
+**Release 1.2 is signed off: commit bba48c3, run release_8.** One `make release` from a clean
+checkout of that commit (record in `runs/release_8.rst`) laid every level out, built the ECO and
+metal revisions, and gave SIGNOFF PASS under the release bars at all twelve configurations (base,
+ECO and metal revisions, each at 1.0 and 1.1 GHz), with all 58 steps passing, every own check and
+bad case of the three revisions among them. `make release` is the whole flow of `make signoff`
+with `--release` in place of `--record`; its figures matched those recorded in `runs/signoff.csv`
+by run release_7 (one `make signoff` from a clean checkout of commit 310d682, base and ECO
+revisions) and run metal_eco_2 (the metal revision's third attempt, commit e802824). The routed
+layouts of run release_8 are byte for byte those of those runs. The commits after bba48c3 add
+records, notes and the picture of the metal change, and change no input of the build.
 
 **Release 1.1** is commit c5d8ce1 (run release_6, both revisions at 1.0 and 1.1 GHz; its records
 follow up to commit f29234a). **Release 1.0** is commit e7b4571 (run release_5, 1.0 GHz only,
@@ -75,7 +76,8 @@ section Spare cells).
 All figures above come from run release_7, one `make signoff` from a clean checkout of commit
 310d682 (record in `runs/release_7.rst`), except the metal revision's, which come from its third
 attempt, run metal_eco_2 at commit e802824 (`runs/metal_eco_2.rst`; the second attempt is
-`runs/metal_eco_1.rst`). Earlier records stay in `runs/` with the release they
+`runs/metal_eco_1.rst`). Run release_8 (`runs/release_8.rst`, `make release` from a clean checkout
+of commit bba48c3) gave the same figures for all three revisions under the release bars. Earlier records stay in `runs/` with the release they
 belong to.
 
 Closed:
@@ -95,9 +97,10 @@ Closed:
 - The ECO revision rebuilt on the new base: its stage carries every grid spare into the changed
   netlist and fails on one removed, changed in kind or reconnected (`make check-eco-spares-bad`),
   and gives the revision byte's swapped tie cells their names back.
-- The base and ECO revisions at both grades from one clean `make signoff` (run release_7): SIGNOFF
-  PASS at all eight configurations, nothing pending, and every own check passing on both
-  revisions at both grades with its bad case.
+- All three revisions at both grades from one clean `make release` (run release_8): SIGNOFF PASS
+  under the release bars at all twelve configurations, nothing pending, and every own check
+  passing on each revision at both grades with its bad case. The base and ECO revisions' figures
+  were recorded by one clean `make signoff` (run release_7).
 - The metal revision (run metal_eco_2): SIGNOFF PASS at both grades with no cell added, removed,
   moved or resized. Its stage (`make metal-layout`) takes the terms that the ECO top already
   computes as their nets, found by function (`make metal-share-bad` fails the search on a term
@@ -110,11 +113,9 @@ Closed:
 
 Open:
 
-- `make release` has not run from a clean checkout for release 1.2, and no one `make signoff`
-  has given SIGNOFF PASS at all twelve configurations: the base and ECO revisions passed in run
-  release_7 and the metal revision in run metal_eco_2, on run release_7's build. On run
-  release_7's build, `make release-avu_slice` gave SIGNOFF PASS under the release bars; the other
-  configurations have not run with them.
+- No one `make signoff` (with `--record`) has run over all twelve configurations of release 1.2:
+  run release_7 recorded the base and ECO revisions' figures and run metal_eco_2 the metal
+  revision's, and run release_8 (`make release`) compared every configuration with them.
 - The top's spares take 2.74% of its cell area, above the 1 to 2% asked for, because its logic
   lies in 12 um channels where the 40 um reach needs a cluster every 56 um.
 - The metal testbench no longer watches the scheduler's pins; the top's assertions
@@ -125,7 +126,13 @@ Open:
   argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). The metal RTL leaves
   the ECO top's survivor 97 and no new one (run metal_eco_2).
 - The sign-off command's design-rule deck checks a drawn fifth of each die's 10 um windows;
-  run release_7 drew the default windows only.
+  runs release_7 and release_8 drew the default windows only.
+- The metal stage is bound to the ECO top it patches: two relays of `ISSUE` stand at fixed
+  coordinates (`flow/avu/metal.tcl`), and the eight existing terms are found only if the ECO
+  top's synthesis still computes them as single nets; the search then stops with the term named.
+- The write condition of `ISSUE` was changed after the reading of the changed specification
+  (Design review record, after M3-8) and was not read again; the testbench and the equivalence
+  proof cover it.
 - The sign-off command's SS and FF parasitics are one extraction (its note: one set of RC rules
   serves the slow and the fast corner).
 - The sign-off command builds no simulation model for the kit's tie cells, so every
