@@ -533,6 +533,63 @@ the register. ``issue_whole_block`` now loads when a write completes whose decod
 ``issue_accepted``, instead of when a write to ``0x028`` completes without ``PSLVERR``. The two agree
 under the APB protocol, since the address and direction hold from setup to completion and the
 decode of ``0x028`` always sets the existing error flop. The change saves the second use of the
-address decode in the access phase. It was not read again by the reviewer. It is covered by
-``+test=issue_register`` (writes while idle and while busy, reads back) and ``make equiv-metal``,
-which proves the routed netlist against the RTL with this condition.
+address decode in the access phase. It is covered by ``+test=issue_register`` (writes while idle
+and while busy, reads back) and ``make equiv-metal``, which proves the routed netlist against the
+RTL with this condition.
+
+A second reading, by a reader who had no part in the change and was given only the requirements,
+the specification and the interface, worked the write condition through cases on paper: writes
+while idle and busy, the first cycles after each reset, back-to-back accesses, accesses that break
+the protocol, busy changing within an access, and neighbouring addresses. It gave the findings
+M3-9 to M3-12. Each was then checked against the patched RTL, and none is a fault of the function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 31 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M3-9
+     - serious (not a fault)
+     - The documents allowed an access whose setup phase falls in the first cycles after
+       ``presetn`` rises to complete on the edge of its own decode, with ``issue_accepted``
+       still at its reset value. The write would then be lost or refused while idle.
+     - No change of function. ``apb_pready`` comes from the ready flop that the decode loads,
+       so an access completes one edge after its decode at the earliest. The specification
+       and the interface now say so, and give the error flop's reset value.
+     - ``+test=issue_reset``: writes of ``ISSUE`` and ``THRESH`` with their setup phase in each
+       of the first six cycles after ``presetn`` rises, each read back
+   * - M3-10
+     - minor
+     - An access that changes its address or direction between setup and completion can load
+       ``ISSUE``, also while busy, and the documents did not say what such an access does.
+     - No change of function, because the existing configuration registers behave alike. The
+       interface now states that such an access has no defined result.
+     - none, since the testbench's master follows the protocol
+   * - M3-11
+     - minor
+     - The interface said that the slave acts only at completion, while busy is sampled at the
+       decode. A write in the first cycles after a ``clk`` reset that cut a job may be refused
+       or taken, and this was stated for ``START`` only.
+     - The interface now says that the decode decides errors, and lists the configuration
+       write in the busy lag among the requests that meet, with a free outcome on which the
+       error and the read-back agree.
+     - ``+test=issue_reset``: a write of ``ISSUE`` in each of the first four ``pclk`` cycles
+       after such a reset (refused in the first two, taken in the last two), read back and
+       taken by the next job
+   * - M3-12
+     - editorial
+     - "Decoded on all 12 bits" and "occupies the word at its offset" left ``0x029`` to
+       ``0x02B`` unclear.
+     - The interface now says that an address with bits 1:0 not zero is unmapped.
+     - ``+test=issue_register``: ``0x029`` to ``0x02C`` and every address one bit away from
+       ``0x028``, each answering as itself with ``ISSUE`` unchanged
+
+Three changed copies of the RTL showed that the new runs fail where they must: a decode of
+``ISSUE`` that ignores address bit 8 fails at ``0x128``, flops of ``ISSUE`` released three cycles
+after the others fail the writes after ``presetn``, and a write condition without the busy check of
+the decode fails the writes while busy. The copies were made by hand for this check and are not
+part of the build.

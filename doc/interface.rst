@@ -137,19 +137,26 @@ APB
 The slave follows the AMBA APB protocol with ``PREADY`` and ``PSLVERR`` and has no ``PPROT``
 or ``PSTRB``. An access has a setup phase and one or more access cycles. It completes in the
 access cycle in which ``apb_pready`` is high, and ``apb_pslverr`` and ``apb_prdata`` are valid
-only then. The slave acts on an access only in the cycle in which it completes. Accesses
-complete in their first access cycle, with these exceptions:
+only then. The slave decodes an access at its setup phase, where it decides an error such as a
+write refused while busy, and acts on the access only in the cycle in which it completes. An
+access never completes before the edge after its decode. Accesses complete in their first access
+cycle, with these exceptions:
 
 * A counter read (``TILES``, ``GROUPS_DONE``, and ``SKIPPED`` in the ECO revision) holds
   ``apb_pready`` low until the counter has come back through the handshake and the handshake
   has closed (request and acknowledge both low again), which takes a few wait states.
 * ``apb_pready`` is low while ``pclk`` logic is in reset (see Resets).
 
+The address and direction must be held from the setup phase to completion, as the protocol
+requires. An access that changes them has no defined result, and it can write a configuration
+register, ``ISSUE`` included, while the unit is busy.
+
 Register map
 ------------
 
-The address is decoded on all 12 bits of ``apb_paddr``. A register occupies the word at its
-offset, unused bits read 0, and write data outside a field is ignored.
+The address is decoded on all 12 bits of ``apb_paddr``, so an address with bits 1:0 not zero is
+unmapped. A register occupies the word at its offset, unused bits read 0, and write data outside
+a field is ignored.
 
 ======  ===============  ======  ==============  ==================================================
 Offset  Name             Access  Reset           Fields
@@ -300,6 +307,10 @@ Where requests meet
    * - ``START`` or counter read within three ``pclk`` cycles after the job's last result
      - ``START`` may still get ``PSLVERR`` until ``BUSY`` reads 0. A counter read is accepted
        and returns the final count.
+   * - configuration write within three ``pclk`` cycles after the job's last result, or after
+       the end of a ``clk`` reset that cut a job
+     - The write may still get ``PSLVERR`` until ``BUSY`` reads 0, and the register is then
+       unchanged. Which one is free, and the error and the value read back always agree.
    * - counter read and counter increment at one edge
      - The order is free. The value lies between the counts at the start and the end of the
        access.

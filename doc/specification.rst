@@ -1509,6 +1509,9 @@ change. Their decode still answers ``0x028`` as an unmapped address, with an err
 flops take the decode of an access (``setup``), which samples the address, the direction and
 busy. An access that is in its access phase when the APB reset ends is decoded again one cycle
 later, because ``pending`` is then 0, so all of them load together (Interface, section Resets).
+The same decode loads the existing ready flop that drives ``apb_pready``, so no access completes
+before the decode that loaded the new flops, in the first cycles after the APB reset too. The APB
+reset clears the existing error flop as well.
 
 .. list-table::
    :header-rows: 1
@@ -1535,9 +1538,12 @@ later, because ``pending`` is then 0, so all of them load together (Interface, s
 rather than decoding the address again in the access phase. Both give the same result, because the
 APB protocol holds the address and direction from setup to completion, and the decode of ``0x028``
 always sets the existing error flop, so ``PSLVERR`` is low there exactly when ``issue_accepted``
-is 1. Neither flop needs a clear where a counter
-read or a ``clk`` reset rewrites the existing error and read-data flops, because both load 0 at
-the decode of any access to another address. The change thus needs only a few gates around three
+is 1. An access that breaks the protocol by changing the address or direction before it
+completes can load the bit from a decode that did not refuse it, also while busy. The existing
+configuration registers behave alike, because their writes also use the error flop of the decode,
+and Interface, section APB, leaves the result of such an access undefined. Neither flop needs a
+clear where a counter read or a ``clk`` reset rewrites the existing error and read-data flops,
+because both load 0 at the decode of any access to another address. The change thus needs only a few gates around three
 flops and leaves the existing access logic untouched, which is what lets it be built from spare
 cells.
 

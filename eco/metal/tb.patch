@@ -184,7 +184,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
          taken = value_cycle[TILE_KEYS * tile + TILE_KEYS - 1];
          low = -1;
          for (int n = 0; n < 4 * ISSUE_SEEN_MAX && low < 0; n++) begin
-@@ -2594,6 +2623,458 @@
+@@ -2594,6 +2623,535 @@
      end
    endtask
  
@@ -440,6 +440,29 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +      apb_expect(ADDR_ISSUE, 32'h0);
 +    end
 +
++    // every address one bit away from 0x028 answers as itself and leaves ISSUE alone
++    apb_write(ADDR_ISSUE, 32'h1, 1'b0);
++    for (int bit_index = 0; bit_index < 12; bit_index++) begin
++      logic [11:0] neighbour;
++      neighbour = ADDR_ISSUE ^ (12'h1 << bit_index);
++      case (neighbour)
++        ADDR_ID: begin
++          apb_expect(ADDR_ID, ID_METAL);
++          apb_write(ADDR_ID, 32'h0, 1'b1);
++        end
++        ADDR_THRESH: begin
++          apb_write(ADDR_THRESH, 32'hA4, 1'b0);
++          apb_expect(ADDR_THRESH, 32'hA4);
++          apb_write(ADDR_THRESH, 32'h5A, 1'b0);
++        end
++        default: begin
++          apb_write(neighbour, 32'h0, 1'b1);
++          apb_read(neighbour, 1'b1);
++        end
++      endcase
++      apb_expect(ADDR_ISSUE, 32'h1);
++    end
++
 +    // a read of ISSUE at 1 leaves nothing in the data of the access right behind it
 +    apb_write(ADDR_ISSUE, 32'h1, 1'b0);
 +    others = '{ADDR_STATUS, ADDR_THRESH, ADDR_CTRL, ADDR_QBASE, ADDR_LAST_GROUP, ADDR_CAUSAL};
@@ -476,16 +499,12 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +        apb_expect(ADDR_ISSUE, {31'd0, setting[0]});
 +      end
 +      finish_job(200_000);
-+      if (setting == 0) begin
-+      end
 +      apb_expect(ADDR_ISSUE, {31'd0, setting[0]});
 +      made = stim.new_job(settings);
 +      stim.fill_random(made, 0, 70);
 +      stim.fill_random(made, 1, 40);
 +      start_job(made);
 +      finish_job(200_000);
-+      if (setting == 0) begin
-+      end
 +      value_spacing = 0;
 +    end
 +
@@ -582,6 +601,28 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +    end
 +    apb_expect(ADDR_ISSUE, 32'h1);
 +
++    // a write whose setup phase falls in any of the first six cycles after presetn ends completes only after
++    // its own decode, without an error, and is kept. THRESH beside it
++    for (int delay = 0; delay < 6; delay++) begin
++      for (int target = 0; target < 2; target++) begin
++        logic [11:0] address;
++        logic [31:0] value;
++        address = target ? ADDR_THRESH : ADDR_ISSUE;
++        value = target ? 32'(8'h11 * (delay + 1)) : 32'h1;
++        pclk_reset_assert();
++        wait_pclk(4);
++        pclk_reset_release();
++        wait_pclk(delay);
++        apb_raw(1'b1, address, value);
++        if (apb_aborted || apb_error !== 1'b0) begin
++          fail($sformatf("write to %h %0d cycles after presetn: pslverr %b", address, delay, apb_error));
++        end
++        apb_expect(address, value);
++      end
++    end
++    apb_write(ADDR_THRESH, 32'h0, 1'b0);
++    apb_write(ADDR_ISSUE, 32'h1, 1'b0);
++
 +    // clk reset during the load with the bit set. ISSUE keeps its value, and the next job takes it
 +    settings = make_settings(60, 1'b0, 0, 1, 1'b1);
 +    made = stim.new_job(settings);
@@ -620,6 +661,42 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
 +    apb_expect(ADDR_ISSUE, 32'h0);
 +    wait_status_idle(10);
 +
++    // a write in one of the first four pclk cycles after a clk reset that cut a job may still find the unit
++    // busy. its error and the value read back must agree, and the next job takes that value
++    for (int delay = 0; delay < 4; delay++) begin
++      bit refused;
++      bit kept;
++      settings = make_settings(60, 1'b0, 0, 1, delay[0]);
++      made = stim.new_job(settings);
++      stim.fill_random(made, 0, 60);
++      stim.fill_random(made, 1, 50);
++      configure(settings);
++      value_spacing = 4;
++      start_job_after_reset(made);
++      wait (value_sent >= 300);
++      clk_reset_assert();
++      wait_cycles(4);
++      clk_reset_release();
++      wait_pclk(delay);
++      apb_raw(1'b1, ADDR_ISSUE, {31'd0, ~delay[0]});
++      if (apb_aborted || $isunknown(apb_error)) begin
++        fail($sformatf("ISSUE write %0d pclk cycles after a clk reset: pslverr %b", delay, apb_error));
++      end
++      refused = apb_error === 1'b1;
++      kept = refused ? delay[0] : ~delay[0];
++      $display("ISSUE write %0d pclk cycles after a clk reset that cut a job: %s", delay, refused ? "pslverr" : "taken");
++      apb_expect(ADDR_ISSUE, {31'd0, kept});
++      wait_status_idle(10);
++      settings.whole_block = kept;
++      expect_settings(settings);
++      made = stim.new_job(settings);
++      stim.fill_random(made, 0, 60);
++      stim.fill_random(made, 1, 50);
++      start_job_after_reset(made);
++      finish_job(200_000);
++    end
++    value_spacing = 0;
++
 +    // both resets, with ISSUE read in the first cycle after them
 +    apb_write(ADDR_ISSUE, 32'h1, 1'b0);
 +    clk_reset_assert();
@@ -643,7 +720,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
    // a run may name a second test with +then=, which starts from the state the first one left
    task automatic run_test(string name);
      watchdog_ns = $realtime + WATCHDOG_NS;
-@@ -2621,6 +3102,10 @@
+@@ -2621,6 +3179,10 @@
        "value_stall": test_value_stall();
        "eco_reset": test_eco_reset();
        "skipped": test_skipped();
@@ -654,7 +731,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
  
-@@ -2649,6 +3134,9 @@
+@@ -2649,6 +3211,9 @@
      end
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("revision=%d", revision));
