@@ -116,3 +116,11 @@ check-floorplan-top-bad: $(CHECK_TOP_BAD_CASE) scripts/check_floorplan.tcl $(fil
 	  echo "check-floorplan passed the bad case $(CHECK_TOP_BAD_CASE)"; exit 1; fi
 	@grep -q "^fail channel: .*u_slice0 east" build/layout/check_floorplan_top_bad.log || { echo "top bad case: the wide channel was not found"; exit 1; }
 	@echo "check-floorplan fails the top's bad case, as it must"
+
+# the fewest spare clusters that could reach the top's logic, against its grid
+.PHONY: spare-cover
+spare-cover: build/avu/6_final.odb flow/avu/spare_cover.tcl scripts/spare_cover.py
+	@mkdir -p build/avu/reports
+	COVER_DATA=build/avu/reports/spare_cover.data $(LAYOUT) flow/avu/spare_cover.tcl > build/avu/logs/spare_cover.log 2>&1 \
+	  || { tail -n 30 build/avu/logs/spare_cover.log; exit 1; }
+	python3 scripts/spare_cover.py build/avu/reports/spare_cover.data | tee build/avu/reports/spare_cover.txt
