@@ -1007,9 +1007,11 @@ holds every cluster to its contents, every logic cell to the 40 um limit, every 
 tie-low cell and every spare flop's clock to a port reached through buffers and inverters alone.
 The sizes in this document and the targets table give the spare cells apart from the function's
 cells. The shares in the table are of each level's placed cell area in the routed base revision,
-spares included (run release_7). The top's share lies above 2%, because its logic fills 12 um
-channels some 2,900 um long in all, where the 40 um limit needs a cluster every 56 um or closer,
-while its own cells take little area.
+spares included (run release_7). The top's share lies above 2%, because its logic fills channels
+about 12 um wide, where the 40 um limit needs a cluster every 56 um or closer, while its own cells
+take little area. Wider pitches need more clusters, not fewer, and even the fewest clusters that
+reach every free place of the top within 34 um, placed by an exact cover that is no grid, are 40
+and take 2.05% (run spare_share_1, ``make spare-cover``).
 
 Late changes
 ============

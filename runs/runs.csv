@@ -55,3 +55,7 @@ metal_eco_2,avu_metal_eco,6_final,30.8,0.0,9.6,,0,,"third metal attempt at e8028
 release_8,avu,6_final,32.2,0.0,6.3,,0,,"make release at bba48c3: SIGNOFF PASS under the release bars at 1.0 GHz (+123.2) and 1.1 GHz; layouts identical to release_7; every own check passes"
 release_8,avu_eco,6_final,31.7,0.0,9.6,,0,,"make release at bba48c3: SIGNOFF PASS under the release bars at both grades; every own check passes"
 release_8,avu_metal_eco,6_final,30.8,0.0,9.6,,0,,"make release at bba48c3: SIGNOFF PASS under the release bars at 1.0 GHz (+121.8) and 1.1 GHz; every own check passes"
+release_9,avu,6_final,32.2,0.0,6.3,,0,,"make signoff at 0023818: SIGNOFF PASS with --record at all twelve configurations; 58 of 58 steps; layouts and recorded figures identical to release_7 and metal_eco_2"
+release_9,avu_eco,6_final,31.7,0.0,9.6,,0,,"make signoff at 0023818: SIGNOFF PASS at both grades; every own check passes"
+release_9,avu_metal_eco,6_final,30.8,0.0,9.6,,0,,"make signoff at 0023818: SIGNOFF PASS at 1.0 GHz (+121.8) and 1.1 GHz; every own check passes"
+spare_share_1,avu,6_final,,,,,,109.4,"make spare-cover on release_9's top: grid 54 clusters (2.74%); pitches 60-68 um 64-66; fewest within 34 um of every free place 40 (2.05%)"

@@ -77,13 +77,18 @@ All figures above come from run release_7, one `make signoff` from a clean check
 310d682 (record in `runs/release_7.rst`), except the metal revision's, which come from its third
 attempt, run metal_eco_2 at commit e802824 (`runs/metal_eco_2.rst`; the second attempt is
 `runs/metal_eco_1.rst`). Run release_8 (`runs/release_8.rst`, `make release` from a clean checkout
-of commit bba48c3) gave the same figures for all three revisions under the release bars. Earlier records stay in `runs/` with the release they
-belong to.
+of commit bba48c3) gave the same figures for all three revisions under the release bars. Run
+release_9 (`runs/release_9.rst`, one `make signoff` from a clean checkout of commit 0023818)
+recorded all twelve configurations in one run, with the same layouts and exactly the same figures.
+The commits after 0023818 change the metal testbench, documents and records and add
+`make spare-cover`; the configurations, constraints, flow and RTL are those of 0023818. Earlier
+records stay in `runs/` with the release they belong to.
 
 Closed:
 
 - Specification, interface and review record in `doc/` (the review adds DR-14 to DR-18 of the
-  release 1.2 plan and M3-1 to M3-8 of a reading of the changed specification), a bit-exact
+  release 1.2 plan, M3-1 to M3-8 of a reading of the changed specification, and M3-9 to M3-12 of
+  a second reading of the write condition of `ISSUE`), a bit-exact
   reference model, the RTL of every level and a self-checking testbench of twelve runs that passes
   with one and with two MAC rows. The one base RTL change since RTL freeze is the revision byte of
   `ID`, which now comes from eight kept tie cells behind `avu_tie`, so that a metal-only revision
@@ -97,10 +102,10 @@ Closed:
 - The ECO revision rebuilt on the new base: its stage carries every grid spare into the changed
   netlist and fails on one removed, changed in kind or reconnected (`make check-eco-spares-bad`),
   and gives the revision byte's swapped tie cells their names back.
-- All three revisions at both grades from one clean `make release` (run release_8): SIGNOFF PASS
-  under the release bars at all twelve configurations, nothing pending, and every own check
-  passing on each revision at both grades with its bad case. The base and ECO revisions' figures
-  were recorded by one clean `make signoff` (run release_7).
+- All three revisions at both grades from one clean `make signoff` (run release_9): SIGNOFF PASS
+  at all twelve configurations with `--record`, and 58 of 58 steps passing, every own check and
+  its bad case on each revision at both grades among them. One clean `make release` (run
+  release_8) passed all twelve under the release bars, with nothing pending.
 - The metal revision (run metal_eco_2): SIGNOFF PASS at both grades with no cell added, removed,
   moved or resized. Its stage (`make metal-layout`) takes the terms that the ECO top already
   computes as their nets, found by function (`make metal-share-bad` fails the search on a term
@@ -113,11 +118,11 @@ Closed:
 
 Open:
 
-- No one `make signoff` (with `--record`) has run over all twelve configurations of release 1.2:
-  run release_7 recorded the base and ECO revisions' figures and run metal_eco_2 the metal
-  revision's, and run release_8 (`make release`) compared every configuration with them.
 - The top's spares take 2.74% of its cell area, above the 1 to 2% asked for, because its logic
-  lies in 12 um channels where the 40 um reach needs a cluster every 56 um.
+  lies in 12 um channels where the 40 um reach needs a cluster every 56 um. Three attempts are
+  recorded in run spare_share_1 (`make spare-cover`): the grid at 56 um (54 clusters), wider
+  pitches up to 68 um (64 to 66), and the fewest clusters that reach every free place with the
+  legalization margin, which is 40 (2.05%) and is no regular grid. The grid stays.
 - The metal testbench no longer watches the scheduler's pins; the top's assertions
   (`whole_block_masked`, `whole_block_no_beat`, `whole_block_no_hold`) and the start-up figures at
   both settings stand in.
@@ -130,9 +135,6 @@ Open:
 - The metal stage is bound to the ECO top it patches: two relays of `ISSUE` stand at fixed
   coordinates (`flow/avu/metal.tcl`), and the eight existing terms are found only if the ECO
   top's synthesis still computes them as single nets; the search then stops with the term named.
-- The write condition of `ISSUE` was changed after the reading of the changed specification
-  (Design review record, after M3-8) and was not read again; the testbench and the equivalence
-  proof cover it.
 - The sign-off command's SS and FF parasitics are one extraction (its note: one set of RC rules
   serves the slow and the fast corner).
 - The sign-off command builds no simulation model for the kit's tie cells, so every
@@ -165,6 +167,7 @@ are used as installed on the ASAP7 design machine.
 | `make handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, routed netlist, the functional SDC of each grade and the shift SDC, for each revision and level, in `build/handoff/` |
 | `make check-routed-eco`, `make scan-shift-eco`, `make xcheck-eco`, `make flat-timing-eco-GRADE`, `make check-clock-eco-GRADE`, `make check-ir-eco-GRADE` | the project's own checks on the ECO revision's routed layouts; GRADE is `1000mhz` or `1100mhz` |
 | `make startup-gain` | the start-up figure (START to the first result beat) of both revisions with one and two MAC rows |
+| `make spare-cover` | the top's spare clusters against the grid at other pitches and the fewest that could reach its free places and logic (needs Python's numpy and scipy) |
 | `make eco-diff` | cells added, removed, resized and moved and nets rerouted by the ECO stage, from the routed DEFs of both revisions |
 | `make release` | the whole flow of `make signoff` from a clean checkout, each configuration run with `--release` (its figures compared with `runs/signoff.csv`, nothing open) instead of `--record`; `make release-CONFIG` runs one configuration on the current build |
 | `signoff run signoff/CONFIG.toml` | the whole sign-off of a configuration (after `make final-LEVEL`): `avu_slice`, `avu_sched`, `avu`, the ECO revision's `avu_sched_eco` and `avu_eco` and the metal revision's `avu_metal_eco` at 1.0 GHz, and each with `_1100mhz` at 1.1 GHz, on the same layout |
