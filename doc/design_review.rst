@@ -591,5 +591,5 @@ M3-9 to M3-12. Each was then checked against the patched RTL, and none is a faul
 Three changed copies of the RTL showed that the new runs fail where they must: a decode of
 ``ISSUE`` that ignores address bit 8 fails at ``0x128``, flops of ``ISSUE`` released three cycles
 after the others fail the writes after ``presetn``, and a write condition without the busy check of
-the decode fails the writes while busy. The copies were made by hand for this check and are not
+the decode fails the writes while busy. The copies were made for this check alone and are not
 part of the build.
