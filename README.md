@@ -122,7 +122,9 @@ Open:
   lies in 12 um channels where the 40 um reach needs a cluster every 56 um. Three attempts are
   recorded in run spare_share_1 (`make spare-cover`): the grid at 56 um (54 clusters), wider
   pitches up to 68 um (64 to 66), and the fewest clusters that reach every free place with the
-  legalization margin, which is 40 (2.05%) and is no regular grid. The grid stays.
+  legalization margin, which is 40 (2.05%) and is no regular grid. The grid stays, and the miss
+  stands as the project's own row `spares:top_share` in `signoff/pending`, which the sign-off
+  command leaves to the project (`make release-avu` passed with it in place).
 - The metal testbench no longer watches the scheduler's pins; the top's assertions
   (`whole_block_masked`, `whole_block_no_beat`, `whole_block_no_hold`) and the start-up figures at
   both settings stand in.
