@@ -46,6 +46,7 @@
       "+test=mirror +then=case2",
       "+test=backtoback +then=backpressure",
       "+test=clk_reset +then=pclk_reset",
+      "+test=read_reset",
       "+test=apb",
       "+test=empty +then=edges",
       "+test=random +seed=1",

@@ -370,10 +370,10 @@ diff -ruN a/rtl/top/avu_control.sv b/rtl/top/avu_control.sv
 +    skipped_q <= skipped;
    end
  
+   // the holding register has no reset: pclk may take it while the request or the acknowledge is high, also
+   // when a clk reset meets the read, so it keeps the capture from before the reset
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       counter_value <= '0;
-     end else if (read_event) begin
+     if (read_event) begin
 -      counter_value <= request_groups ? {16'd0, groups_done_q} : tiles_q;
 +      counter_value <= request_skipped ? {22'd0, skipped_q} : request_groups ? {16'd0, groups_done_q} : tiles_q;
      end

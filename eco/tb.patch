@@ -291,7 +291,7 @@
        job = probe;
        job_armed = 1'b1;
        fork
-@@ -1538,10 +1678,7 @@
+@@ -1611,10 +1751,7 @@
        stim.fill_random(made, 0, 15);
        configure(settings);
        made.evaluate();
@@ -303,7 +303,7 @@
        job = made;
        job_armed = 1'b1;
        @(posedge pclk);
-@@ -1592,15 +1729,17 @@
+@@ -1665,15 +1802,17 @@
      avu_config_t settings;
      logic [31:0] last_tiles;
      logic [31:0] last_groups;
@@ -322,7 +322,7 @@
  
      // fields and unused bits
      apb_write(ADDR_THRESH, 32'hFFFF_FFFF, 1'b0);
-@@ -1629,7 +1768,8 @@
+@@ -1702,7 +1841,8 @@
      apb_write(ADDR_TILES, 32'hFFFF_FFFF, 1'b1);
      apb_write(ADDR_GROUPS_DONE, 32'hFFFF_FFFF, 1'b1);
      apb_write(ADDR_ID, 32'h0, 1'b1);
@@ -332,7 +332,7 @@
      apb_expect(ADDR_STATUS, 32'h0);
      expect_settings(settings);
  
-@@ -1664,6 +1804,15 @@
+@@ -1737,6 +1877,15 @@
          fail($sformatf("GROUPS_DONE reads %0d after %0d", apb_rdata, last_groups));
        end
        last_groups = apb_rdata;
@@ -348,7 +348,7 @@
        apb_write(ADDR_QBASE, apb_random.word(), 1'b1);
      end
      finish_job(100_000);
-@@ -1900,9 +2049,591 @@
+@@ -1973,9 +2122,592 @@
      end
    endtask
  
@@ -660,7 +660,7 @@
 +    end
 +    wait_pclk(6);
 +
-+    // the cut read's request stays up during the reset, so BUSY may read 1 with CLK_RESET
++    // BUSY is not judged here, only CLK_RESET
 +    apb_read(ADDR_STATUS, 1'b0);
 +    if (apb_rdata[31:2] !== '0 || apb_rdata[1] !== 1'b1) begin
 +      fail($sformatf("STATUS reads %h in a clk reset", apb_rdata));
@@ -915,6 +915,7 @@
 +      "backtoback": test_backtoback();
 +      "backpressure": test_backpressure();
 +      "clk_reset": test_clk_reset();
++      "read_reset": test_read_reset();
 +      "pclk_reset": test_pclk_reset();
 +      "apb": test_apb();
 +      "empty": test_empty();
@@ -940,7 +941,7 @@
      rst_n = 1'b1;
      presetn = 1'b1;
      scan_en = 1'b0;
-@@ -1913,13 +2644,18 @@
+@@ -1986,13 +2718,18 @@
      if (!$value$plusargs("test=%s", test)) begin
        test = "workload";
      end
@@ -960,7 +961,7 @@
  
      // both resets from the start
      #0.1;
-@@ -1931,28 +2667,13 @@
+@@ -2004,29 +2741,13 @@
      clk_reset_release();
      pclk_reset_release();
      apb_raw(1'b0, ADDR_ID, '0);
@@ -976,6 +977,7 @@
 -      "backtoback": test_backtoback();
 -      "backpressure": test_backpressure();
 -      "clk_reset": test_clk_reset();
+-      "read_reset": test_read_reset();
 -      "pclk_reset": test_pclk_reset();
 -      "apb": test_apb();
 -      "empty": test_empty();

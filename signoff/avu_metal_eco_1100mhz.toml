@@ -101,7 +101,7 @@ reason = "opcode and configuration, held while the request is high and taken by 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.counter_value*"]
-reason = "holding register of a counter read, loaded before the acknowledge rises and taken by pclk on the synchronized acknowledge"
+reason = "holding register of a counter read, loaded before the acknowledge rises and taken by pclk on the synchronized acknowledge; it has no reset, so a clk reset during the handshake leaves it as it is until pclk has taken it, and only a new request loads it again after the reset"
 
 # ISSUE.WHOLE_BLOCK, which the metal stage built on this spare flop (reports/metal_cells.rpt of the metal top)
 [[crossing]]

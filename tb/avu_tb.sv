@@ -1477,6 +1477,79 @@ module avu_tb;
     end
   endtask
 
+  // a counter read cut by a clk reset: the outcome that Interface, Resets allows, then a THRESH write in the cycle
+  // right after the completion, which an idle unit must accept, and its read-back
+  task automatic cut_counter_read(logic [11:0] address, logic [31:0] count_before, int offset, int low_cycles,
+                                  logic [7:0] thresh);
+    logic        read_error;
+    logic [31:0] read_data;
+    bit          read_aborted;
+    int          read_waits;
+    @(posedge pclk);
+    fork
+      begin
+        apb_raw(1'b0, address, '0);
+        read_error = apb_error;
+        read_data = apb_rdata;
+        read_aborted = apb_aborted;
+        read_waits = apb_waits;
+        apb_raw(1'b1, ADDR_THRESH, {apb_random.word() & 32'hFFFF_FF00} | 32'(thresh));
+        if (apb_aborted || apb_error !== 1'b0 || apb_waits != 0) begin
+          fail($sformatf("%h read cut by a %0d-cycle clk reset %0d clk cycles from its decode: the THRESH write right after it got pslverr %b, %0d wait states",
+                         address, low_cycles, offset - 10, apb_error, apb_waits));
+        end
+      end
+      begin
+        // the decode is the first pclk edge after this one, 10 clk cycles on
+        wait_cycles(offset);
+        clk_reset_assert();
+        wait_cycles(low_cycles);
+        clk_reset_release();
+      end
+    join
+    if (read_aborted || $isunknown(read_error)) begin
+      fail($sformatf("%h read cut by a clk reset did not complete", address));
+    end else if (read_error === 1'b1 && read_data !== 32'h0) begin
+      fail($sformatf("%h read cut by a clk reset returned %h with pslverr", address, read_data));
+    end else if (read_error === 1'b0 && read_data !== count_before && read_data !== 32'h0) begin
+      fail($sformatf("%h read cut by a clk reset returned %0d, neither %0d nor 0", address, read_data, count_before));
+    end
+    apb_expect(ADDR_THRESH, 32'(thresh));
+    wait_status_idle(10);
+  endtask
+
+  task automatic test_read_reset();
+    avu_job      made;
+    avu_config_t settings;
+    int          cases;
+    int          reset_lengths [11] = '{4, 5, 6, 7, 8, 9, 12, 18, 24, 30, 36};
+
+    // an idle unit that has run no job: a TILES or GROUPS_DONE read cut by a clk reset of four to nine cycles, and
+    // of 12 to 36, which end about when the pclk side sees them, that falls from one pclk cycle before its decode
+    // to seven after, in steps of one clk cycle
+    cases = 0;
+    foreach (reset_lengths[i]) begin
+      int low_cycles;
+      low_cycles = reset_lengths[i];
+      for (int offset = 0; offset < 80; offset++) begin
+        cut_counter_read(cases % 2 == 0 ? ADDR_TILES : ADDR_GROUPS_DONE, 32'h0, offset, low_cycles, 8'(cases % 251 + 1));
+        cases++;
+      end
+    end
+
+    // GROUPS_DONE at 1 after a job of one group without a surviving tile, then a read cut by a clk reset from the
+    // request to past the acknowledge, in steps of one clk cycle; a read without error returns 1 or 0
+    settings = make_settings(255, 1'b0, 0, 0);
+    for (int offset = 20; offset < 60; offset++) begin
+      made = stim.new_job(settings);
+      stim.fill_random(made, 0, 0);
+      run_job(made, 20_000);
+      cut_counter_read(ADDR_GROUPS_DONE, 32'h1, offset, 4 + offset % 6, 8'(offset));
+      cases++;
+    end
+    $display("%0d counter reads cut by a clk reset", cases);
+  endtask
+
   task automatic test_pclk_reset();
     avu_job      made;
     avu_config_t settings;
@@ -1942,6 +2015,7 @@ module avu_tb;
       "backtoback": test_backtoback();
       "backpressure": test_backpressure();
       "clk_reset": test_clk_reset();
+      "read_reset": test_read_reset();
       "pclk_reset": test_pclk_reset();
       "apb": test_apb();
       "empty": test_empty();

@@ -92,7 +92,7 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
  
    // revision byte of ID
    logic [7:0] revision;
-@@ -248,10 +250,40 @@
+@@ -257,6 +259,36 @@
      end
    end
  
@@ -126,6 +126,10 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
 +    end
 +  end
 +
+   // the holding register stays as it is from the acknowledge's rise until this side has taken it: at an edge with
+   // the request high where the synchronizer still carries the acknowledge, it must hold until the next edge
+   counter_held: assert property (@(posedge pclk) disable iff (preset_q_n !== 1'b1)
+@@ -265,7 +297,7 @@
    logic pwdata_unused;
  
    assign pwdata_unused = |pwdata[31:12];

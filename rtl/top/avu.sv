@@ -416,7 +416,7 @@ module avu
     .dr_rdata(dr_rdata[3])
   );
 
-  // the top's own chains (22 on clk, 23 on pclk) are stitched in the layout
+  // the top's own chains (24 on clk, 25 on pclk) are stitched in the layout
   logic scan_unused;
 
   assign scan_unused = &scan_in[25:24];

@@ -234,15 +234,29 @@ module avu_apb (
         counter_wait <= 1'b0;
       end
 
-      // a clk reset during a counter read ends the access with an error, and the handshake finishes on its own
+      // a clk reset during a counter read ends the access with an error and read data 0, at once if its request
+      // is not out. a request that is out is dropped, and the access completes through the branch above once the
+      // acknowledge is low, so the abandoned handshake leaves no busy state behind. an acknowledge that the clk
+      // side copies from the request after its reset falls within four clk cycles of the drop, less than a pclk
+      // cycle, so it has passed the synchronizer before the next access is decoded
       if (counter_wait & reset_sync) begin
         read_data_q <= '0;
         error_q <= 1'b1;
-        ready_q <= 1'b1;
-        counter_wait <= 1'b0;
+        if (counter_issued) begin
+          request <= 1'b0;
+          counter_fetched <= 1'b1;
+        end else begin
+          ready_q <= 1'b1;
+          counter_wait <= 1'b0;
+        end
       end
     end
   end
+
+  // the holding register stays as it is from the acknowledge's rise until this side has taken it: at an edge with
+  // the request high where the synchronizer still carries the acknowledge, it must hold until the next edge
+  counter_held: assert property (@(posedge pclk) disable iff (preset_q_n !== 1'b1)
+    request & ~acknowledge_sync & (acknowledge | $past(acknowledge)) |=> $stable(counter_value));
 
   logic pwdata_unused;
 

@@ -113,10 +113,10 @@ module avu_control (
     groups_done_q <= groups_done;
   end
 
+  // the holding register has no reset: pclk may take it while the request or the acknowledge is high, also
+  // when a clk reset meets the read, so it keeps the capture from before the reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counter_value <= '0;
-    end else if (read_event) begin
+    if (read_event) begin
       counter_value <= request_groups ? {16'd0, groups_done_q} : tiles_q;
     end
   end
