@@ -71,8 +71,9 @@ of a row are consecutive and the row's scale comes with its first beat. ``prob_r
 only while a job is active, beats are still expected, and the ingress buffer has space. It is low
 before ``START``, after the job's last beat, and while the clk domain is in reset.
 
-Ingress may run up to two groups ahead of the walk. The third group's beats wait until the
-first group's last tile has been issued. In the base revision no tile is issued before all
+Ingress may run up to two groups ahead of the walk. Eight beats of the third group are taken
+into the skid buffer and the input FIFO, and the rest wait until the first group's last tile has
+been issued. In the base revision no tile is issued before all
 value rows are loaded, and in the ECO revision no tile is issued before its own 16 value rows
 are loaded (Specification, section Late changes). The metal revision issues tiles as the ECO
 revision with ``ISSUE.WHOLE_BLOCK`` at 0 and as the base revision with it at 1. In every
@@ -144,7 +145,9 @@ cycle, with these exceptions:
 
 * A counter read (``TILES``, ``GROUPS_DONE``, and ``SKIPPED`` in the ECO revision) holds
   ``apb_pready`` low until the counter has come back through the handshake and the handshake
-  has closed (request and acknowledge both low again), which takes a few wait states.
+  has closed (request and acknowledge both low again), which takes seven wait states, or up to
+  eleven right after a ``START``. A counter read that a ``clk`` reset meets takes at most
+  seven (see Resets).
 * ``apb_pready`` is low while ``pclk`` logic is in reset (see Resets).
 
 The address and direction must be held from the setup phase to completion, as the protocol
@@ -190,14 +193,18 @@ The ``clk`` busy rises when the ``clk`` side starts a job and falls when the job
 beat has been taken, in the ECO revision only once the top's count of value rows written has
 also reached 1,024. ``BUSY`` therefore reads 1 from the cycle after a ``START`` write
 completes. A counter read completes only once its handshake has closed, so it leaves no busy
-state behind. ``STATUS.CLK_RESET`` is 1 while the ``clk`` domain
-is in reset. It follows the reset within three ``pclk`` cycles at each edge. After power-up,
+state behind. A ``clk`` reset clears the ``clk`` busy, so ``BUSY`` reads 0 within three ``pclk``
+cycles after ``rst_n`` falls unless a handshake is open. ``STATUS.CLK_RESET`` is 1 while the
+``clk`` domain is in reset. It rises within three ``pclk`` cycles after ``rst_n`` falls and falls
+within six ``pclk`` cycles after ``rst_n`` rises. After power-up,
 ``STATUS`` reads 0 once both domains are out of reset.
 
 ``TILES`` counts the operand beats leaving the distribution register, divided by 16, so at the
 end of a job it is the sum over the job's groups of the tile counts of all pairs.
 ``GROUPS_DONE`` counts the group-end markers and is ``LAST_GROUP`` + 1 at the end of a job. Both
 clear when a job starts and when the clk domain is reset, and hold their value after the job.
+A group's end is counted in ``GROUPS_DONE`` (and, in the ECO revision, ``SKIPPED``) before the
+first result beat of the next group leaves the unit.
 A read returns the counter as it stood two ``clk`` cycles before a ``clk`` edge between the
 request and the acknowledge, because the counts are kept at the distribution register and reach the
 control logic through one register. The request itself takes more than two ``clk`` cycles to
@@ -308,7 +315,7 @@ Where requests meet
      - ``START`` may still get ``PSLVERR`` until ``BUSY`` reads 0. A counter read is accepted
        and returns the final count.
    * - configuration write within three ``pclk`` cycles after the job's last result, or after
-       the end of a ``clk`` reset that cut a job
+       the fall of ``rst_n`` in a ``clk`` reset that cuts a job
      - The write may still get ``PSLVERR`` until ``BUSY`` reads 0, and the register is then
        unchanged. Which one is free, and the error and the value read back always agree.
    * - counter read and counter increment at one edge
@@ -368,17 +375,23 @@ After a reset ends:
 
 * ``clk`` reset. The ``clk`` side ignores a request that is still high from before the reset
   until it has seen the request low, so a ``START`` cut by the reset, at any point of its
-  handshake, never starts a job and its handshake closes normally. ``CLK_RESET`` lags the
-  reset by up to three ``pclk`` cycles at each edge. In the lag after ``rst_n`` falls a
+  handshake, never starts a job and its handshake closes normally. ``BUSY`` reads 1 until that
+  handshake has closed, at most six ``pclk`` cycles after ``rst_n`` rises. ``CLK_RESET`` rises
+  within three ``pclk`` cycles after ``rst_n`` falls and falls within six ``pclk`` cycles after
+  ``rst_n`` rises. In the lag after ``rst_n`` falls a
   ``START`` may complete without error but starts no job. In the lag after ``rst_n`` rises
   ``START`` may still get ``PSLVERR``. Once ``CLK_RESET`` reads 0, ``START`` works.
 * Counter read when the ``clk`` reset begins. It completes either with ``PSLVERR`` and read
   data 0, or without error with the counter captured before the reset or 0. Which one depends
-  on the point of the handshake and is free.
+  on the point of the handshake and is free. A read whose handshake request is out drops it when
+  the reset reaches ``pclk`` and completes once the acknowledge is low, within seven wait states,
+  so it leaves no busy state behind: on an idle unit a configuration write right after it is
+  accepted. The holding register has no reset, so a read without error returns one capture,
+  never a mix of the count and 0.
 * ``pclk`` reset. ``apb_pready`` stays low through the fourth ``pclk`` edge after ``presetn``
   rises, while the synchronizer and the two reset flops behind it clear. An access whose setup
-  phase begins in that time is held with wait states and completes at the fifth edge at the
-  earliest, on the reset register values. A job still running keeps ``BUSY`` at 1, so configuration writes and
+  phase begins in that time is held with wait states, decoded at the fifth edge and completes
+  at the sixth (a counter read seven edges later), on the reset register values. A job still running keeps ``BUSY`` at 1, so configuration writes and
   ``START`` are refused until it ends.
 * ``START`` and ``pclk`` reset. A ``START`` that completed before ``presetn`` fell starts its
   job with the complete configuration written before it. A ``START`` whose access was open when

@@ -405,8 +405,9 @@ Rates
 Pairs change without a bubble, and consecutive dense groups follow without a bubble. The
 testbench measures each rate at the ports. The group period is the time between the last
 result beats of consecutive groups, and the stall at a group change is the period less 16
-cycles per surviving pair-tile (32 with ``MAC_ROWS`` = 1). Steady state counts from the third
-group of a run.
+cycles per surviving pair-tile (32 with ``MAC_ROWS`` = 1). The figures are periods of groups
+that another group follows; the last group of a job can end sooner. Steady state is the sum of
+the group periods from the third group on over the sum of their pair-tiles.
 
 The mirrored pattern gives rows ``k`` and ``15-k`` the same 32-tile mask in two consecutive
 groups, so the pairs are (0,15) to (7,8) and each group walks 4,096 cycles. At the group
@@ -566,6 +567,12 @@ value row held in the top. The APB registers keep their values. While the ``clk`
 is in reset, ``STATUS.CLK_RESET`` reads 1 and ``START`` and counter reads are refused. After
 its reset the ``clk`` side copies the handshake request into its acknowledge without acting,
 until it has once seen the request low, so a ``START`` cut by the reset never starts a job.
+The holding register of counter reads has no reset. A counter read whose request is out when
+the ``pclk`` side sees the reset drops the request and ends with ``PSLVERR`` and read data 0 once
+the acknowledge is low, and one that has already taken the capture may complete without error
+on it, since the reset leaves the register as it is. Either way the read leaves no busy state
+behind. An acknowledge that the ``clk`` side copies from a dropped request after its reset falls
+within four ``clk`` cycles, before the next access is decoded.
 
 A reset of ``pclk`` alone returns the APB registers to their reset values and drops any open
 request. A running job goes on with the configuration it captured and finishes normally. The
@@ -1153,8 +1160,9 @@ Slow values, stops and resets
 
 When the value rows arrive more slowly than the walk uses them, the walker stalls before each
 tile whose rows are missing, and the walk of the first group follows the value link.
-Probability ingress still runs up to two groups ahead. Then ``prob_ready`` falls until the
-walker has issued the first group's last tile, so the probability link slows as well.
+Probability ingress still runs up to two groups ahead, then, eight beats later, ``prob_ready``
+falls until the walker has issued the first group's last tile, so the probability link slows as
+well.
 
 When the value rows stop in mid-block, the walker stops before the first tile whose rows are
 missing and waits without a limit. Nothing is lost, and the job goes on when the rows come.
@@ -1296,7 +1304,8 @@ counter read from ``START`` and one that selects ``GROUPS_DONE`` rather than ``T
 revision adds a third bit, from one new flop, that selects ``SKIPPED``. A read sets at most one
 of the two select bits, and ``TILES`` is read with both at 0. On the rising edge of the
 synchronized request the ``clk`` side captures the selected count into the 32-bit holding
-register, which stays stable until the ``pclk`` side has taken it after the acknowledge. No
+register, which stays stable until the ``pclk`` side has taken it after the acknowledge, also
+across a ``clk`` reset. No
 synchronizer is added. The new opcode flop is a crossing held stable by the handshake and is
 covered by the bound on every path between ``clk`` and ``pclk`` (section Timing constraints,
 Exceptions).
