@@ -1540,8 +1540,8 @@ reset clears the existing error flop as well.
        write while busy
      - 
    * - ``issue_read``
-     - at the decode of every access, the address equal to ``0x028``, a read, and
-       ``issue_whole_block``
+     - at the decode of every access, a read, and either the address equal to ``0x028`` and
+       ``issue_whole_block``, or the address equal to ``0x020`` (``ID``)
      - 
 
 ``PSLVERR`` is the existing error flop AND NOT ``issue_accepted``, and bit 0 of ``PRDATA`` is bit
@@ -1617,8 +1617,9 @@ change needs, the change takes that net instead of a spare gate. The terms are: 
 of the existing error and read-data flops with the APB reset released (``load``) and its hold
 (``hold``), ``busy``, the completion of an access (``psel``, ``penable`` and ``pready``), two parts of
 the address decode that hold at ``0x028`` (``paddr[3]`` with ``paddr[9:6]`` zero, and the OR of
-``paddr[2]``, ``paddr[4]`` and ``paddr[11:10]``), and the start pulse and the ``clk`` reset where
-their existing repeaters pass the ``u_sched`` row-count pins. The clusters beside the APB logic
+``paddr[2]``, the complement of ``paddr[3]`` and ``paddr[11:10]``), the address decode of ``ID``
+(``paddr[11:2]`` equal to 8), and the start pulse and the ``clk`` reset where their existing
+repeaters pass the ``u_sched`` row-count pins. The clusters beside the APB logic
 hold two of each two-input gate, so a patch of some 45 gates spread up to 150 um from it and broke
 the slow-corner slew limit. Taking these terms leaves about 20 gates there.
 
@@ -1640,14 +1641,16 @@ the slow-corner slew limit. Taking these terms leaves about 20 gates there.
    * - mask of ``vw_rows[9:0]``
      - eight AO22 with their second pair tied low, two NAND2 and two INV, behind one buffer
    * - revision byte of ``ID``
-     - one INV
+     - none beyond the APB decode above
 
 The low byte of ``ID``, the revision, comes from eight tie cells, one for each bit, each behind
-the wrapper ``avu_tie`` in ``rtl/common/``. Synthesis keeps them, so a metal-only change can
-alter the revision. The metal revision puts a spare inverter between the tie-low cell of bit 0 and
-its reader, and ``ID`` reads ``0x41565503``. The tie cell keeps its load, so that no cell of the ECO
-top is left without a connection. The base and ECO revisions read ``0x41565501`` and
-``0x41565502`` as before. The wrapper is a change of the base RTL after RTL freeze (section
+the wrapper ``avu_tie`` in ``rtl/common/``. Synthesis keeps them, but the ECO stage need not keep
+a tie cell with the gate that reads it: in the ECO top bit 0 is the base revision's tie-high cell
+at one input of an AND whose other input is a new tie-low cell. The metal revision therefore sets
+bit 0 at the port: ``issue_read`` also loads 1 at the decode of a read of ``ID``, through the
+existing address decode of ``ID``, and bit 0 of ``PRDATA`` is the existing read-data bit OR
+``issue_read``, so ``ID`` reads ``0x41565503`` and no tie cell changes. The base and ECO
+revisions read ``0x41565501`` and ``0x41565502`` as before. The wrapper is a change of the base RTL after RTL freeze (section
 Fixed outlines). Its reason is that a metal-only revision must be able to identify itself
 without new base layers. It changes no function, but it changes the base netlist, so release 1.2
 lays out the base and ECO revisions again, proves them equal to their RTL and signs them off

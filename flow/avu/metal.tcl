@@ -17,10 +17,10 @@ set METAL_INPUTS {
   pwdata0 {port apb_pwdata[0]}
   paddr0 {port apb_paddr[0]}
   paddr1 {port apb_paddr[1]}
+  paddr4 {port apb_paddr[4]}
   paddr5 {port apb_paddr[5]}
   error_old {takeover_port apb_pslverr}
   read_data0_old {takeover_port apb_prdata[0]}
-  revision0_old {net_of u_apb.g_revision[0].u_tie.g_*.u_tie L}
 }
 # the terms that the existing logic computes, by the nets that scripts/metal_share.py found: the first of
 # each term's nets, or the one with a pin nearest to the pin named here
@@ -32,7 +32,6 @@ set METAL_SHARED_NEAR {
 set METAL_OUTPUTS {
   pslverr {port apb_pslverr}
   prdata0 {port apb_prdata[0]}
-  revision0 {loads u_apb.g_revision[0].u_tie.g_*.u_tie L}
 }
 for {set bit 0} {$bit < 10} {incr bit} {
   dict set METAL_INPUTS rows\[$bit\] [list takeover_pin u_sched vw_rows\[$bit\]]

@@ -1,9 +1,9 @@
 // Late change 3 as the metal-only stage builds it: the ISSUE register, the clk copy of its bit and the mask
 // of the row count, written over the signals that the ECO revision's routed top already carries. Registers
 // come in by their inverted outputs, as the flops drive them, and the values that the change takes over
-// (the error and read-data bit at their ports, the row count at the scheduler's pins, the revision bit at
-// its tie cell) by their old nets. Terms that the existing access logic already computes (its decode
-// strobes, busy, the access's completion and two parts of the address decode) come in as those nets, found
+// (the error and read-data bit at their ports, the row count at the scheduler's pins) by their old nets.
+// Terms that the existing access logic already computes (its decode strobes, busy, the access's completion,
+// two parts of the address decode of ISSUE and the address decode of ID) come in as those nets, found
 // by their function (scripts/metal_share.py, flow/avu/metal_shared.txt), so that the change needs few gates
 // beside the APB logic, whose spare clusters hold two of each two-input gate.
 module avu_metal_patch (
@@ -14,8 +14,8 @@ module avu_metal_patch (
   input  logic        pending_n,
 
   // existing terms: load = setup AND the APB reset's release, hold = NOT setup AND the same, busy,
-  // complete = psel AND penable AND pready, addr_a = paddr[3] AND paddr[9:6] == 0,
-  // addr_b_n = paddr[2] OR paddr[4] OR paddr[11:10] != 0, and the start pulse and the clk reset where
+  // complete = psel AND penable AND pready, addr_a = paddr[3] AND paddr[9:6] == 0, id_word = paddr[11:2] == 8,
+  // addr_b_n = paddr[2] OR NOT paddr[3] OR paddr[11:10] != 0, and the start pulse and the clk reset where
   // their existing repeaters carry them near the clk copy
   input  logic        load,
   input  logic        hold,
@@ -23,30 +23,30 @@ module avu_metal_patch (
   input  logic        complete,
   input  logic        addr_a,
   input  logic        addr_b_n,
+  input  logic        id_word,
   input  logic        start,
   input  logic        reset_n_n,
 
   input  logic        pwrite,
   input  logic        paddr0,
   input  logic        paddr1,
+  input  logic        paddr4,
   input  logic        paddr5,
   input  logic        pwdata0,
 
   input  logic        error_old,
   input  logic        read_data0_old,
   input  logic [9:0]  rows,
-  input  logic        revision0_old,
 
   output logic        pslverr,
   output logic        prdata0,
-  output logic [9:0]  sched_rows,
-  output logic        revision0
+  output logic [9:0]  sched_rows
 );
 
   logic issue_word;
 
   // paddr == 0x028 on all 12 bits
-  assign issue_word = addr_a & ~addr_b_n & paddr5 & ~paddr1 & ~paddr0;
+  assign issue_word = addr_a & ~addr_b_n & ~paddr4 & paddr5 & ~paddr1 & ~paddr0;
 
   // ISSUE and its answer, beside the existing access logic. The decode's two flops load where the existing
   // error and read-data flops do and hold otherwise; all three clear while the APB reset is held.
@@ -91,7 +91,8 @@ module avu_metal_patch (
 
   always_ff @(posedge pclk) begin
     issue_accepted <= (load & issue_word & ~(pwrite & busy)) | (hold & issue_accepted);
-    issue_read <= (load & issue_word & ~pwrite & issue_whole_block) | (hold & issue_read);
+    issue_read <= (load & ~pwrite & ((issue_word & issue_whole_block) | (id_word & ~paddr1 & ~paddr0)))
+      | (hold & issue_read);
     issue_whole_block <= (write_issue & pwdata0) | (~preset_q_n_n & ~write_issue & issue_whole_block);
   end
 
@@ -167,7 +168,5 @@ module avu_metal_patch (
   end
 
   assign sched_rows[9:8] = rows[9:8] & {2{whole_block_n}};
-  // revision 0x03: bit 0 is the inverse of its kept tie-low cell, which thus keeps a load
-  assign revision0 = ~revision0_old;
 
 endmodule
