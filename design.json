@@ -10,8 +10,8 @@
             "files": ["tb/avu_model_pkg.sv", "tb/avu_tb.sv"],
             "inc": [], "data": null, "seconds": 10,
             "plusargs": ["+test=workload", "+test=mirror", "+test=case2", "+test=backtoback",
-                         "+test=backpressure", "+test=clk_reset", "+test=read_reset",
-                         "+test=pclk_reset", "+test=apb", "+test=empty", "+test=edges", "+test=random +seed=1", "+test=random +seed=2"]},
+                         "+test=backpressure", "+test=clk_reset", "+test=pclk_reset",
+                         "+test=apb +then=read_reset", "+test=empty", "+test=edges", "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/specification.rst",
   "model": "tb/avu_model_pkg.sv",
   "macros": ["avu_slice", "avu_sched", "fakeram_256x128", "fakeregfile_128x64"],

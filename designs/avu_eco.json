@@ -46,8 +46,7 @@
       "+test=mirror +then=case2",
       "+test=backtoback +then=backpressure",
       "+test=clk_reset +then=pclk_reset",
-      "+test=read_reset",
-      "+test=apb",
+      "+test=apb +then=read_reset",
       "+test=empty +then=edges",
       "+test=random +seed=1",
       "+test=random +seed=2",

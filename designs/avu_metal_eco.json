@@ -41,7 +41,7 @@
     "inc": [],
     "data": null,
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=mirror +then=case2", "+test=backtoback +then=backpressure", "+test=clk_reset +then=pclk_reset", "+test=read_reset", "+test=apb", "+test=empty +then=edges", "+test=random +seed=1", "+test=random +seed=2", "+test=early_issue +then=value_stall", "+test=eco_reset +then=skipped", "+test=whole_block +then=issue_traffic", "+test=issue_register +then=issue_reset"]
+    "plusargs": ["+test=workload", "+test=mirror +then=case2", "+test=backtoback +then=backpressure", "+test=clk_reset +then=pclk_reset", "+test=apb +then=read_reset", "+test=empty +then=edges", "+test=random +seed=1", "+test=random +seed=2", "+test=early_issue +then=value_stall", "+test=eco_reset +then=skipped", "+test=whole_block +then=issue_traffic", "+test=issue_register +then=issue_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "build/metal/src/tb/avu_model_pkg.sv",

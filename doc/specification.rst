@@ -1540,8 +1540,8 @@ reset clears the existing error flop as well.
        write while busy
      - 
    * - ``issue_read``
-     - at the decode of every access, a read, and either the address equal to ``0x028`` and
-       ``issue_whole_block``, or the address equal to ``0x020`` (``ID``)
+     - at the decode of every access, the address equal to ``0x028``, a read, and
+       ``issue_whole_block``
      - 
 
 ``PSLVERR`` is the existing error flop AND NOT ``issue_accepted``, and bit 0 of ``PRDATA`` is bit
@@ -1641,16 +1641,15 @@ the slow-corner slew limit. Taking these terms leaves about 20 gates there.
    * - mask of ``vw_rows[9:0]``
      - eight AO22 with their second pair tied low, two NAND2 and two INV, behind one buffer
    * - revision byte of ``ID``
-     - none beyond the APB decode above
+     - one AO22
 
 The low byte of ``ID``, the revision, comes from eight tie cells, one for each bit, each behind
-the wrapper ``avu_tie`` in ``rtl/common/``. Synthesis keeps them, but the ECO stage need not keep
-a tie cell with the gate that reads it: in the ECO top bit 0 is the base revision's tie-high cell
-at one input of an AND whose other input is a new tie-low cell. The metal revision therefore sets
-bit 0 at the port: ``issue_read`` also loads 1 at the decode of a read of ``ID``, through the
-existing address decode of ``ID``, and bit 0 of ``PRDATA`` is the existing read-data bit OR
-``issue_read``, so ``ID`` reads ``0x41565503`` and no tie cell changes. The base and ECO
-revisions read ``0x41565501`` and ``0x41565502`` as before. The wrapper is a change of the base RTL after RTL freeze (section
+the wrapper ``avu_tie`` in ``rtl/common/``. Synthesis keeps them, so a metal-only change can
+alter the revision. In the ECO top bit 0 is read by an AND of the base revision's tie-high cell
+and a tie-low cell that the ECO stage put in place of the address decode of ``ID``. The metal
+revision gives that input the existing decode of ``ID`` again, through a spare AO22 that ORs it
+with the tie-low cell, so that the tie-low cell keeps its load, and ``ID`` reads ``0x41565503``.
+The base and ECO revisions read ``0x41565501`` and ``0x41565502`` as before. The wrapper is a change of the base RTL after RTL freeze (section
 Fixed outlines). Its reason is that a metal-only revision must be able to identify itself
 without new base layers. It changes no function, but it changes the base netlist, so release 1.2
 lays out the base and ECO revisions again, proves them equal to their RTL and signs them off

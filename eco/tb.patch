@@ -291,7 +291,7 @@
        job = probe;
        job_armed = 1'b1;
        fork
-@@ -1611,10 +1751,7 @@
+@@ -1614,10 +1754,7 @@
        stim.fill_random(made, 0, 15);
        configure(settings);
        made.evaluate();
@@ -303,7 +303,7 @@
        job = made;
        job_armed = 1'b1;
        @(posedge pclk);
-@@ -1665,15 +1802,17 @@
+@@ -1668,15 +1805,17 @@
      avu_config_t settings;
      logic [31:0] last_tiles;
      logic [31:0] last_groups;
@@ -322,7 +322,7 @@
  
      // fields and unused bits
      apb_write(ADDR_THRESH, 32'hFFFF_FFFF, 1'b0);
-@@ -1702,7 +1841,8 @@
+@@ -1705,7 +1844,8 @@
      apb_write(ADDR_TILES, 32'hFFFF_FFFF, 1'b1);
      apb_write(ADDR_GROUPS_DONE, 32'hFFFF_FFFF, 1'b1);
      apb_write(ADDR_ID, 32'h0, 1'b1);
@@ -332,7 +332,7 @@
      apb_expect(ADDR_STATUS, 32'h0);
      expect_settings(settings);
  
-@@ -1737,6 +1877,15 @@
+@@ -1740,6 +1880,15 @@
          fail($sformatf("GROUPS_DONE reads %0d after %0d", apb_rdata, last_groups));
        end
        last_groups = apb_rdata;
@@ -348,10 +348,11 @@
        apb_write(ADDR_QBASE, apb_random.word(), 1'b1);
      end
      finish_job(100_000);
-@@ -1973,9 +2122,592 @@
+@@ -1976,8 +2125,562 @@
      end
    endtask
  
+-  // a run may name a second test with +then=, which starts from the state that the first one left
 +  // every probability of the group at or above THRESH and above zero, so every row keeps every tile
 +  function automatic void fill_dense(avu_job made, int group);
 +    int low;
@@ -898,7 +899,7 @@
 +  endtask
 +
 +  // a run may name a second test with +then=, which starts from the state the first one left
-+  task automatic run_test(string name);
+   task automatic run_test(string name);
 +    watchdog_ns = $realtime + WATCHDOG_NS;
 +    streams_at_full_rate();
 +    res_long_min = 20;
@@ -908,46 +909,30 @@
 +    value_limit = KEYS;
 +    prob_limit = NO_LIMIT;
 +
-+    case (name)
-+      "workload": test_workload();
-+      "mirror": test_mirror();
-+      "case2": test_case2();
-+      "backtoback": test_backtoback();
-+      "backpressure": test_backpressure();
-+      "clk_reset": test_clk_reset();
-+      "read_reset": test_read_reset();
-+      "pclk_reset": test_pclk_reset();
-+      "apb": test_apb();
-+      "empty": test_empty();
-+      "edges": test_edges();
-+      "random": test_random();
+     case (name)
+       "workload": test_workload();
+       "mirror": test_mirror();
+@@ -1991,8 +2694,17 @@
+       "empty": test_empty();
+       "edges": test_edges();
+       "random": test_random();
 +      "early_issue": test_early_issue();
 +      "value_stall": test_value_stall();
 +      "eco_reset": test_eco_reset();
 +      "skipped": test_skipped();
-+      default: fail($sformatf("unknown test %s", name));
-+    endcase
+       default: fail($sformatf("unknown test %s", name));
+     endcase
 +
 +    wait_cycles(100);
 +    if (job_armed) begin
 +      fail("a job was left running");
 +    end
-+  endtask
-+
+   endtask
+ 
    // main
-   initial begin
-     string test;
-+    string next_test;
-     rst_n = 1'b1;
-     presetn = 1'b1;
-     scan_en = 1'b0;
-@@ -1986,13 +2718,18 @@
-     if (!$value$plusargs("test=%s", test)) begin
-       test = "workload";
+@@ -2013,13 +2725,14 @@
+       next_test = "";
      end
-+    if (!$value$plusargs("then=%s", next_test)) begin
-+      next_test = "";
-+    end
      void'($value$plusargs("seed=%d", seed));
 +    void'($value$plusargs("revision=%d", revision));
      stim = new(64'(seed) * 3 + 1);
@@ -955,13 +940,14 @@
      value_random = new(64'(seed) * 7 + 3);
      ready_random = new(64'(seed) * 11 + 4);
      apb_random = new(64'(seed) * 13 + 5);
--    $display("test %s, seed %0d, MAC_ROWS %0d, clk period %0.3f ns", test, seed, MAC_ROWS, 2.0 * clk_half_ns);
+-    $display("test %s, seed %0d, MAC_ROWS %0d, clk period %0.3f ns", (next_test == "") ? test : {test, " then ", next_test},
+-             seed, MAC_ROWS, 2.0 * clk_half_ns);
 +    $display("test %s, seed %0d, revision %0d, MAC_ROWS %0d, clk period %0.3f ns",
 +             (next_test == "") ? test : {test, " then ", next_test}, seed, revision, MAC_ROWS, 2.0 * clk_half_ns);
  
      // both resets from the start
      #0.1;
-@@ -2004,29 +2741,13 @@
+@@ -2031,7 +2744,7 @@
      clk_reset_release();
      pclk_reset_release();
      apb_raw(1'b0, ADDR_ID, '0);
@@ -970,28 +956,15 @@
        fail($sformatf("first read after both resets: data %h, pslverr %b, %0d wait states", apb_rdata, apb_error, apb_waits));
      end
  
--    case (test)
--      "workload": test_workload();
--      "mirror": test_mirror();
--      "case2": test_case2();
--      "backtoback": test_backtoback();
--      "backpressure": test_backpressure();
--      "clk_reset": test_clk_reset();
--      "read_reset": test_read_reset();
--      "pclk_reset": test_pclk_reset();
--      "apb": test_apb();
--      "empty": test_empty();
--      "edges": test_edges();
--      "random": test_random();
--      default: fail($sformatf("unknown test %s", test));
--    endcase
+@@ -2039,11 +2752,6 @@
+     if (next_test != "") begin
+       run_test(next_test);
+     end
 -
 -    wait_cycles(100);
 -    if (job_armed) begin
 -      fail("a job was left running");
-+    run_test(test);
-+    if (next_test != "") begin
-+      run_test(next_test);
-     end
+-    end
      finish_bench();
    end
+ 

@@ -1524,9 +1524,12 @@ module avu_tb;
     int          cases;
     int          reset_lengths [11] = '{4, 5, 6, 7, 8, 9, 12, 18, 24, 30, 36};
 
-    // an idle unit that has run no job: a TILES or GROUPS_DONE read cut by a clk reset of four to nine cycles, and
-    // of 12 to 36, which end about when the pclk side sees them, that falls from one pclk cycle before its decode
-    // to seven after, in steps of one clk cycle
+    // an idle unit whose counters a clk reset has cleared: a TILES or GROUPS_DONE read cut by a clk reset of four
+    // to nine cycles, and of 12 to 36, which end about when the pclk side sees them, that falls from one pclk cycle
+    // before its decode to seven after, in steps of one clk cycle
+    streams_at_full_rate();
+    clk_reset_pulse(10);
+    wait_status_idle(10);
     cases = 0;
     foreach (reset_lengths[i]) begin
       int low_cycles;
@@ -1973,9 +1976,29 @@ module avu_tb;
     end
   endtask
 
+  // a run may name a second test with +then=, which starts from the state that the first one left
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "mirror": test_mirror();
+      "case2": test_case2();
+      "backtoback": test_backtoback();
+      "backpressure": test_backpressure();
+      "clk_reset": test_clk_reset();
+      "read_reset": test_read_reset();
+      "pclk_reset": test_pclk_reset();
+      "apb": test_apb();
+      "empty": test_empty();
+      "edges": test_edges();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // main
   initial begin
     string test;
+    string next_test;
     rst_n = 1'b1;
     presetn = 1'b1;
     scan_en = 1'b0;
@@ -1986,13 +2009,17 @@ module avu_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    if (!$value$plusargs("then=%s", next_test)) begin
+      next_test = "";
+    end
     void'($value$plusargs("seed=%d", seed));
     stim = new(64'(seed) * 3 + 1);
     prob_random = new(64'(seed) * 5 + 2);
     value_random = new(64'(seed) * 7 + 3);
     ready_random = new(64'(seed) * 11 + 4);
     apb_random = new(64'(seed) * 13 + 5);
-    $display("test %s, seed %0d, MAC_ROWS %0d, clk period %0.3f ns", test, seed, MAC_ROWS, 2.0 * clk_half_ns);
+    $display("test %s, seed %0d, MAC_ROWS %0d, clk period %0.3f ns", (next_test == "") ? test : {test, " then ", next_test},
+             seed, MAC_ROWS, 2.0 * clk_half_ns);
 
     // both resets from the start
     #0.1;
@@ -2008,21 +2035,10 @@ module avu_tb;
       fail($sformatf("first read after both resets: data %h, pslverr %b, %0d wait states", apb_rdata, apb_error, apb_waits));
     end
 
-    case (test)
-      "workload": test_workload();
-      "mirror": test_mirror();
-      "case2": test_case2();
-      "backtoback": test_backtoback();
-      "backpressure": test_backpressure();
-      "clk_reset": test_clk_reset();
-      "read_reset": test_read_reset();
-      "pclk_reset": test_pclk_reset();
-      "apb": test_apb();
-      "empty": test_empty();
-      "edges": test_edges();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    run_test(test);
+    if (next_test != "") begin
+      run_test(next_test);
+    end
 
     wait_cycles(100);
     if (job_armed) begin

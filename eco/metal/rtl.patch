@@ -80,29 +80,30 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
  );
  
    localparam logic [9:0] CTRL = 10'd0;
-@@ -37,6 +38,7 @@
+@@ -37,9 +38,10 @@
    localparam logic [9:0] GROUPS_DONE = 10'd7;
    localparam logic [9:0] ID = 10'd8;
    localparam logic [9:0] SKIPPED = 10'd9;
 +  localparam logic [9:0] ISSUE = 10'd10;
  
    localparam logic [23:0] ID_PRODUCT = 24'h415655;
-   localparam logic [7:0]  ID_REVISION = 8'h02;
-@@ -257,6 +259,39 @@
+-  localparam logic [7:0]  ID_REVISION = 8'h02;
++  localparam logic [7:0]  ID_REVISION = 8'h03;
+ 
+   // revision byte of ID
+   logic [7:0] revision;
+@@ -257,6 +259,36 @@
      end
    end
  
 +  // the ISSUE decode sits beside the case above, which still answers 0x028 with an error and read data 0, and
-+  // masks that error and ORs in the read bit. the same read bit sets bit 0 of the revision, which the case
-+  // above answers as 0x02, so that ID reads 0x03. this leaves the existing registers as they are, so the
-+  // change maps onto spare cells
++  // masks that error and ORs in the read bit. this leaves the existing registers as they are, so the change
++  // maps onto spare cells
 +  logic issue_word;
-+  logic id_word;
 +  logic issue_accepted;
 +  logic issue_read;
 +
 +  assign issue_word = paddr == {ISSUE, 2'b00};
-+  assign id_word = paddr == {ID, 2'b00};
 +
 +  always_ff @(posedge pclk) begin
 +    if (!preset_q_n) begin
@@ -112,7 +113,7 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
 +    end else begin
 +      if (setup) begin
 +        issue_accepted <= issue_word & ~(pwrite & busy);
-+        issue_read <= ~pwrite & ((issue_word & issue_whole_block) | id_word);
++        issue_read <= issue_word & ~pwrite & issue_whole_block;
 +      end
 +
 +      // a counter read loads both with 0 at its setup, so they need no clear where read_data_q is replaced
@@ -128,7 +129,7 @@ diff -ruN a/rtl/top/avu_apb.sv b/rtl/top/avu_apb.sv
    // the holding register stays as it is from the acknowledge's rise until this side has taken it: at an edge with
    // the request high where the synchronizer still carries the acknowledge, it must hold until the next edge
    counter_held: assert property (@(posedge pclk) disable iff (preset_q_n !== 1'b1)
-@@ -265,7 +300,7 @@
+@@ -265,7 +297,7 @@
    logic pwdata_unused;
  
    assign pwdata_unused = |pwdata[31:12];

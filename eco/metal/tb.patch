@@ -142,7 +142,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
            for (int i = 0; i < 10; i++) begin
              apb_read(ADDR_STATUS, 1'b0);
              if (apb_rdata === 32'h0) begin
-@@ -1832,7 +1861,7 @@
+@@ -1835,7 +1864,7 @@
      apb_expect(ADDR_STATUS, 32'h0);
  
      // unmapped and read-only
@@ -151,7 +151,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
      foreach (unmapped[i]) begin
        apb_read(unmapped[i], 1'b1);
        apb_write(unmapped[i], apb_random.word(), 1'b1);
-@@ -1877,7 +1906,7 @@
+@@ -1880,7 +1909,7 @@
          fail($sformatf("GROUPS_DONE reads %0d after %0d", apb_rdata, last_groups));
        end
        last_groups = apb_rdata;
@@ -160,7 +160,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
          read_counter(ADDR_SKIPPED);
          last_skipped = apb_rdata;
          read_counter(ADDR_GROUPS_DONE);
-@@ -2220,7 +2249,7 @@
+@@ -2223,7 +2252,7 @@
      wait (prob_sent >= ROWS * TILES);
      value_limit = KEYS;
      finish_job(100_000);
@@ -169,7 +169,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
        check_caught_up(4, 14);
        check_caught_up(21, 30);
      end
-@@ -2255,12 +2284,12 @@
+@@ -2258,12 +2287,12 @@
        while (value_sent < stops[i]) begin
          @(posedge clk);
        end
@@ -184,7 +184,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
          taken = value_cycle[TILE_KEYS * tile + TILE_KEYS - 1];
          low = -1;
          for (int n = 0; n < 4 * ISSUE_SEEN_MAX && low < 0; n++) begin
-@@ -2667,6 +2696,535 @@
+@@ -2670,6 +2699,535 @@
      end
    endtask
  
@@ -720,7 +720,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
    // a run may name a second test with +then=, which starts from the state the first one left
    task automatic run_test(string name);
      watchdog_ns = $realtime + WATCHDOG_NS;
-@@ -2695,6 +3253,10 @@
+@@ -2698,6 +3256,10 @@
        "value_stall": test_value_stall();
        "eco_reset": test_eco_reset();
        "skipped": test_skipped();
@@ -731,7 +731,7 @@ diff -ruN a/tb/avu_tb.sv b/tb/avu_tb.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
  
-@@ -2723,6 +3285,9 @@
+@@ -2726,6 +3288,9 @@
      end
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("revision=%d", revision));

@@ -65,6 +65,31 @@ if {$::env(STAGE) eq "patch"} {
   load_stage_corners 6_final
   set BUILD_DIR $saved_build
 
+  # bit 0 of the revision: its tie-high cell feeds one input of an AND whose other input the ECO stage left on a
+  # tie-low cell; the change moves that input to the patch's select of the ID decode
+  set revision_tie [find_instance u_apb.g_revision\[0\].u_tie.g_*.u_tie]
+  if {![string match TIEHI* [[$revision_tie getMaster] getName]]} {
+    error "metal: bit 0 of the revision is not a tie-high cell"
+  }
+  set revision_low ""
+  foreach reader [[[$revision_tie findITerm H] getNet] getITerms] {
+    if {[$reader isOutputSignal]} {
+      continue
+    }
+    set partner [dict get {A1 A2 A2 A1 A B B A} [[$reader getMTerm] getName]]
+    foreach term [[[[$reader getInst] findITerm $partner] getNet] getITerms] {
+      if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
+        set revision_low [[$term getInst] getName]
+      }
+    }
+  }
+  if {$revision_low eq ""} {
+    error "metal: no tie-low cell beside the reader of bit 0 of the revision"
+  }
+  puts "metal: bit 0 of the revision selected by [$revision_tie getName] and $revision_low"
+  dict set METAL_INPUTS revision_low_old [list net_of $revision_low L]
+  dict set METAL_OUTPUTS revision_select [list loads $revision_low L]
+
   # every net as extracted; the changed ones lose their parasitics as their pins change
   extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 

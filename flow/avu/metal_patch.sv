@@ -1,9 +1,10 @@
 // Late change 3 as the metal-only stage builds it: the ISSUE register, the clk copy of its bit and the mask
 // of the row count, written over the signals that the ECO revision's routed top already carries. Registers
 // come in by their inverted outputs, as the flops drive them, and the values that the change takes over
-// (the error and read-data bit at their ports, the row count at the scheduler's pins) by their old nets.
-// Terms that the existing access logic already computes (its decode strobes, busy, the access's completion,
-// two parts of the address decode of ISSUE and the address decode of ID) come in as those nets, found
+// (the error and read-data bit at their ports, the row count at the scheduler's pins, the revision's select
+// at its tie cell) by their old nets. Terms that the existing access logic already computes (its decode
+// strobes, busy, the access's completion, two parts of the address decode of ISSUE and the address decode of
+// ID) come in as those nets, found
 // by their function (scripts/metal_share.py, flow/avu/metal_shared.txt), so that the change needs few gates
 // beside the APB logic, whose spare clusters hold two of each two-input gate.
 module avu_metal_patch (
@@ -37,10 +38,12 @@ module avu_metal_patch (
   input  logic        error_old,
   input  logic        read_data0_old,
   input  logic [9:0]  rows,
+  input  logic        revision_low_old,
 
   output logic        pslverr,
   output logic        prdata0,
-  output logic [9:0]  sched_rows
+  output logic [9:0]  sched_rows,
+  output logic        revision_select
 );
 
   logic issue_word;
@@ -91,8 +94,7 @@ module avu_metal_patch (
 
   always_ff @(posedge pclk) begin
     issue_accepted <= (load & issue_word & ~(pwrite & busy)) | (hold & issue_accepted);
-    issue_read <= (load & ~pwrite & ((issue_word & issue_whole_block) | (id_word & ~paddr1 & ~paddr0)))
-      | (hold & issue_read);
+    issue_read <= (load & issue_word & ~pwrite & issue_whole_block) | (hold & issue_read);
     issue_whole_block <= (write_issue & pwdata0) | (~preset_q_n_n & ~write_issue & issue_whole_block);
   end
 
@@ -168,5 +170,16 @@ module avu_metal_patch (
   end
 
   assign sched_rows[9:8] = rows[9:8] & {2{whole_block_n}};
+
+  // revision 0x03: the AND that reads bit 0's tie-high cell takes the ID decode at its other input in place of
+  // the tie-low cell that the ECO stage put there, through an AO22 as an OR of two pairs of equal inputs, so
+  // that the tie-low cell keeps a load
+  AO22x1_ASAP7_75t_R u_revision_select (
+    .A1(id_word),
+    .A2(id_word),
+    .B1(revision_low_old),
+    .B2(revision_low_old),
+    .Y(revision_select)
+  );
 
 endmodule
