@@ -8,9 +8,8 @@ modes ``func`` and ``shift`` (``make handoff``, one folder for each revision and
 serves two speed grades of ``clk``, 1.0 GHz and 1.1 GHz; the functional constraints come once for
 each (``LEVEL_func_1000mhz.sdc``, ``LEVEL_func_1100mhz.sdc``), the shift constraints once
 (``LEVEL_shift.sdc``). The
-figures below come from run release_6 of release 1.1, the last signed-off and released build, unless a
-revision, grade or run is named; the layouts of release 1.2 (run release_7, with the spare grid) differ
-slightly, and the README gives their figures. Every
+figures below come from run release_10 of release 1.3, the build that is handed over, unless a
+revision, grade or run is named. Every
 figure that rests on the memories' typical-only views (with a 10% derate) or on a partition's
 abstract is an estimate; the flat timing run of the same build confirms the timing ones.
 
@@ -74,16 +73,16 @@ views, so the partitions' registers lie within 30 ps of the top's.
      - Value
      - Where
    * - insertion delay of ``avu_slice``, ``avu_sched``
-     - 179.3 ps, 207.3 ps
+     - 186.6 ps, 230.5 ps
      - their sign-off runs
    * - mean ``clk`` latency at the top's registers
-     - 412.8 ps
+     - 391.1 ps
      - top sign-off run
    * - partitions' registers against the top's
-     - 11.0 to 18.8 ps early (SS), 10.3 to 20.8 ps early (FF)
+     - 6.3 to 10.0 ps late (SS), 5.8 to 10.9 ps late (FF)
      - flat run (``make check-clock-1100mhz``; the same at 1.0 GHz)
    * - skew between registers on one path
-     - 27.5 ps (SS), 33.7 ps (FF), limit 40 ps
+     - 21.4 ps (SS), 15.7 ps (FF), limit 40 ps
      - flat run
 
 Port budgets
@@ -138,19 +137,19 @@ repeating them. M6 and M7 straps reach the partitions' M5 supply pins. The stati
    :widths: 40 30 30
 
    * - Level
-     - Worst drop, 1.0 / 1.1 GHz (run release_6)
+     - Worst drop, 1.0 / 1.1 GHz (run release_10)
      - Power at TT, 1.0 / 1.1 GHz
    * - ``avu_slice``
-     - 0.21% / 0.23%
-     - 45.7 / 50.2 mW
+     - 0.204% / 0.224%
+     - 46.1 / 50.6 mW
    * - ``avu_sched``
-     - 0.16% / 0.18%
-     - 63.8 / 70.0 mW
+     - 0.323% / 0.355%
+     - 64.3 / 70.6 mW
    * - ``avu`` (bumps to partition pins and its cells)
-     - 1.711% / 1.879%
-     - 270.0 / 296.4 mW in all
+     - 1.724% / 1.892%
+     - 272.1 / 298.7 mW in all
    * - top and worst partition, summed
-     - VDD 1.888% / 2.073%, VSS 1.852% / 2.033%
+     - VDD 2.047% / 2.247%, VSS 1.879% / 2.063%
      - 
 
 The memories' power (4 mW per 256x128 and 1.5 mW per 128x64 at full rate at 1.0 GHz, 4.4 mW and
@@ -193,20 +192,20 @@ at APB offset ``0x024``. Only ``avu_sched`` and the top change; ``avu_slice`` is
 revision. No port of any level changes. In the ECO revision ``val_ready`` can stay low while
 the walk reads the macro being loaded (Interface, section Values), ``ID`` reads 0x41565502 instead of 0x41565501, and the
 partitions' clock trees, pins and outlines are those of the base revision. The ECO revision's
-figures in run release_7 (release 1.2, signed off for the base and ECO revisions): at 1.0 GHz
-``avu_sched`` setup +151.1 ps and ``avu`` setup +122.7 ps; at 1.1 GHz +60.1 ps and +31.7 ps; hold
-+7.4 ps and +9.6 ps at both grades; the top has 27,158 placed cells and 1.724% IR drop at 1.0 GHz,
+figures in run release_10: at 1.0 GHz
+``avu_sched`` setup +151.1 ps and ``avu`` setup +110.8 ps; at 1.1 GHz +60.1 ps and +19.8 ps; hold
++7.4 ps and +9.5 ps at both grades; the top has 27,152 placed cells and 1.724% IR drop at 1.0 GHz,
 1.893% at 1.1 GHz (2.248% summed with the worst partition on VDD). On the flat ECO design the setup
-slack is +122.7 ps at 1.0 GHz and +31.7 ps at 1.1 GHz, hold +7.3 ps at FF, and the skew 18.1 ps at
-SS and 19.6 ps at FF. Its scheduler views replace the base's in the ECO top, and the slice's views
+slack is +108.1 ps at 1.0 GHz and +17.1 ps at 1.1 GHz, hold +7.3 ps at FF, and the skew 22.0 ps at
+SS and 16.0 ps at FF. Its scheduler views replace the base's in the ECO top, and the slice's views
 are the base revision's.
 
 The metal revision is the ECO revision with the third late change, an early-issue switch
 (``ISSUE.WHOLE_BLOCK`` at APB offset ``0x028``). It is made by a metal-only change on the ECO
 revision's routed top, from spare cells, and its partitions are those of the ECO revision. Its
-ports are those of the other revisions. In run metal_eco_2 its setup slack is +121.8 ps at 1.0 GHz
-and +30.8 ps at 1.1 GHz, hold +9.6 ps (flat +7.3 ps at FF), and the skew 20.5 ps at SS and 21.9 ps
-at FF. Its outline, pins, clock tree and base layers are the ECO top's; 84 nets are wired anew,
+ports are those of the other revisions. In run release_10 its setup slack is +107.9 ps at 1.0 GHz
+and +16.9 ps at 1.1 GHz, hold +9.1 ps (flat +7.3 ps at FF), and the skew 22.0 ps at SS and 16.0 ps
+at FF. Its outline, pins, clock tree and base layers are the ECO top's; 87 nets are wired anew,
 the ports' among them (``apb_pslverr`` and ``apb_prdata[0]`` keep a port buffer each).
 
 .. list-table::

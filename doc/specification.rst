@@ -984,7 +984,7 @@ macros, blocks and blockages by query.
      - 54
      - 108, 6 of them on ``pclk``
      - 109.4 um2
-     - 2.74%
+     - 2.76%
 
 The spare flops are connected to their domain's ungated clock port before the clock tree is built,
 so the tree gives each of them a leaf, and a fix that uses one needs no new clock branch. A spare
@@ -1014,11 +1014,11 @@ holds every cluster to its contents, every logic cell to the 40 um limit, every 
 tie-low cell and every spare flop's clock to a port reached through buffers and inverters alone.
 The sizes in this document and the targets table give the spare cells apart from the function's
 cells. The shares in the table are of each level's placed cell area in the routed base revision,
-spares included (run release_7). The top's share lies above 2%, because its logic fills channels
+spares included (run release_10). The top's share lies above 2%, because its logic fills channels
 about 12 um wide, where the 40 um limit needs a cluster every 56 um or closer, while its own cells
 take little area. Wider pitches need more clusters, not fewer, and even the fewest clusters that
 reach every free place of the top within 34 um, placed by an exact cover that is no grid, are 40
-and take 2.05% (run spare_share_1, ``make spare-cover``).
+and take 2.05% (run spare_share_1, ``make spare-cover``, on the top of release 1.2).
 
 Late changes
 ============
@@ -1628,13 +1628,13 @@ the slow-corner slew limit. Taking these terms leaves about 20 gates there.
    :widths: 44 56
 
    * - Use
-     - Spare cells (from the metal stage's report, run metal_eco_2)
+     - Spare cells (from the metal stage's report, run release_10)
    * - ``issue_whole_block``, ``issue_accepted``, ``issue_read``
      - three scan flops on ``pclk``
    * - ``cfg_whole_block``
      - one scan flop on ``clk``
    * - APB decode, the three flops' next state, ``PSLVERR`` and ``PRDATA[0]``
-     - 5 AO22, 5 NAND2, 6 NOR2, 4 INV and a buffer at each of the two ports
+     - 5 AO22, 6 NAND2, 6 NOR2, 4 INV and a buffer at each of the two ports
    * - load of ``cfg_whole_block``
      - one AO22, one NOR2 and one INV at the copy, and three buffers that carry ``ISSUE`` from the
        west strip by way of the strip north of ``u_sched`` and the east channel

@@ -59,3 +59,6 @@ release_9,avu,6_final,32.2,0.0,6.3,,0,,"make signoff at 0023818: SIGNOFF PASS wi
 release_9,avu_eco,6_final,31.7,0.0,9.6,,0,,"make signoff at 0023818: SIGNOFF PASS at both grades; every own check passes"
 release_9,avu_metal_eco,6_final,30.8,0.0,9.6,,0,,"make signoff at 0023818: SIGNOFF PASS at 1.0 GHz (+121.8) and 1.1 GHz; every own check passes"
 spare_share_1,avu,6_final,,,,,,109.4,"make spare-cover on release_9's top: grid 54 clusters (2.74%); pitches 60-68 um 64-66; fewest within 34 um of every free place 40 (2.05%)"
+release_10,avu,6_final,45.4,0.0,3.5,,0,,"make signoff at c4ee1eb: counter read cut by a clk reset mended; SIGNOFF PASS with --record at all twelve configurations; top +136.4 at 1.0 GHz"
+release_10,avu_eco,6_final,19.8,0.0,9.5,,0,,"make signoff at c4ee1eb: ECO stage on the new top (moved 144 of 262); SIGNOFF PASS at both grades, +110.8 at 1.0 GHz"
+release_10,avu_metal_eco,6_final,16.9,0.0,9.1,,0,,"make signoff at c4ee1eb: metal stage on the new ECO top (47 spares, 87 nets, revision bit from the ID decode); SIGNOFF PASS at both grades, +107.9 at 1.0 GHz"

@@ -9,20 +9,20 @@ avu,bench_mirror9_cycles_per_tile,16.097
 avu,bench_mirror_group_cycles,4096
 avu,bench_mirror_stall_cycles,32
 avu,bench_short_group_cycles,1024
-avu,cell_area_um2,3989
+avu,cell_area_um2,3963.88
 avu,core_area_um2,137471
 avu,dense_throughput_cycles,16384
 avu,die_area_um2,137714
-avu,excepted_endpoints,720
+avu,excepted_endpoints,714
 avu,exceptions,17
-avu,hold_slack_ns,0.006257
+avu,hold_slack_ns,0.003509
 avu,max_delays_ns,11
 avu,period_ns,1
-avu,power_mw,272.303
-avu,setup_slack_ns,0.123212
-avu,synth_cells,14563
+avu,power_mw,272.071
+avu,setup_slack_ns,0.136433
+avu,synth_cells,14583
 avu,timed_endpoints,23656
-avu,wire_length_um,574952
+avu,wire_length_um,560743
 avu_1100mhz,bench_backpressure_beats,1536
 avu_1100mhz,bench_backtoback_cycles_per_tile,16.044
 avu_1100mhz,bench_case2_cycles_per_tile,16
@@ -33,20 +33,20 @@ avu_1100mhz,bench_mirror9_cycles_per_tile,16.097
 avu_1100mhz,bench_mirror_group_cycles,4096
 avu_1100mhz,bench_mirror_stall_cycles,32
 avu_1100mhz,bench_short_group_cycles,1024
-avu_1100mhz,cell_area_um2,3989
+avu_1100mhz,cell_area_um2,3963.88
 avu_1100mhz,core_area_um2,137471
 avu_1100mhz,dense_throughput_cycles,16384
 avu_1100mhz,die_area_um2,137714
-avu_1100mhz,excepted_endpoints,720
+avu_1100mhz,excepted_endpoints,714
 avu_1100mhz,exceptions,17
-avu_1100mhz,hold_slack_ns,0.006257
+avu_1100mhz,hold_slack_ns,0.003509
 avu_1100mhz,max_delays_ns,11.909
 avu_1100mhz,period_ns,0.909
-avu_1100mhz,power_mw,298.922
-avu_1100mhz,setup_slack_ns,0.032211
-avu_1100mhz,synth_cells,14563
+avu_1100mhz,power_mw,298.668
+avu_1100mhz,setup_slack_ns,0.045433
+avu_1100mhz,synth_cells,14583
 avu_1100mhz,timed_endpoints,23656
-avu_1100mhz,wire_length_um,574952
+avu_1100mhz,wire_length_um,560743
 avu_eco,bench_backpressure_beats,1536
 avu_eco,bench_backtoback_cycles_per_tile,16.044
 avu_eco,bench_case2_cycles_per_tile,16
@@ -62,20 +62,20 @@ avu_eco,bench_short_group_cycles,1024
 avu_eco,bench_startup_cycles,4169
 avu_eco,bench_startup_full_rate_cycles,2137
 avu_eco,bench_value_hold_cycles,20336
-avu_eco,cell_area_um2,4105.32
+avu_eco,cell_area_um2,4091.5
 avu_eco,core_area_um2,137471
 avu_eco,dense_throughput_cycles,16384
 avu_eco,die_area_um2,137714
-avu_eco,excepted_endpoints,723
+avu_eco,excepted_endpoints,717
 avu_eco,exceptions,17
-avu_eco,hold_slack_ns,0.009574
+avu_eco,hold_slack_ns,0.009538
 avu_eco,max_delays_ns,11
 avu_eco,period_ns,1
-avu_eco,power_mw,272.748
-avu_eco,setup_slack_ns,0.122739
-avu_eco,synth_cells,15230
+avu_eco,power_mw,272.484
+avu_eco,setup_slack_ns,0.110802
+avu_eco,synth_cells,15189
 avu_eco,timed_endpoints,23826
-avu_eco,wire_length_um,583949
+avu_eco,wire_length_um,574480
 avu_eco_1100mhz,bench_backpressure_beats,1536
 avu_eco_1100mhz,bench_backtoback_cycles_per_tile,16.044
 avu_eco_1100mhz,bench_case2_cycles_per_tile,16
@@ -91,20 +91,20 @@ avu_eco_1100mhz,bench_short_group_cycles,1024
 avu_eco_1100mhz,bench_startup_cycles,4169
 avu_eco_1100mhz,bench_startup_full_rate_cycles,2137
 avu_eco_1100mhz,bench_value_hold_cycles,20336
-avu_eco_1100mhz,cell_area_um2,4105.32
+avu_eco_1100mhz,cell_area_um2,4091.5
 avu_eco_1100mhz,core_area_um2,137471
 avu_eco_1100mhz,dense_throughput_cycles,16384
 avu_eco_1100mhz,die_area_um2,137714
-avu_eco_1100mhz,excepted_endpoints,723
+avu_eco_1100mhz,excepted_endpoints,717
 avu_eco_1100mhz,exceptions,17
-avu_eco_1100mhz,hold_slack_ns,0.009574
+avu_eco_1100mhz,hold_slack_ns,0.009538
 avu_eco_1100mhz,max_delays_ns,11.909
 avu_eco_1100mhz,period_ns,0.909
-avu_eco_1100mhz,power_mw,299.41
-avu_eco_1100mhz,setup_slack_ns,0.031739
-avu_eco_1100mhz,synth_cells,15230
+avu_eco_1100mhz,power_mw,299.121
+avu_eco_1100mhz,setup_slack_ns,0.019802
+avu_eco_1100mhz,synth_cells,15189
 avu_eco_1100mhz,timed_endpoints,23826
-avu_eco_1100mhz,wire_length_um,583949
+avu_eco_1100mhz,wire_length_um,574480
 avu_metal_eco,bench_backpressure_beats,1536
 avu_metal_eco,bench_backtoback_cycles_per_tile,16.044
 avu_metal_eco,bench_case2_cycles_per_tile,16
@@ -122,20 +122,20 @@ avu_metal_eco,bench_startup_early_cycles,4169
 avu_metal_eco,bench_startup_full_rate_cycles,2137
 avu_metal_eco,bench_value_hold_cycles,20336
 avu_metal_eco,bench_whole_block_value_hold_cycles,0
-avu_metal_eco,cell_area_um2,4105.32
+avu_metal_eco,cell_area_um2,4091.5
 avu_metal_eco,core_area_um2,137471
 avu_metal_eco,dense_throughput_cycles,16384
 avu_metal_eco,die_area_um2,137714
-avu_metal_eco,excepted_endpoints,727
+avu_metal_eco,excepted_endpoints,721
 avu_metal_eco,exceptions,17
-avu_metal_eco,hold_slack_ns,0.009574
+avu_metal_eco,hold_slack_ns,0.009086
 avu_metal_eco,max_delays_ns,11
 avu_metal_eco,period_ns,1
-avu_metal_eco,power_mw,272.759
-avu_metal_eco,setup_slack_ns,0.121827
-avu_metal_eco,synth_cells,15245
+avu_metal_eco,power_mw,272.492
+avu_metal_eco,setup_slack_ns,0.107941
+avu_metal_eco,synth_cells,15199
 avu_metal_eco,timed_endpoints,23834
-avu_metal_eco,wire_length_um,586497
+avu_metal_eco,wire_length_um,576944
 avu_metal_eco_1100mhz,bench_backpressure_beats,1536
 avu_metal_eco_1100mhz,bench_backtoback_cycles_per_tile,16.044
 avu_metal_eco_1100mhz,bench_case2_cycles_per_tile,16
@@ -153,20 +153,20 @@ avu_metal_eco_1100mhz,bench_startup_early_cycles,4169
 avu_metal_eco_1100mhz,bench_startup_full_rate_cycles,2137
 avu_metal_eco_1100mhz,bench_value_hold_cycles,20336
 avu_metal_eco_1100mhz,bench_whole_block_value_hold_cycles,0
-avu_metal_eco_1100mhz,cell_area_um2,4105.32
+avu_metal_eco_1100mhz,cell_area_um2,4091.5
 avu_metal_eco_1100mhz,core_area_um2,137471
 avu_metal_eco_1100mhz,dense_throughput_cycles,16384
 avu_metal_eco_1100mhz,die_area_um2,137714
-avu_metal_eco_1100mhz,excepted_endpoints,727
+avu_metal_eco_1100mhz,excepted_endpoints,721
 avu_metal_eco_1100mhz,exceptions,17
-avu_metal_eco_1100mhz,hold_slack_ns,0.009574
+avu_metal_eco_1100mhz,hold_slack_ns,0.009086
 avu_metal_eco_1100mhz,max_delays_ns,11.909
 avu_metal_eco_1100mhz,period_ns,0.909
-avu_metal_eco_1100mhz,power_mw,299.423
-avu_metal_eco_1100mhz,setup_slack_ns,0.030827
-avu_metal_eco_1100mhz,synth_cells,15245
+avu_metal_eco_1100mhz,power_mw,299.131
+avu_metal_eco_1100mhz,setup_slack_ns,0.016941
+avu_metal_eco_1100mhz,synth_cells,15199
 avu_metal_eco_1100mhz,timed_endpoints,23834
-avu_metal_eco_1100mhz,wire_length_um,586497
+avu_metal_eco_1100mhz,wire_length_um,576944
 avu_sched,bench_backpressure_beats,1536
 avu_sched,bench_backtoback_cycles_per_tile,16.044
 avu_sched,bench_case2_cycles_per_tile,16
