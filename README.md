@@ -125,6 +125,13 @@ Open:
 - Release bars: `make release` did not run on the build of run release_10, for lack of time in
   the session; every configuration passed with `--record`, which writes the figures instead of
   comparing them.
+- A counter read that a `clk` reset cuts drops its request and completes once the synchronized
+  acknowledge is low. An acknowledge that the `clk` side copies from that request after its reset
+  falls within four `clk` cycles, less than one `pclk` cycle at the specified 100 MHz, so it has
+  passed the synchronizer before the next access is decoded. This rests on that clock ratio,
+  which zero-delay simulation at the specified clocks cannot break, and a `pclk` above about
+  250 MHz would need the `clk` side not to copy a read's request (found by reasoning; an RTL copy
+  with that change passed the same runs).
 - The top's spares take 2.76% of its cell area (2.74% in release 1.2), above the 1 to 2% asked
   for, because its logic lies in 12 um channels where the 40 um reach needs a cluster every 56 um.
   Three attempts are recorded in run spare_share_1 (`make spare-cover`, on the top of release
