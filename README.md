@@ -131,7 +131,7 @@ Open:
   passed the synchronizer before the next access is decoded. This rests on that clock ratio,
   which zero-delay simulation at the specified clocks cannot break, and a `pclk` above about
   250 MHz would need the `clk` side not to copy a read's request (found by reasoning; an RTL copy
-  with that change passed the read_reset run of that day).
+  with that change passed an earlier form of the read_reset run).
 - The top's spares take 2.76% of its cell area (2.74% in release 1.2), above the 1 to 2% asked
   for, because its logic lies in 12 um channels where the 40 um reach needs a cluster every 56 um.
   Three attempts are recorded in run spare_share_1 (`make spare-cover`, on the top of release
