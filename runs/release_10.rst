@@ -124,4 +124,11 @@ Not run
 -------
 
 ``make release`` (the release bars) did not run on this build: the recording run ended too late in
-the session for another whole run of twelve configurations.
+the session for another whole run of twelve configurations. ``make release-avu SIGNOFF_JOBS=8``
+ran afterwards on the same build, with the figures just recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS avu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The other eleven configurations did not run under the release bars.

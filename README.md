@@ -124,7 +124,8 @@ Open:
 
 - Release bars: `make release` did not run on the build of run release_10, for lack of time in
   the session; every configuration passed with `--record`, which writes the figures instead of
-  comparing them.
+  comparing them. Of the twelve, only `make release-avu` ran under the release bars on that build
+  afterwards, and gave SIGNOFF PASS (30 passed, its figures compared with `runs/signoff.csv`).
 - A counter read that a `clk` reset cuts drops its request and completes once the synchronized
   acknowledge is low. An acknowledge that the `clk` side copies from that request after its reset
   falls within four `clk` cycles, less than one `pclk` cycle at the specified 100 MHz, so it has
