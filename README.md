@@ -138,8 +138,8 @@ Open:
   Three attempts are recorded in run spare_share_1 (`make spare-cover`, on the top of release
   1.2): the grid at 56 um (54 clusters), wider pitches up to 68 um (64 to 66), and the fewest
   clusters that reach every free place with the legalization margin, which is 40 (2.05%) and is
-  no regular grid. The grid stays, and the miss stands here as pending: the sign-off command's
-  lock check admits only the locked pending rows, so it is no longer a row of `signoff/pending`.
+  no regular grid. The grid stays, and the miss stands as the row `spares:top_share` of
+  `signoff/pending`, with the figure 2.76% and its cause.
 - The metal testbench no longer watches the scheduler's pins; the top's assertions
   (`whole_block_masked`, `whole_block_no_beat`, `whole_block_no_hold`) and the start-up figures at
   both settings stand in.
