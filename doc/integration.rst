@@ -8,8 +8,10 @@ modes ``func`` and ``shift`` (``make handoff``, one folder for each revision and
 serves two speed grades of ``clk``, 1.0 GHz and 1.1 GHz; the functional constraints come once for
 each (``LEVEL_func_1000mhz.sdc``, ``LEVEL_func_1100mhz.sdc``), the shift constraints once
 (``LEVEL_shift.sdc``). The
-figures below come from run release_10 of release 1.3, the build that is handed over, unless a
-revision, grade or run is named. Every
+figures below come from run release_10 of release 1.3 unless a revision, grade or run is named;
+run release_11, which passed the release bars at every configuration and is the build that is
+handed over, gave the same recorded sign-off figures and the same flat timing, clock, IR-sum
+and ECO and metal stage figures. Every
 figure that rests on the memories' typical-only views (with a 10% derate) or on a partition's
 abstract is an estimate; the flat timing run of the same build confirms the timing ones.
 

@@ -62,3 +62,6 @@ spare_share_1,avu,6_final,,,,,,109.4,"make spare-cover on release_9's top: grid 
 release_10,avu,6_final,45.4,0.0,3.5,,0,,"make signoff at c4ee1eb: counter read cut by a clk reset mended; SIGNOFF PASS with --record at all twelve configurations; top +136.4 at 1.0 GHz"
 release_10,avu_eco,6_final,19.8,0.0,9.5,,0,,"make signoff at c4ee1eb: ECO stage on the new top (moved 144 of 262); SIGNOFF PASS at both grades, +110.8 at 1.0 GHz"
 release_10,avu_metal_eco,6_final,16.9,0.0,9.1,,0,,"make signoff at c4ee1eb: metal stage on the new ECO top (47 spares, 87 nets, revision bit from the ID decode); SIGNOFF PASS at both grades, +107.9 at 1.0 GHz"
+release_11,avu,6_final,45.4,0.0,3.5,,0,,"make release at cae9703 (build inputs of c4ee1eb): SIGNOFF PASS with --release at all twelve configurations, figures equal to the record"
+release_11,avu_eco,6_final,19.8,0.0,9.5,,0,,"make release at cae9703: SIGNOFF PASS with --release at both grades"
+release_11,avu_metal_eco,6_final,16.9,0.0,9.1,,0,,"make release at cae9703: SIGNOFF PASS with --release at both grades"

@@ -18,7 +18,8 @@ alone, built from the top's spare cells.
 
 ![The metal revision's change on the ECO top: the partitions' outlines, the 864 grid spares (grey), the 47 that the change wires (red), and the changed nets' wiring on M2-M3 (green), M4-M5 (blue) and M6-M7 (orange); drawn by make picture-metal (scripts/metal_picture.py) from run release_10's layout](runs/avu_metal.png)
 
-**Release 1.3 is signed off: run release_10** (record in `runs/release_10.rst`). It mends a
+**Release 1.3 is signed off and released: runs release_10 and release_11** (records in
+`runs/release_10.rst` and `runs/release_11.rst`). It mends a
 counter read that a `clk` reset cuts: the read now drops its handshake request and completes once
 the acknowledge is low, so a configuration write right after it is accepted on an idle unit, and
 the holding register of counter reads has no reset, so such a read returns one capture or
@@ -27,8 +28,10 @@ revision. One `make signoff THREADS=8 SIGNOFF_JOBS=12` on this checkout's build,
 empty, laid every level out again, built the ECO and metal revisions and gave SIGNOFF PASS with
 `--record` at all twelve configurations (base, ECO and metal revisions, each at 1.0 and 1.1 GHz).
 The partitions' inputs are those of release 1.2 and their recorded figures did not change; the
-top, the ECO top and the metal top are new layouts.
-The release bars (`make release`) were not run on this build: see Open.
+top, the ECO top and the metal top are new layouts. One `make release THREADS=8 SIGNOFF_JOBS=12`
+on a clean clone of commit cae9703, whose build inputs are those of that run, then gave SIGNOFF
+PASS with `--release` at all twelve configurations (run release_11), with every recorded figure
+repeated to its recorded digits and 58 of 58 steps passing.
 
 **Release 1.2** is commit bba48c3 (run release_8), **release 1.1** commit c5d8ce1 (run release_6)
 and **release 1.0** commit e7b4571 (run release_5). To rebuild one, check its commit out into a
@@ -77,7 +80,9 @@ section Spare cells).
 
 All figures above come from run release_10 (`runs/release_10.rst`): one `make signoff
 THREADS=8 SIGNOFF_JOBS=12` on the build of this checkout, which started empty, with the inputs of
-commit c4ee1eb. Earlier records stay in `runs/` with the release they belong to.
+commit c4ee1eb. Run release_11 (`runs/release_11.rst`), one `make release THREADS=8
+SIGNOFF_JOBS=12` on a clean clone of commit cae9703 with the same build inputs, gave the same
+figures. Earlier records stay in `runs/` with the release they belong to.
 
 Closed:
 
@@ -108,6 +113,9 @@ Closed:
 - All three revisions at both grades from one `make signoff` (run release_10): SIGNOFF PASS
   at all twelve configurations with `--record`, and 58 of 58 steps passing, every own check and
   its bad case on each revision at both grades among them.
+- The release bars at all twelve configurations from one `make release` (run release_11): SIGNOFF
+  PASS with `--release` at each, its figures compared with `runs/signoff.csv`, with the row
+  `spares:top_share` in `signoff/pending`, and 58 of 58 steps passing.
 - The metal revision (run release_10): SIGNOFF PASS at both grades with no cell added, removed,
   moved or resized. Its stage (`make metal-layout`) takes the terms that the ECO top already
   computes as their nets, found by function (`make metal-share-bad` fails the search on a term
@@ -122,10 +130,6 @@ Closed:
 
 Open:
 
-- Release bars: `make release` did not run on the build of run release_10, for lack of time in
-  the session; every configuration passed with `--record`, which writes the figures instead of
-  comparing them. Of the twelve, only `make release-avu` ran under the release bars on that build
-  afterwards, and gave SIGNOFF PASS (30 passed, its figures compared with `runs/signoff.csv`).
 - A counter read that a `clk` reset cuts drops its request and completes once the synchronized
   acknowledge is low. An acknowledge that the `clk` side copies from that request after its reset
   falls within four `clk` cycles, less than one `pclk` cycle at the specified 100 MHz, so it has
@@ -145,8 +149,8 @@ Open:
   both settings stand in.
 - Mutants survive within the bars as in release 1.1: slice 6, 106, 107; scheduler 27, 30 (and
   their partners); top 96; in the ECO revision the scheduler's 3 and 27 and the top's 97. Each is
-  argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). Run release_10 drew the
-  same survivors at the base and ECO levels, and the metal top leaves the ECO top's survivor 97 and no new one.
+  argued invisible at the ports (runs bench_mutants_1 and bench_mutants_2). Runs release_10 and release_11
+  drew the same survivors at the base and ECO levels at both grades, and the metal top leaves the ECO top's survivor 97 and no new one.
 - The sign-off command's design-rule deck checks a drawn fifth of each die's 10 um windows
   (286 of the top's 1,426); run release_10, like runs release_7 and release_8, drew the default
   windows only.
