@@ -114,8 +114,8 @@ Closed:
   at all twelve configurations with `--record`, and 58 of 58 steps passing, every own check and
   its bad case on each revision at both grades among them.
 - The release bars at all twelve configurations from one `make release` (run release_11): SIGNOFF
-  PASS with `--release` at each, its figures compared with `runs/signoff.csv`, with the row
-  `spares:top_share` in `signoff/pending`, and 58 of 58 steps passing.
+  PASS with `--release` at each, its figures compared with `runs/signoff.csv`, with the top's
+  spare-share row in `signoff/pending`, and 58 of 58 steps passing.
 - The metal revision (run release_10): SIGNOFF PASS at both grades with no cell added, removed,
   moved or resized. Its stage (`make metal-layout`) takes the terms that the ECO top already
   computes as their nets, found by function (`make metal-share-bad` fails the search on a term
@@ -142,7 +142,7 @@ Open:
   Three attempts are recorded in run spare_share_1 (`make spare-cover`, on the top of release
   1.2): the grid at 56 um (54 clusters), wider pitches up to 68 um (64 to 66), and the fewest
   clusters that reach every free place with the legalization margin, which is 40 (2.05%) and is
-  no regular grid. The grid stays, and the miss stands as the row `spares:top_share` of
+  no regular grid. The grid stays, and the miss stands as the row `top_spare_share` of
   `signoff/pending`, with the figure 2.76% and its cause.
 - The metal testbench no longer watches the scheduler's pins; the top's assertions
   (`whole_block_masked`, `whole_block_no_beat`, `whole_block_no_hold`) and the start-up figures at
